@@ -1,0 +1,287 @@
+Coconut-INE interface specification
+===================================
+
+This is what the block's users see at its ports and registers. It is complete enough to verify the block from, and the testbench is written from it. The numerics behind the data fields are in the plan (doc/plan.rst, section Numerics).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 120 MHz
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - south
+     - register clock, 60 MHz, rising on every other rising edge of clk, within 150 ps of it
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - reset of the clk domain, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - reset of the axi_clk domain, active low
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     -
+     - south
+     - 0 in functional mode, 1 in scan shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - clk / axi_clk
+     - south
+     - scan chains, 0 in functional mode
+   * - ``eq_valid``, ``eq_data``
+     - in
+     - 1, 32
+     - clk
+     - west
+     - equalized sample {g[7:0], Q[11:0], I[11:0]}
+   * - ``eq_ready``
+     - out
+     - 1
+     - clk
+     - west
+     - sample accepted where valid and ready are high at a rising edge
+   * - ``dec_in_valid``, ``dec_in_data``
+     - in
+     - 1, 140
+     - clk
+     - east
+     - ch[k] in [6k+5:6k] and ap[k] in [60+8k+7:60+8k], k = 0 to 9
+   * - ``dec_in_ready``
+     - out
+     - 1
+     - clk
+     - east
+     - decoder tone accepted
+   * - ``dec_out_valid``, ``dec_out_data``
+     - out
+     - 1, 64
+     - clk
+     - east
+     - rescaled LLR out[k] in [6k+5:6k], posterior p[7:4] in [63:60]
+   * - ``dec_out_ready``
+     - in
+     - 1
+     - clk
+     - east
+     - decoder takes the output
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     - both
+     - 16-bit address, 32-bit data
+     - axi_clk
+     - north
+     - AXI4-Lite slave without PROT signals
+   * - ``irq``
+     - out
+     - 1
+     - axi_clk
+     - north
+     - interrupt, active high, level
+
+Every output comes straight from a register. The valid/ready ports follow the usual rules: a source holds valid and data until the transfer, and ready may depend on nothing that the source drives in the same cycle.
+
+Streams
+-------
+
+The equalizer sends each symbol's tones 0 to 895 in order. The block stores them in the fill bank and counts them, so a symbol starts on the first transfer after the previous symbol's 896th. ``eq_ready`` is low while both banks hold a symbol, while the clk domain is in reset or initialising, and while CTRL.run is 0.
+
+The decoder sends tones 0 to 895 in order, four passes per symbol, 3,584 transfers in all. Each transfer returns one ``dec_out`` transfer for the same tone, in order. Without back-pressure the output follows the input by exactly 17 cycles. ``dec_in_ready`` is low between symbols until the next symbol's first 16 tones have been prefetched, while the output is stopped by ``dec_out_ready``, while the clk domain is in reset or initialising, and while CTRL.run is 0. A transfer that is already inside the block always completes.
+
+Registers
+---------
+
+Register accesses are 32 bits wide and WSTRB selects the bytes written. Offsets below 0x8000 that the table does not name read as 0 and answer DECERR, and so do writes to them. A read-only field ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - bits
+     - access
+     - reset
+     - function
+   * - 0x0000
+     - CTRL
+     - [0] run
+     - RW
+     - 1
+     - accept equalizer and decoder transfers
+   * -
+     -
+     - [1] llr_negate
+     - RW
+     - 0
+     - negate the rescaled LLRs, with saturation
+   * -
+     -
+     - [7:4] mu_shift
+     - RW
+     - 4
+     - background variance step, 2^-mu_shift
+   * -
+     -
+     - [23:8], [3:2]
+     - RO
+     - 0
+     - reserved
+   * -
+     -
+     - [31:24]
+     - RO
+     - 255
+     - reserved in the base revision, reads 255. Software preserves these bits by read-modify-write.
+   * - 0x0004
+     - STATUS
+     - [0] ready
+     - RO
+     - 0
+     - clk domain out of reset and initialised
+   * -
+     -
+     - [1] bank_a_full, [2] bank_b_full
+     - RO
+     - 0
+     - a bank holds a symbol
+   * -
+     -
+     - [3] read_bank
+     - RO
+     - 0
+     - bank read by the passes (0 = A)
+   * -
+     -
+     - [5:4] pass
+     - RO
+     - 0
+     - current decoder pass minus 1
+   * -
+     -
+     - [6] update_busy
+     - RO
+     - 0
+     - group parameter update running
+   * -
+     -
+     - [31:16] symbols
+     - RO
+     - 0
+     - symbols completed since rst_n, modulo 2^16
+   * - 0x0008
+     - IRQ_STATUS
+     - [0] symbol_done, [1] pass_done
+     - RW1C
+     - 0
+     - symbol_done is set when a symbol's parameter update has been written, pass_done when a pass's last tone leaves the datapath
+   * - 0x000C
+     - IRQ_ENABLE
+     - [1:0]
+     - RW
+     - 0
+     - ``irq`` is high while any enabled status bit is set
+   * - 0x0010
+     - VAR_BG_INIT
+     - [23:0]
+     - RW
+     - 0x000400
+     - background variance written to every tone at the initialisation after rst_n
+   * - 0x0014
+     - CONFIG
+     - [7:0] groups, [15:8] group_size
+     - RO
+     - NUM_GROUPS, GROUP_SIZE
+     - tone grouping
+   * - 0x0100 + 8g
+     - GROUP_VX[g]
+     - [23:0]
+     - RW
+     - 0x010000
+     - impulse variance vx of group g
+   * - 0x0104 + 8g
+     - GROUP_PROB[g]
+     - [7:0] t01, [15:8] t11, [23:16] prior
+     - RW, prior RO
+     - 8, 128, 8
+     - transition probabilities and prior of group g
+
+GROUP_VX and GROUP_PROB exist for g = 0 to NUM_GROUPS - 1. A write of t01 or t11 is clamped to [1, 255], and a write of vx to [16, 2^24 - 1].
+
+Memory window
+-------------
+
+Offsets 0x8000 to 0xBFFF reach the eight macros. Bits [13:11] select the macro (0 sa0, 1 sa1, 2 sb0, 3 sb1, 4 r0, 5 r1, 6 p0, 7 p1) and bits [10:2] the word. WSTRB selects the bytes written. Words 448 to 511 exist in each macro but the block does not use them. Offsets from 0xC000 up answer DECERR.
+
+A window access waits for a cycle in which the datapath leaves that macro free, and answers OKAY. The longest wait is one final pass on a parameter macro. While the clk domain is in reset or initialising, a window access answers SLVERR at once, reads return 0, and writes are dropped. An access still waiting when ``rst_n`` is asserted answers SLVERR.
+
+Group parameter writes go to the clk domain in the same way. They wait while the parameter update runs and then apply, so the written value is the one that stays.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - AXI read and write completing on one register in the same axi_clk cycle
+     - the read returns the value before the write
+   * - AXI read and write both waiting for the window
+     - the read is served first
+   * - window access and the datapath on a sample macro (prefetch read or sample writer write)
+     - the datapath takes the cycle. A window write lands in a later free cycle. A window write to a word of the bank being filled is overwritten if the equalizer's write to that word comes later, and stays otherwise
+   * - window access and the datapath on a residual macro
+     - the datapath's write takes the cycle. A window write stays only until that tone's next pass
+   * - window write and the final-pass write-back on one parameter word
+     - the write-back takes the cycle. The later of the two writes in cycle order stays. Software that needs its value to stay writes while CTRL.run is 0 and STATUS shows no pass running
+   * - group parameter write and the parameter update
+     - the write waits for the update to finish and then applies
+   * - group parameter read during the parameter update
+     - returns the group's value either before or after its update
+   * - IRQ_STATUS clear and a new event of the same cause in one cycle
+     - the bit stays set
+   * - write to CTRL[31:24]
+     - ignored, reads 255
+
+Interrupt events come from the clk domain. Each is held for two clk cycles, so axi_clk sees it whatever the phase.
+
+Resets
+------
+
+Each reset is asserted asynchronously at the port and acts on its own domain's clock edges, through a synchronizer of two flip-flops. A domain is in reset from the second edge of its clock after its reset port falls to the second edge after it rises. Both clocks must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``rst_n``
+     - 8 clk cycles
+     - Clears the datapath, sequencer, sample writer, memory control, parameter update and group registers. Both banks become empty and both streams restart at tone 0 of pass 1, so the equalizer and the decoder must restart with it. Transfers inside the block are lost. Then the parameter macros are initialised for 448 cycles. ``eq_ready`` and ``dec_in_ready`` are low from the second clk edge after rst_n falls until initialisation ends. The axi_clk domain keeps its registers. STATUS.ready is 0 throughout, and window accesses answer SLVERR.
+   * - ``axi_rst_n``
+     - 4 axi_clk cycles
+     - Clears the AXI registers to their reset values, IRQ_STATUS and IRQ_ENABLE, and any waiting window or group request. The AXI port is not ready from the second axi_clk edge after axi_rst_n falls to the second edge after it rises, and accepts a transfer presented right after that. ``irq`` is low. The clk domain keeps running with the new CTRL values. A window reply whose request has been cleared is dropped, so no stale reply answers the first access after the reset.
+
+The lengths cover the two-flop synchronizer in each direction, the clearing of every pipeline stage and handshake flag of the domain, and one full axi_clk cycle for the status that the other domain reads. Asserted together, the resets act independently as above.

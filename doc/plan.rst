@@ -1,0 +1,299 @@
+Coconut-INE plan and specification
+==================================
+
+Coconut-INE sits between the equalizer and the channel decoder in the receive path of the powerline modem. For each of the 896 data tones of a symbol it subtracts the decoder's soft estimate of the transmitted point from the stored equalized sample, decides from the residual power how likely it is that impulse noise hit the tone, and scales the tone's ten channel LLRs by background over effective noise variance before the decoder's next pass. Between symbols it re-estimates the impulse statistics of each tone group and the background variance of each tone.
+
+The block runs at 120 MHz and takes one tone per cycle. A symbol with its guard interval lasts 4,608 cycles, and the decoder makes four passes over each symbol, so a pass must take at most 919 cycles. The block is one flat level, ``coconut_ine``, in IHP SG13G2, with about 32,000 standard cells and eight ``RM_IHPSG13_1P_512x32_c2_bm_bist`` macros. The ports, registers, resets and request ordering are specified in the interface specification (doc/interface.rst).
+
+Data flow
+---------
+
+We handle a symbol as follows:
+
+- The equalizer delivers the symbol's 896 samples in tone order on the west port. The sample writer stores them in the sample bank that is not being read.
+- Once the bank is full and the previous symbol's final pass and parameter update are done, the banks swap. The prefetch unit then reads, for each tone, the sample, the background variance and the previous posterior, and forms the terms that do not depend on the decoder.
+- The decoder sends each tone's ten channel LLRs and ten a-posteriori LLRs on the east port, four passes per symbol, tones 0 to 895 in order. For each tone the datapath regenerates the soft symbol, forms the residual power and the impulse posterior, and returns the ten rescaled LLRs 17 cycles later.
+- Every pass writes each tone's residual power and posterior to the residual macros, where software can read them.
+- In the final (fourth) pass each tone's background variance moves towards its residual power, and each tone group accumulates the statistics of its impulse model. After the final pass the group parameters are updated, one group per cycle for each of four quantities.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``coconut_ine``
+     - top level, instances and tie-offs only
+   * - ``ine_regs``
+     - AXI4-Lite slave, registers, interrupt, memory window and group parameter requests (axi_clk)
+   * - ``ine_sequencer``
+     - pass and symbol counting, bank swap, start of the parameter update, ``dec_in_ready``
+   * - ``ine_sample_writer``
+     - equalizer port, tone counter, fill of the idle sample bank
+   * - ``ine_prefetch``
+     - reads per-tone state ahead of the decoder stream and forms prior, a, b and rho
+   * - ``ine_soft_regen``
+     - tanh tables, nested soft mean per axis, residual
+   * - ``ine_mixture``
+     - residual power, log-likelihood ratio of the two-state mixture, 8-bit posterior
+   * - ``ine_rescaler``
+     - effective variance ratio, reciprocal, ten products, saturation, output register and skid buffer
+   * - ``ine_em_updater``
+     - group accumulators, group parameter registers and their update, background variance write-back
+   * - ``ine_mem_ctrl``
+     - the eight macro ports, write buffers, arbitration with the memory window
+   * - ``ine_recip``
+     - pipelined reciprocal (seed table and one Newton step)
+   * - ``ine_sram_512x32``, ``ine_clock_gate``, ``ine_reset_sync``
+     - wrappers for the macro, ``sg13g2_slgcp_1`` and the reset synchronizer
+
+The parameter ``NUM_GROUPS`` (default 28, range 16 to 32) sets the number of tone groups. Each group is a contiguous range of ``GROUP_SIZE = ceil(896 / NUM_GROUPS)`` tones, the last one shorter where the division is not exact. At 28 groups every group holds 32 tones.
+
+Numerics
+--------
+
+Every quantity below is an integer, and the RTL and the reference model compute exactly the same values. The operators are:
+
+- ``x >> n`` shifts right and rounds towards minus infinity (arithmetic shift for signed values).
+- ``rnd(x, n) = (x + 2^(n-1)) >> n`` rounds half up.
+- ``clamp(x, lo, hi)`` limits x to the range.
+- ``lz24(v)`` counts the leading zeros of a 24-bit value, and ``msb(v) = 23 - lz24(v)``.
+- ``round()`` in a table rounds half away from zero, in double precision.
+
+Input fields
+~~~~~~~~~~~~
+
+- Equalized sample: I (signed 12 bits), Q (signed 12 bits) and the tone gain g (unsigned 8 bits, unity is 64).
+- Channel LLRs ``ch[0..9]`` (signed 6 bits) and a-posteriori LLRs ``ap[0..9]`` (signed 8 bits, in units of 1/8 nat, positive when the bit is more likely 0).
+- ``ap[0..4]`` belong to the I axis and ``ap[5..9]`` to the Q axis. Within an axis, index 0 is the outermost level (the sign bit) and index 4 the innermost.
+
+Constellation grid
+~~~~~~~~~~~~~~~~~~
+
+Every order from QPSK to 1024-QAM uses one amplitude grid. On each axis the point is ``A = s0 (16 - s1 (8 - s2 (4 - s3 (2 - s4))))`` with ``s = +1`` for bit 0 and -1 for bit 1, so QPSK sits at ±16, 16-QAM at ±8 and ±24, and 1024-QAM at the odd values from -31 to 31. A constellation with fewer than five bits per axis uses the outermost levels, and the decoder drives the unused a-posteriori LLRs to zero. One grid unit is 32 LSB of the equalized sample, so the outermost 1024-QAM point is at 992.
+
+Soft regenerator
+~~~~~~~~~~~~~~~~
+
+Stage 2 maps each a-posteriori LLR to its soft bit ``t = TANH[ap] = round(127 tanh(ap / 16))``, signed 8 bits in [-127, 127].
+
+Stages 3 to 6 form the soft mean of each axis from its five soft bits, one level per stage, in units of 1/128 grid unit:
+
+- stage 3: ``n2 = 512 - ((t3 (256 - t4)) >> 7)``
+- stage 4: ``n1 = 1024 - ((t2 n2) >> 7)``
+- stage 5: ``n0 = 2048 - ((t1 n1) >> 7)``
+- stage 6: ``x = (t0 n0) >> 7``, in [-3915, 3915]
+
+Stage 7 forms the residual in sample LSB, ``e = y - ((x + 2) >> 2)``, where y is I or Q. e lies in [-3027, 3026].
+
+Mixture evaluator
+~~~~~~~~~~~~~~~~~
+
+Stage 8 forms ``pw = eI^2 + eQ^2`` (25 bits). Stage 9 scales it by the tone gain, ``r = min((pw g) >> 6, 2^24 - 1)``, which is the residual power in sample LSB squared, the unit of every variance below.
+
+Stage 10 forms the product ``r bm`` and stage 11 the log-likelihood ratio in units of 1/16 nat:
+
+- ``rb = min((r bm) >> (12 + be), 1023)``
+- ``L = clamp(a + rb, -128, 127)``
+
+Stage 12 maps L to the 8-bit posterior ``p = LOGISTIC[L] = min(255, round(256 / (1 + exp(-L / 16))))``, so p / 256 is the chance that impulse noise hit the tone.
+
+LLR rescaler
+~~~~~~~~~~~~
+
+Stage 13 forms the effective variance over the background variance, ``v = 4096 + p rho`` (24 bits, in units of 1/4096). Stages 14 to 16 take its reciprocal, ``(y, e) = RECIP(v)``, and give the scale ``s = y >> (e - 12)`` in units of 2^-16, at most 65,535. Stage 17 forms the ten products ``ch[k] s``, and stage 18 rounds and saturates them:
+
+- ``o = rnd(ch[k] s, 16)``, in [-32, 31]
+- ``o = -o`` where CTRL.llr_negate is set
+- ``out[k] = clamp(o, -32, 31)``
+
+With llr_negate set, the most negative code (-32) at the largest scale gives +32 before saturation and +31 after it, never -32.
+
+Reciprocal
+~~~~~~~~~~
+
+``RECIP(v)`` for a 24-bit v > 0 gives a 16-bit mantissa y and an exponent e with ``1 / v`` close to ``y 2^-(16 + e)``. It takes three pipeline stages:
+
+- normalize: ``e = msb(v)``, ``m = ((v << lz24(v)) >> 8)`` (16 bits, in [32768, 65535]), ``i = (m >> 7) - 256`` (0 to 255), and the seed ``y0 = SEED[i] = round(2^31 / (32768 + 128 i + 64))``
+- ``d = 131072 - ((m y0) >> 15)``
+- ``y = min((y0 d) >> 16, 65535)``
+
+Prefetch terms
+~~~~~~~~~~~~~~
+
+For tone n in group g the prefetch reads the background variance ``vb`` (24 bits) and the previous posterior ``q`` (8 bits) from the parameter macros, and the group's impulse variance ``vx``, transition probabilities ``t01`` and ``t11`` (8 bits, in units of 1/256) from the group registers. It forms:
+
+- prior: ``pi = clamp((q t11 + (256 - q) t01 + 128) >> 8, 1, 255)``
+- ``(yb, eb) = RECIP(vb)``
+- impulse-to-background ratio in units of 1/16: ``rho = clamp((vx yb) >> (12 + eb), 128, 65535)``. The lower bound of 8 makes the impulse state at least eight times the background, so a strong residual always raises the posterior, whatever the group's estimate has decayed to.
+- ``(yr, er) = RECIP(rho + 16)``, and ``f = 65536 - (yr >> (er - 4))``, which is rho / (1 + rho) in units of 2^-16
+- ``bm = (yb f) >> 16`` and ``be = eb``, so that ``b = 1/vb - 1/(vb + vx')`` is close to ``bm 2^-(16 + be)`` where vx' = rho vb / 16
+- ``a = LOGIT[pi] - LNE[er] - LNF[(m >> 9) & 63]``, where m is the normalized mantissa of rho + 16 from its RECIP, and:
+
+  - ``LOGIT[pi] = round(16 ln(pi / (256 - pi)))``
+  - ``LNE[e] = round(16 ln(2) (e - 4))``
+  - ``LNF[j] = round(16 ln(2) log2(1 + (j + 0.5) / 64))``
+
+  so a is ln(prior odds) - ln(1 + rho) in units of 1/16 nat.
+
+The prefetch hands the datapath rho, a, bm, be, vb and q with each tone's sample.
+
+Parameter update
+~~~~~~~~~~~~~~~~
+
+In the final pass, for each tone in order, with ``d = r - vb`` (signed 25 bits):
+
+- background variance: ``vb' = clamp(vb + (((256 - p) d) >> (8 + CTRL.mu_shift)), 16, 2^24 - 1)``
+- the parameter macro word becomes ``{p, vb'}``
+- the group accumulators add ``SP += p``, ``SX += (p d) >> 8``, ``N1 += q``, ``N11 += (q p) >> 8`` and ``N01 += ((256 - q) p) >> 8``
+
+The accumulators start at zero with each final pass. ``N0 = 256 n_g - N1``, where n_g is the number of tones in the group. After the last tone of the final pass has been written, each group is updated in turn. For each quotient ``(y, e) = RECIP(denominator)``:
+
+- impulse variance, where ``SP >= 256``: ``vx = clamp((min(max(SX, 0), 2^30 - 1) y) >> (8 + e), 16, 2^24 - 1)``
+- impulse persistence, where ``N1 >= 256``: ``t11 = clamp((N11 y) >> (8 + e), 1, 255)`` with the reciprocal of N1
+- impulse onset, where ``N0 >= 256``: ``t01 = clamp((N01 y) >> (8 + e), 1, 255)`` with the reciprocal of N0
+- group prior (reported only): ``prior = clamp((SP y) >> (16 + e), 1, 255)`` with the reciprocal of n_g
+
+A quantity whose denominator is under its minimum keeps its old value, so that a group whose posteriors have all gone to zero, or where every tone is hit, never loses its model. The floors on vb and vx and the clamps on the probabilities keep every reciprocal input nonzero.
+
+After ``rst_n`` every group holds ``vx = 65536``, ``t01 = 8``, ``t11 = 128`` and ``prior = 8``, and the initialisation writes ``{0, VAR_BG_INIT}`` to every parameter word, that is q = 0 and vb from the register.
+
+Tables
+~~~~~~
+
+TANH, LOGISTIC, LOGIT, LNE, LNF and SEED are generated by model/tables.py from the formulas above. The generator writes rtl/ine_tables_pkg.sv and the model imports the same module, so the two cannot differ.
+
+Datapath and latency
+--------------------
+
+Only the chain that depends on the a-posteriori LLRs counts against the 20-cycle bound. The prefetch reads tone n + 16 while the decoder delivers tone n, so its own pipeline, with two reciprocals in series, does not add to the latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work on the decoder-dependent chain
+   * - 1
+     - input register behind the pins, with the tone's prefetched terms joined from the prefetch queue
+   * - 2
+     - TANH for the ten a-posteriori LLRs
+   * - 3 to 6
+     - nested soft mean, one level a stage, I and Q side by side
+   * - 7
+     - residual per axis
+   * - 8 to 9
+     - residual power, then scaled by the tone gain
+   * - 10 to 11
+     - a + r b
+   * - 12
+     - LOGISTIC, posterior p
+   * - 13
+     - 4096 + p rho
+   * - 14 to 16
+     - reciprocal, scale s
+   * - 17
+     - ten products
+   * - 18
+     - rounding, saturation, output register
+
+Latency is counted from the clock edge at which ``dec_in_valid`` and ``dec_in_ready`` are both high to the edge at which ``dec_out_valid`` first presents that tone. With the 18 stages above it is 17 cycles, which leaves 3 cycles of the 20 for stages that timing may split. A pass takes 896 cycles of input plus this latency, 913 cycles, under the 919 allowed.
+
+The residual power takes two stages because two squares and the gain product in series take about 9 ns at the slow corner.
+
+Back-pressure on ``dec_out_ready`` is registered once. The output stage has a two-entry skid buffer, and while it holds a tone the chain stops through the stage clock gates. ``dec_in_ready`` is low while the chain is stopped, while the prefetch queue is short of the next tones, and between symbols. Every output of the block comes straight from a register.
+
+Sequencing
+----------
+
+- The sample banks ping-pong. The equalizer fills one while the passes read the other. After ``rst_n`` both banks are empty and the fill bank is bank A.
+- A full fill bank becomes the read bank when the read bank holds no symbol, or when the read bank's final pass has ended and the parameter update is written. The old read bank is then empty and becomes the fill bank. The first symbol after a reset is therefore read from the bank it was written to.
+- The prefetch starts on a symbol only after the swap. It runs ahead of the decoder across pass boundaries within the symbol and stops after the last tone of the final pass, so that the next symbol's first tones are read only after the update has been written.
+- ``dec_in_ready`` rises for the first tone of a symbol only when the prefetch queue holds 16 tones' terms.
+- Each symbol has exactly four passes. The sequencer counts decoder input handshakes, and the 3,584th handshake of a symbol ends its final pass.
+- ``rst_n`` restarts the equalizer and decoder streams at tone 0 of pass 1 with both banks empty.
+
+Without back-pressure, one symbol from its first pass-1 input handshake to the next symbol's takes about 4 x 896 cycles of passes, 17 cycles of drain, 4 x NUM_GROUPS cycles of update plus the pipeline, the swap and about 20 cycles of prefetch refill, about 3,750 cycles against the 4,608 allowed.
+
+Memories
+--------
+
+Tones are interleaved over each pair of macros: even tones in the macro ending in 0 and odd tones in the macro ending in 1, at address n / 2 (0 to 447). A stream in tone order then touches each macro at most every other cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - word
+     - written by
+     - read by
+   * - ``u_sram_sa0``, ``u_sram_sa1``
+     - sample bank A: {g[7:0], Q[11:0], I[11:0]}
+     - sample writer
+     - prefetch
+   * - ``u_sram_sb0``, ``u_sram_sb1``
+     - sample bank B, same word
+     - sample writer
+     - prefetch
+   * - ``u_sram_r0``, ``u_sram_r1``
+     - {p[7:0], r[23:0]} of the latest pass
+     - datapath, every pass
+     - memory window
+   * - ``u_sram_p0``, ``u_sram_p1``
+     - {q[7:0], vb[23:0]}
+     - parameter write-back in the final pass; initialisation
+     - prefetch
+
+Each macro output goes straight into a register placed at its pins, and each macro input comes from a register, because the slow-corner access time is 6.38 to 6.55 ns of the 8.333 ns period. A_DLY is tied to 1 and the BIST inputs to 0.
+
+In the final pass a parameter macro takes a read (prefetch) and a write (write-back) for its tones. A one-entry write buffer on each parameter macro defers a write by one cycle when it meets a read, which keeps both streams at full rate. The memory window uses only cycles that the datapath leaves free. Its longest wait is one final pass.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period
+     - notes
+   * - ``clk``
+     - 120 MHz
+     - 8.333 ns
+     - core
+   * - ``axi_clk``
+     - 60 MHz
+     - 16.666 ns
+     - from the same divider, rising on every other clk edge
+
+Both clocks are created on their ports and timed together, so the crossing between them needs no synchronizer. The timer does not see which clk edges axi_clk rises on, so:
+
+- a level from axi_clk is seen by clk for two cycles, and the core logic allows for that
+- an event from clk to axi_clk (an interrupt cause, a window reply) is either held for exactly two clk cycles or held as a level until it is acknowledged, because a one-cycle pulse that starts on an edge without axi_clk is missed
+
+The chip must deliver the two clock ports within 150 ps of each other. The constraints add that to the uncertainty between the two clocks in both directions, for setup and hold.
+
+``rst_n`` resets the clk domain and ``axi_rst_n`` the axi_clk domain. Each goes through its own ``ine_reset_sync``, which passes both edges through two flip-flops of its domain, so that the domain's flip-flops are cleared and released on its own clock edges. A flip-flop that feeds the other domain therefore changes only at a clock edge, and the timer covers every path from a cleared flip-flop into the live domain. ``test_mode`` bypasses the synchronizers. The resets need their clocks running. Their minimum lengths and the behaviour of each reset alone are given in the interface specification.
+
+There are two modes, ``func`` (test_mode = 0, scan_en = 0) and ``shift`` (test_mode = 1, scan_en = 1, both clocks at 25 MHz). Every port has a delay in both modes. Every flip-flop is a scan flip-flop, and eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, each stay within one clock domain. They are stitched by location after the first global placement, and no chain ends on a synchronizer's first stage.
+
+Clock gating uses ``ine_clock_gate`` with its test enable on scan_en. Four unit gates sit at the clock root: datapath (prefetch to rescaler), parameter update, sample writer and the memory-control registers. Below them are a gate for each group's register bank and valid-driven gates for the pipeline stages. The AXI registers sit behind enable-driven gates on axi_clk. On a quiet line only the sequencer, the handshake registers, the reset synchronizers and the roots of the two trees toggle.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle, wider than tall. The die keeps the ratio with x margins 1.6 times the y margins. The core area follows from a starting utilization of 52%, counted as the floorplan tool does: standard cells of the scan-replaced netlist plus 637,760 um2 of macros, over the core area. Each macro is 416.64 x 191.34 um.
+
+- North row, flush with the top edge, orientation R0 (pins down): ``u_sram_r0``, ``u_sram_p0``, a channel of about 100 um for the AXI pins, ``u_sram_p1``, ``u_sram_r1``.
+- South row, flush with the bottom edge, orientation MX (pins up): ``u_sram_sa0``, ``u_sram_sa1``, a channel of about 60 um for clock, reset and scan pins, ``u_sram_sb0``, ``u_sram_sb1``.
+- The north row needs 4 x 416.64 + 100 + 2 x 40 = 1,847 um of core width.
+- The logic band between the rows holds the decoder-dependent chain against the east edge, prefetch, memory control and the group registers in the middle, the sample writer to the west, and the AXI registers and parameter write-back under the north channel.
+
+The power grid uses Metal1 rails and TopMetal1 vertical straps over the whole core, which are the block's supply pins. Metal5 horizontal straps cross the macros and join their Metal4 supply pins. Signals route on Metal1 to Metal5, and TopMetal2 belongs to the chip.
+
+ECO provision
+-------------
+
+The ECO adds an 8-bit threshold in CTRL[31:24]. When a tone's posterior exceeds it, the background variance write keeps the old value vb instead of vb'. The base revision already carries vb, vb' and p into the write-back stage next to the parameter macros, and reads CTRL[31:24] as 255, the value that never holds.
