@@ -206,7 +206,7 @@ Register accesses are 32 bits wide and WSTRB selects the bytes written. Offsets 
      - [23:0]
      - RW
      - 0x000400
-     - background variance written to every tone at the initialisation after rst_n
+     - background variance written to every tone at the initialisation after rst_n. A write is clamped to [16, 2^24 - 1].
    * - 0x0014
      - CONFIG
      - [7:0] groups, [15:8] group_size
@@ -233,7 +233,7 @@ Memory window
 
 Offsets 0x8000 to 0xBFFF reach the eight macros. Bits [13:11] select the macro (0 sa0, 1 sa1, 2 sb0, 3 sb1, 4 r0, 5 r1, 6 p0, 7 p1) and bits [10:2] the word. WSTRB selects the bytes written. Words 448 to 511 exist in each macro but the block does not use them. Offsets from 0xC000 up answer DECERR.
 
-A window access waits for a cycle in which the datapath leaves that macro free, and answers OKAY. The longest wait is one final pass on a parameter macro. While the clk domain is in reset or initialising, a window access answers SLVERR at once, reads return 0, and writes are dropped. An access still waiting when ``rst_n`` is asserted answers SLVERR.
+A window access waits for a cycle in which the datapath leaves that macro free, and answers OKAY. Software that writes a parameter word keeps vb in [16, 2^24 - 1], because a zero would give the reciprocal no input. The longest wait is one final pass on a parameter macro. While the clk domain is in reset or initialising, a window access answers SLVERR at once, reads return 0, and writes are dropped. An access still waiting when ``rst_n`` is asserted answers SLVERR.
 
 Group parameter writes go to the clk domain in the same way. They wait while the parameter update runs and then apply, so the written value is the one that stays.
 

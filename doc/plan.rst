@@ -136,7 +136,7 @@ For tone n in group g the prefetch reads the background variance ``vb`` (24 bits
   - ``LNE[e] = round(16 ln(2) (e - 4))``
   - ``LNF[j] = round(16 ln(2) log2(1 + (j + 0.5) / 64))``
 
-  so a is ln(prior odds) - ln(1 + rho) in units of 1/16 nat.
+  so a is ln(prior odds) - ln(1 + rho) in units of 1/16 nat. a lies in [-233, 56] (9 bits signed), and a + rb in [-233, 1079] before the clamp.
 
 The prefetch hands the datapath rho, a, bm, be, vb and q with each tone's sample.
 

@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed by readers who had no part in writing it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second reading of the plan followed later and gave the cases R2-1 to R2-5. Each row below gives the failing case, its severity, the fix that the plan now carries (or the reason for none) and the test or run that covers it. A test named here is a run of the top-level testbench (tb/README.rst) or of the reference model's tests (model/tests), or a flow script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-1
+     - With 8-bit posteriors a clean group's posterior sum reaches exactly zero within some tens of symbols. The update then sets vx, both transitions and the prior to zero, b becomes zero and every later impulse goes undetected. An all-hit group loses its background count the same way.
+     - serious
+     - A quantity whose denominator is under its minimum keeps its old value. Probabilities are clamped to [1/256, 255/256], and vb and vx have floors of 16.
+     - model test of 200 clean symbols followed by impulses; bench run ``floors`` with a clean group and an all-hit group preset near the floors
+   * - DR-2
+     - Accumulating p r gives the mean of r under impulse, vb plus the excess, which the plan then added to vb again. At p = 1 the scale came out 1/3 where 1/2 is right.
+     - serious
+     - Accumulate the signed excess p (r - vb), and form vb + p vx.
+     - model test of the estimate on a known mixture; every bench run compares against the model
+   * - DR-3
+     - axi_clk rises on every other clk edge, so a one-cycle event from clk is missed in one phase. Half of the window replies and interrupt causes were lost, and a lost reply left RVALID low for good.
+     - serious
+     - Events from clk to axi_clk are held for exactly two clk cycles, or as a level until acknowledged.
+     - bench run ``axi``: window reads and both interrupt causes started in both clk phases, every event counted
+   * - DR-4
+     - The prefetch, running ahead in the final pass, read the next symbol's first tones before the swap and the update.
+     - serious
+     - The prefetch stops after the final pass's last tone and restarts after the swap and the update. ``dec_in_ready`` rises only when 16 tones' terms are queued.
+     - bench run ``workload``: every tone of each first pass against the model, first tone offered at the earliest cycle
+   * - DR-5
+     - After ``rst_n`` the empty bank A was the read bank, so symbol 0, written to B, was never read, and every later symbol used the previous one's samples.
+     - serious
+     - Both banks start empty, and a full bank becomes the read bank when the read bank holds no symbol or its final pass and update are done.
+     - bench reset run: ``rst_n`` alone in mid-traffic, then the first symbol against the model
+   * - DR-6
+     - A window read waited through the whole clk reset and initialisation, and after ``axi_rst_n`` alone a stale reply answered the first read.
+     - serious
+     - Window accesses answer SLVERR at once while the clk domain is in reset or initialising. A request is a level that ``axi_rst_n`` clears, and a reply to a fallen request is dropped.
+     - bench reset runs: window access during ``rst_n`` and the initialisation; ``axi_rst_n`` during a waiting read, then an access in the first cycle after release
+   * - DR-7
+     - Clock nets are held to a fanout of 8, and the tree builder fills leaves to 8, so the ECO's new flops would need a new leaf buffer and change the frozen tree.
+     - serious
+     - The base tree leaves at least 8 free sink slots on axi_clk leaves beside the control register and 2 on clk leaves beside the write-back.
+     - free-slot count in the clock-tree report; the ECO's frozen clock-tree check
+   * - DR-8
+     - A figure of four passes left out the swap, the refill and the update, so it passed while a symbol needed more than 4,608 cycles.
+     - minor
+     - symbol_cycles, from one symbol's first pass-1 input handshake to the next symbol's under saturated input, with a limit of 4,608.
+     - bench run ``workload``, FIGURE symbol_cycles
+   * - DR-9
+     - Port delays were planned for one mode only, while scan_out is driven in func and the functional outputs toggle in shift.
+     - minor
+     - Every port has a delay in both modes.
+     - early sign-off in CI, sdc and constrained checks in both modes
+   * - DR-10
+     - The area estimate took 32,000 cells where the plan's own model gave 33,000, which is 53.1% on the planned core.
+     - minor
+     - 742,000 um2 of cells, about 2.65 mm2 of core.
+     - utilization at the floorplan from the floorplan check script
+   * - DR-11
+     - A 1.6:1 core with equal margins gives a die of 1.591:1, and the requirement fixes the outline.
+     - minor
+     - The die is 1.6:1, with x margins 1.6 times the y margins.
+     - floorplan check script in CI (die ratio)
+   * - DR-12
+     - A fallback with turned macros put their Metal4 supply stripes parallel to the Metal5 straps and covered the west pins.
+     - minor
+     - No fallback. A core narrower than 1,847 um sends the floorplan back to review.
+     - floorplan check script in CI (macro orientation, pin sides)
+   * - DR-13
+     - Stage 8 put two squares and the gain product in series, about 9 ns at the slow corner.
+     - minor
+     - Residual power takes stages 8 and 9, 18 stages and 17 cycles in all.
+     - placed timing at the slow corner; FIGURE latency_cycles
+   * - DR-14
+     - The quiet-line plan left axi_clk ungated.
+     - minor
+     - The AXI registers sit behind enable-driven gates.
+     - idle-ratio script on the workload's quiet window
+   * - R2-1
+     - An asynchronous reset of one domain cleared a flip-flop that the other, live domain samples at an arbitrary time, for example a window request seen by some memory-control flip-flops and not by others.
+     - serious
+     - Each reset passes both edges through two flip-flops of its own domain, so a cleared flip-flop changes only at its clock edge and the timer covers its paths into the other domain.
+     - bench reset runs with each reset alone during window traffic; timing of the clear paths in sign-off
+   * - R2-2
+     - The clocks arrive on separate ports, and the constraints assumed aligned edges, so a chip-level skew of 200 ps between them broke hold on the crossing.
+     - serious
+     - The chip delivers the two clock ports within 150 ps (integration notes), and the constraints add 150 ps to the uncertainty between the clocks in both directions, setup and hold.
+     - sign-off timing in func at both corners
+   * - R2-3
+     - With vx at its floor and vb large, b was so small that a residual of 100 vb left the posterior at the prior, and the group never recovered.
+     - serious
+     - The ratio rho has a lower bound of 8, so the impulse state is always at least eight times the background.
+     - model test of a decayed group; bench run ``floors``
+   * - R2-4
+     - The plan fixed neither the amplitude grid nor the LLR positions for constellations below 1024-QAM, so a QPSK tone came out far from its point.
+     - serious
+     - One grid for every order (QPSK at ±16, 16-QAM at ±8 and ±24), used LLRs at the outermost levels, unused ones zero.
+     - the workload mixes QPSK to 1024-QAM tones and compares against the model
+   * - R2-5
+     - Base software writes zeros to the reserved control bits, and an ECO threshold of zero would then hold the background of every tone with a nonzero posterior.
+     - serious
+     - The threshold resets to 255, which never holds. The base reads CTRL[31:24] as 255, and software preserves the bits by read-modify-write.
+     - bench run ``axi`` (reserved bits); the ECO's bench
