@@ -112,7 +112,7 @@ The decoder sends tones 0 to 895 in order, four passes per symbol, 3,584 transfe
 Registers
 ---------
 
-Register accesses are 32 bits wide and WSTRB selects the bytes written. Offsets below 0x8000 that the table does not name read as 0 and answer DECERR, and so do writes to them. A read-only field ignores writes.
+Register accesses are 32 bits wide and WSTRB selects the bytes written. Offsets below 0x8000 that the table does not name, including any offset with bits [1:0] set, read as 0 and answer DECERR, and so do writes to them. A read-only field ignores writes.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +182,7 @@ Register accesses are 32 bits wide and WSTRB selects the bytes written. Offsets 
      - [6] update_busy
      - RO
      - 0
-     - group parameter update running
+     - a group parameter update running
    * -
      -
      - [31:16] symbols
@@ -231,11 +231,11 @@ GROUP_VX and GROUP_PROB exist for g = 0 to NUM_GROUPS - 1. A write of t01 or t11
 Memory window
 -------------
 
-Offsets 0x8000 to 0xBFFF reach the eight macros. Bits [13:11] select the macro (0 sa0, 1 sa1, 2 sb0, 3 sb1, 4 r0, 5 r1, 6 p0, 7 p1) and bits [10:2] the word. WSTRB selects the bytes written. Words 448 to 511 exist in each macro but the block does not use them. Offsets from 0xC000 up answer DECERR.
+Offsets 0x8000 to 0xBFFF reach the eight macros. Bits [13:11] select the macro (0 sa0, 1 sa1, 2 sb0, 3 sb1, 4 r0, 5 r1, 6 p0, 7 p1) and bits [10:2] the word. Bits [1:0] are ignored, and WSTRB selects the bytes written. Words 448 to 511 exist in each macro but the block does not use them. Offsets from 0xC000 up answer DECERR.
 
 A window access waits for a cycle in which the datapath leaves that macro free, and answers OKAY. Software that writes a parameter word keeps vb in [16, 2^24 - 1], because a zero would give the reciprocal no input. The longest wait is one final pass on a parameter macro. While the clk domain is in reset or initialising, a window access answers SLVERR at once, reads return 0, and writes are dropped. An access still waiting when ``rst_n`` is asserted answers SLVERR.
 
-Group parameter writes go to the clk domain in the same way. They wait while the parameter update runs and then apply, so the written value is the one that stays.
+Group parameter reads and writes go to the clk domain in the same way. While the clk domain is in reset or initialising they answer SLVERR at once. A group is updated in the final pass as soon as its last tone has been written. An access to that group waits while its update runs, so a read returns the value after the update, and a write applies after it and stays.
 
 Requests that meet
 ------------------
@@ -258,7 +258,7 @@ Requests that meet
    * - group parameter write and the parameter update
      - the write waits for the update to finish and then applies
    * - group parameter read during the parameter update
-     - returns the group's value either before or after its update
+     - waits, and returns the group's value after its update
    * - IRQ_STATUS clear and a new event of the same cause in one cycle
      - the bit stays set
    * - write to CTRL[31:24]

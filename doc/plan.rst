@@ -149,7 +149,7 @@ In the final pass, for each tone in order, with ``d = r - vb`` (signed 25 bits):
 - the parameter macro word becomes ``{p, vb'}``
 - the group accumulators add ``SP += p``, ``SX += (p d) >> 8``, ``N1 += q``, ``N11 += (q p) >> 8`` and ``N01 += ((256 - q) p) >> 8``
 
-The accumulators start at zero with each final pass. ``N0 = 256 n_g - N1``, where n_g is the number of tones in the group. After the last tone of the final pass has been written, each group is updated in turn. For each quotient ``(y, e) = RECIP(denominator)``:
+One set of accumulators serves the group whose tones are passing, and it starts at zero with each group of the final pass. ``N0 = 256 n_g - N1``, where n_g is the number of tones in the group. A group is updated as soon as its last tone of the final pass has been written. The prefetch has then read every tone of that group for the symbol, so the new values are first used in the next symbol. For each quotient ``(y, e) = RECIP(denominator)``:
 
 - impulse variance, where ``SP >= 256``: ``vx = clamp((min(max(SX, 0), 2^30 - 1) y) >> (8 + e), 16, 2^24 - 1)``
 - impulse persistence, where ``N1 >= 256``: ``t11 = clamp((N11 y) >> (8 + e), 1, 255)`` with the reciprocal of N1
@@ -213,8 +213,9 @@ Sequencing
 - ``dec_in_ready`` rises for the first tone of a symbol only when the prefetch queue holds 16 tones' terms.
 - Each symbol has exactly four passes. The sequencer counts decoder input handshakes, and the 3,584th handshake of a symbol ends its final pass.
 - ``rst_n`` restarts the equalizer and decoder streams at tone 0 of pass 1 with both banks empty.
+- ``dec_out_ready`` reaches only the output register and the two-entry skid buffer. The stage clock gates and ``dec_in_ready`` follow the skid state through registers.
 
-Without back-pressure, one symbol from its first pass-1 input handshake to the next symbol's takes about 4 x 896 cycles of passes, 17 cycles of drain, 4 x NUM_GROUPS cycles of update plus the pipeline, the swap and about 20 cycles of prefetch refill, about 3,750 cycles against the 4,608 allowed.
+Without back-pressure, one symbol from its first pass-1 input handshake to the next symbol's takes about 4 x 896 cycles of passes, 17 cycles of drain, the last group's update of about 12 cycles, the swap and about 35 cycles of prefetch refill up to ``dec_in_ready``, about 3,650 cycles against the 4,608 allowed.
 
 Memories
 --------
