@@ -50,7 +50,7 @@ Ports
      - 8, 8
      - clk / axi_clk
      - south
-     - scan chains, 0 in functional mode
+     - scan chains. scan_out carries the last flip-flop of each chain, so it also toggles in functional mode, where its value is not specified
    * - ``eq_valid``, ``eq_data``
      - in
      - 1, 32

@@ -1,4 +1,4 @@
-// Background variance write-back, group accumulators and the per-symbol group parameter update.
+// Background variance write-back, group accumulators and the group parameter update.
 module ine_em_updater #(
   parameter int NUM_GROUPS = 28
 ) (
@@ -41,14 +41,13 @@ module ine_em_updater #(
   output logic                     grp_write_ack
 );
 
-  localparam int TONES        = 896;
-  localparam int GROUP_SIZE   = (TONES + NUM_GROUPS - 1) / NUM_GROUPS;
-  localparam int LAST_SIZE    = TONES - (NUM_GROUPS - 1) * GROUP_SIZE;
-  localparam int GROUP_BITS   = $clog2(NUM_GROUPS);
-  localparam int COUNT_WIDTH  = $clog2(GROUP_SIZE * 255 + 1);   // SP, N1, N11, N01
-  localparam int EXCESS_WIDTH = 25 + $clog2(GROUP_SIZE);        // SX, signed
-  localparam int NUM_WIDTH    = (EXCESS_WIDTH - 1 < 30) ? EXCESS_WIDTH - 1 : 30;
-  localparam int SUM_WIDTH    = 4 * COUNT_WIDTH + EXCESS_WIDTH;
+  localparam int TONES         = 896;
+  localparam int GROUP_SIZE    = (TONES + NUM_GROUPS - 1) / NUM_GROUPS;
+  localparam int LAST_SIZE     = TONES - (NUM_GROUPS - 1) * GROUP_SIZE;
+  localparam int GROUP_BITS    = $clog2(NUM_GROUPS);
+  localparam int COUNT_WIDTH   = $clog2(GROUP_SIZE * 255 + 1);   // SP, N1, N11, N01
+  localparam int EXCESS_WIDTH  = 25 + $clog2(GROUP_SIZE);        // SX, signed
+  localparam int NUM_WIDTH     = (EXCESS_WIDTH - 1 < 30) ? EXCESS_WIDTH - 1 : 30;
   localparam int PRODUCT_WIDTH = NUM_WIDTH + 16;
 
   localparam logic [23:0] VX_RESET    = 24'h010000;
@@ -63,7 +62,8 @@ module ine_em_updater #(
 
   logic unit_clk;
   logic writeback_clk;
-  logic sums_clk;
+  logic staging_clk;
+  logic update_clk;
 
   // write-back pipeline
   logic                           s1_valid;
@@ -80,102 +80,84 @@ module ine_em_updater #(
   logic [23:0]                    s2_vb;
   logic                           s2_first;
   logic                           s2_last;
+  logic                           s2_end;              // tone 895
   logic signed [24:0]             s2_excess;
   logic signed [32:0]             s2_excess_product;   // p d
   logic [7:0]                     s2_persist_term;     // (q p) >> 8
   logic [7:0]                     s2_onset_term;       // ((256 - q) p) >> 8
   logic signed [32:0]             excess_product;
   logic [15:0]                    persist_product;
-  logic [15:0]                    onset_product;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0]                    onset_product;       // low byte dropped
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic                           s3_valid;
   logic [9:0]                     s3_tone;
   logic [7:0]                     s3_p;
   logic [23:0]                    s3_vb;
-  logic signed [33:0]             s3_step;             // (256 - p) d
+  logic signed [26:0]             s3_step;             // ((256 - p) d) >> (8 + mu_shift)
 
   logic                           s4_valid;
   logic [9:0]                     s4_tone;
   logic [7:0]                     s4_p;
-  logic [23:0]                    s4_vb;               // kept beside vb' for the ECO
   logic [23:0]                    s4_vb_new;
 
   logic [$clog2(GROUP_SIZE)-1:0]  tone_in_group;
   logic                           group_first;
   logic                           group_last;
+  logic                           tone_end;
 
   logic signed [26:0]             vb_sum;
   logic [23:0]                    vb_new;
 
-  // accumulators
+  // accumulators of the passing group
   logic [COUNT_WIDTH-1:0]         acc_sp;
   logic [COUNT_WIDTH-1:0]         acc_n1;
   logic [COUNT_WIDTH-1:0]         acc_n11;
   logic [COUNT_WIDTH-1:0]         acc_n01;
   logic signed [EXCESS_WIDTH-1:0] acc_sx;
+  logic [GROUP_BITS-1:0]          acc_group;
   logic [COUNT_WIDTH-1:0]         next_sp;
   logic [COUNT_WIDTH-1:0]         next_n1;
   logic [COUNT_WIDTH-1:0]         next_n11;
   logic [COUNT_WIDTH-1:0]         next_n01;
   logic signed [EXCESS_WIDTH-1:0] next_sx;
+  logic [NUM_WIDTH-1:0]           excess_clipped;
+  logic                           handoff;
 
-  // group sums, oldest group at entry 0
-  logic [SUM_WIDTH-1:0]           sums [NUM_GROUPS];
-  logic                           sums_push;
-  logic                           sums_pop;
-  logic [COUNT_WIDTH-1:0]         head_sp;
-  logic [COUNT_WIDTH-1:0]         head_n1;
-  logic [COUNT_WIDTH-1:0]         head_n11;
-  logic [COUNT_WIDTH-1:0]         head_n01;
-  logic signed [EXCESS_WIDTH-1:0] head_sx;
+  // staged sums of the group being updated
+  logic [COUNT_WIDTH-1:0]         staged_sp;
+  logic [COUNT_WIDTH-1:0]         staged_n1;
+  logic [COUNT_WIDTH-1:0]         staged_n11;
+  logic [COUNT_WIDTH-1:0]         staged_n01;
+  logic [NUM_WIDTH-1:0]           staged_excess;
+  logic [GROUP_BITS-1:0]          staged_group;
+  logic                           staged_last_group;
+  logic [23:0]                    staged_tones;
+  logic [23:0]                    staged_n0;
+  logic                           vx_ok;
+  logic                           t11_ok;
+  logic                           t01_ok;
 
-  // update issue
-  logic                           update_start;
-  logic                           issue_active;
-  logic [GROUP_BITS-1:0]          issue_group;
+  // update pipeline
+  logic [2:0]                     update_step;
   logic [1:0]                     issue_quantity;
-  logic                           issue_last_group;
-  logic [23:0]                    group_tones;
+  logic [1:0]                     product_quantity;
+  logic [1:0]                     result_quantity;
+  logic                           update_write;
   logic [23:0]                    denominator;
   logic                           denominator_ok;
-  logic [NUM_WIDTH-1:0]           numerator;
-  logic [NUM_WIDTH-1:0]           excess_clipped;
   logic [23:0]                    recip_value;
   logic [15:0]                    recip_mantissa;
   logic [4:0]                     recip_exponent;
-
-  // update pipeline: three reciprocal stages, product, result
-  logic [2:0]                     u_valid;
-  logic [NUM_WIDTH-1:0]           u_numerator [3];
-  logic [1:0]                     u_quantity  [3];
-  logic [2:0]                     u_ok;
-  logic [GROUP_BITS-1:0]          u_group     [3];
-  logic [2:0]                     u_final;
-
-  logic                           m_valid;
+  logic [NUM_WIDTH-1:0]           numerator;
   logic [PRODUCT_WIDTH-1:0]       m_product;
   logic [5:0]                     m_shift;
-  logic [1:0]                     m_quantity;
-  logic                           m_ok;
-  logic [GROUP_BITS-1:0]          m_group;
-  logic                           m_final;
-
   logic [PRODUCT_WIDTH-1:0]       quotient;
   logic [23:0]                    quotient_clamped;
-
-  logic                           r_valid;
-  logic [23:0]                    r_value;
-  logic [1:0]                     r_quantity;
-  logic                           r_ok;
-  logic [GROUP_BITS-1:0]          r_group;
-  logic                           r_final;
-
-  logic [23:0]                    staged_vx;
-  logic [7:0]                     staged_t11;
-  logic [7:0]                     staged_t01;
-  logic                           staged_vx_ok;
-  logic                           staged_t11_ok;
-  logic                           staged_t01_ok;
+  logic [23:0]                    result_vx;
+  logic [7:0]                     result_t11;
+  logic [7:0]                     result_t01;
 
   // group registers
   logic [23:0]                    bank_vx    [NUM_GROUPS];
@@ -188,7 +170,6 @@ module ine_em_updater #(
   logic [7:0]                     current_t11;
   logic [7:0]                     current_prior;
   logic                           bank_write;
-  logic                           update_write;
   logic [23:0]                    bus_vx;
   logic [7:0]                     bus_t01;
   logic [7:0]                     bus_t11;
@@ -220,11 +201,18 @@ module ine_em_updater #(
     .gated_clk   (writeback_clk)
   );
 
-  ine_clock_gate u_sums_gate (
+  ine_clock_gate u_staging_gate (
     .clk         (unit_clk),
-    .enable      (sums_push | sums_pop),
+    .enable      (handoff),
     .test_enable (scan_en),
-    .gated_clk   (sums_clk)
+    .gated_clk   (staging_clk)
+  );
+
+  ine_clock_gate u_update_gate (
+    .clk         (unit_clk),
+    .enable      (update_busy),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
   );
 
   // RESIDUAL WRITE
@@ -266,9 +254,9 @@ module ine_em_updater #(
   assign persist_product = s1_q * s1_p;
   assign onset_product   = {s1_p, 8'd0} - persist_product;
 
+  assign tone_end    = (s1_tone == 10'(TONES - 1));
   assign group_first = (tone_in_group == '0);
-  assign group_last  = (tone_in_group == ($clog2(GROUP_SIZE))'(GROUP_SIZE - 1))
-                     | (s1_tone == 10'(TONES - 1));
+  assign group_last  = (tone_in_group == ($clog2(GROUP_SIZE))'(GROUP_SIZE - 1)) | tone_end;
 
   always_ff @(posedge writeback_clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -280,6 +268,7 @@ module ine_em_updater #(
       s2_vb             <= '0;
       s2_first          <= 1'b0;
       s2_last           <= 1'b0;
+      s2_end            <= 1'b0;
       s2_excess         <= '0;
       s2_excess_product <= '0;
       s2_persist_term   <= '0;
@@ -294,6 +283,7 @@ module ine_em_updater #(
       s2_vb             <= s1_vb;
       s2_first          <= group_first;
       s2_last           <= group_last;
+      s2_end            <= tone_end;
       s2_excess         <= s1_excess;
       s2_excess_product <= excess_product;
       s2_persist_term   <= persist_product[15:8];
@@ -314,12 +304,14 @@ module ine_em_updater #(
       s3_tone  <= s2_tone;
       s3_p     <= s2_p;
       s3_vb    <= s2_vb;
-      s3_step  <= ($signed({s2_excess, 8'd0}) - 34'(s2_excess_product));
+      s3_step  <= 27'(($signed({s2_excess, 8'd0}) - 34'(s2_excess_product)) >>> (5'd8 + {1'b0, ctrl_mu_shift}));
     end
   end
 
   // STAGE 4: NEW BACKGROUND VARIANCE
-  assign vb_sum = $signed({3'b000, s3_vb}) + 27'(s3_step >>> (5'd8 + {1'b0, ctrl_mu_shift}));
+  // The old value s3_vb and the new one stand side by side here, where the
+  // threshold of the next revision selects between them.
+  assign vb_sum = $signed({3'b000, s3_vb}) + s3_step;
 
   always_comb begin
     if (vb_sum < 27'sd16)
@@ -335,13 +327,11 @@ module ine_em_updater #(
       s4_valid  <= 1'b0;
       s4_tone   <= '0;
       s4_p      <= '0;
-      s4_vb     <= '0;
       s4_vb_new <= '0;
     end else begin
       s4_valid  <= s3_valid;
       s4_tone   <= s3_tone;
       s4_p      <= s3_p;
-      s4_vb     <= s3_vb;
       s4_vb_new <= vb_new;
     end
   end
@@ -360,11 +350,11 @@ module ine_em_updater #(
   end
 
   // ACCUMULATORS
-  assign next_sp     = (s2_first ? '0 : acc_sp) + COUNT_WIDTH'(s2_p);
-  assign next_n1     = (s2_first ? '0 : acc_n1) + COUNT_WIDTH'(s2_q);
-  assign next_n11    = (s2_first ? '0 : acc_n11) + COUNT_WIDTH'(s2_persist_term);
-  assign next_n01    = (s2_first ? '0 : acc_n01) + COUNT_WIDTH'(s2_onset_term);
-  assign next_sx     = (s2_first ? '0 : acc_sx) + EXCESS_WIDTH'($signed(s2_excess_product[32:8]));
+  assign next_sp  = (s2_first ? '0 : acc_sp) + COUNT_WIDTH'(s2_p);
+  assign next_n1  = (s2_first ? '0 : acc_n1) + COUNT_WIDTH'(s2_q);
+  assign next_n11 = (s2_first ? '0 : acc_n11) + COUNT_WIDTH'(s2_persist_term);
+  assign next_n01 = (s2_first ? '0 : acc_n01) + COUNT_WIDTH'(s2_onset_term);
+  assign next_sx  = (s2_first ? '0 : acc_sx) + EXCESS_WIDTH'($signed(s2_excess_product[32:8]));
 
   always_ff @(posedge writeback_clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -382,149 +372,126 @@ module ine_em_updater #(
     end
   end
 
-  // GROUP SUMS
-  // A group's sums enter at the tail when its last tone is accumulated, and
-  // the update takes them from the head, so no group multiplexer is needed.
-  assign sums_push = s2_valid & s2_last;
-  assign sums_pop  = issue_active & (issue_quantity == QUANTITY_PRIOR);
+  // STAGING
+  // The group's sums move to the staging register with its last tone, so the
+  // accumulators are free for the next group in the following cycle.
+  assign handoff = s2_valid & s2_last;
 
-  always_ff @(posedge sums_clk or negedge reset_n) begin
+  always_comb begin
+    if (next_sx < 0)
+      excess_clipped = '0;
+    else if (EXCESS_WIDTH - 1 > NUM_WIDTH && next_sx > $signed({{(EXCESS_WIDTH - NUM_WIDTH){1'b0}}, {NUM_WIDTH{1'b1}}}))
+      excess_clipped = '1;
+    else
+      excess_clipped = NUM_WIDTH'(next_sx);
+  end
+
+  always_ff @(posedge writeback_clk or negedge reset_n) begin
+    if (!reset_n)
+      acc_group <= '0;
+    else if (handoff)
+      acc_group <= s2_end ? '0 : acc_group + 1'b1;
+  end
+
+  always_ff @(posedge staging_clk or negedge reset_n) begin
     if (!reset_n) begin
-      for (int g = 0; g < NUM_GROUPS; g++)
-        sums[g] <= '0;
+      staged_sp     <= '0;
+      staged_n1     <= '0;
+      staged_n11    <= '0;
+      staged_n01    <= '0;
+      staged_excess <= '0;
+      staged_group  <= '0;
     end else begin
-      for (int g = 0; g < NUM_GROUPS - 1; g++)
-        sums[g] <= sums[g + 1];
-      sums[NUM_GROUPS - 1] <= {next_sp, next_n1, next_n11, next_n01, next_sx};
+      staged_sp     <= next_sp;
+      staged_n1     <= next_n1;
+      staged_n11    <= next_n11;
+      staged_n01    <= next_n01;
+      staged_excess <= excess_clipped;
+      staged_group  <= acc_group;
     end
   end
 
-  assign {head_sp, head_n1, head_n11, head_n01, head_sx} = sums[0];
+  assign staged_last_group = (staged_group == GROUP_BITS'(NUM_GROUPS - 1));
+  assign staged_tones      = staged_last_group ? 24'(LAST_SIZE) : 24'(GROUP_SIZE);
+  assign staged_n0         = (staged_tones << 8) - 24'(staged_n1);
 
-  // UPDATE ISSUE
-  // One quantity a cycle into the reciprocal: vx over SP, t11 over N1, t01
-  // over N0 and the prior over the group's tone count.
-  assign update_start     = s2_valid & (s2_tone == 10'(TONES - 1));
-  assign issue_last_group = (issue_group == GROUP_BITS'(NUM_GROUPS - 1));
-  assign group_tones      = issue_last_group ? 24'(LAST_SIZE) : 24'(GROUP_SIZE);
+  // A quantity whose denominator is under 256 keeps its old value.
+  assign vx_ok  = (staged_sp >= COUNT_WIDTH'(256));
+  assign t11_ok = (staged_n1 >= COUNT_WIDTH'(256));
+  assign t01_ok = (staged_n0 >= 24'd256);
 
-  always_comb begin
-    if (head_sx < 0)
-      excess_clipped = '0;
-    else if (EXCESS_WIDTH - 1 > NUM_WIDTH && head_sx > $signed({{(EXCESS_WIDTH - NUM_WIDTH){1'b0}}, {NUM_WIDTH{1'b1}}}))
-      excess_clipped = '1;
-    else
-      excess_clipped = NUM_WIDTH'(head_sx);
-  end
-
-  always_comb begin
-    case (issue_quantity)
-      QUANTITY_VX: begin
-        denominator = 24'(head_sp);
-        numerator   = excess_clipped;
-      end
-      QUANTITY_T11: begin
-        denominator = 24'(head_n1);
-        numerator   = NUM_WIDTH'(head_n11);
-      end
-      QUANTITY_T01: begin
-        denominator = (group_tones << 8) - 24'(head_n1);
-        numerator   = NUM_WIDTH'(head_n01);
-      end
-      default: begin
-        denominator = group_tones;
-        numerator   = NUM_WIDTH'(head_sp);
-      end
-    endcase
-  end
-
-  // A denominator under 256 keeps the old value. Bit 8 is forced then, so
-  // that the reciprocal never sees zero.
-  assign denominator_ok = (issue_quantity == QUANTITY_PRIOR) | (denominator >= 24'd256);
-  assign recip_value    = denominator | {15'd0, ~denominator_ok, 8'd0};
+  // UPDATE SEQUENCE
+  // Steps 0 to 3 issue vx over SP, t11 over N1, t01 over N0 and the prior
+  // over the tone count into the reciprocal. Each product follows three steps
+  // later and its quotient one step after that, so the prior's quotient and
+  // the write of all four values fall in step 7. The step count runs only
+  // while busy, so it is back at 0 after every write.
+  assign issue_quantity   = update_step[1:0];
+  assign product_quantity = update_step[1:0] + 2'd1;
+  assign result_quantity  = update_step[1:0];
+  assign update_write     = update_busy & (update_step == 3'd7);
 
   always_ff @(posedge unit_clk or negedge reset_n) begin
     if (!reset_n) begin
-      update_busy    <= 1'b0;
-      update_done    <= 1'b0;
-      issue_active   <= 1'b0;
-      issue_group    <= '0;
-      issue_quantity <= '0;
+      update_busy <= 1'b0;
+      update_done <= 1'b0;
     end else begin
-      update_done <= r_valid & r_final;
-      if (update_start)
+      update_done <= update_write & staged_last_group;
+      if (handoff)
         update_busy <= 1'b1;
-      else if (r_valid & r_final)
+      else if (update_write)
         update_busy <= 1'b0;
-
-      if (update_start) begin
-        issue_active   <= 1'b1;
-        issue_group    <= '0;
-        issue_quantity <= QUANTITY_VX;
-      end else if (issue_active) begin
-        issue_quantity <= issue_quantity + 2'd1;
-        if (issue_quantity == QUANTITY_PRIOR) begin
-          issue_group <= issue_group + 1'b1;
-          if (issue_last_group)
-            issue_active <= 1'b0;
-        end
-      end
     end
   end
 
+  always_ff @(posedge update_clk or negedge reset_n) begin
+    if (!reset_n)
+      update_step <= '0;
+    else
+      update_step <= update_step + 3'd1;
+  end
+
   // RECIPROCAL
+  always_comb begin
+    case (issue_quantity)
+      QUANTITY_VX:  denominator = 24'(staged_sp);
+      QUANTITY_T11: denominator = 24'(staged_n1);
+      QUANTITY_T01: denominator = staged_n0;
+      default:      denominator = staged_tones;
+    endcase
+  end
+
+  // Bit 8 is forced on a denominator under 256, whose quotient is not used,
+  // so that the reciprocal never sees zero.
+  assign denominator_ok = (issue_quantity == QUANTITY_PRIOR) | (denominator >= 24'd256);
+  assign recip_value    = denominator | {15'd0, ~denominator_ok, 8'd0};
+
   ine_recip u_recip (
-    .clk      (unit_clk),
+    .clk      (update_clk),
     .reset_n  (reset_n),
-    .advance  (update_busy),
+    .advance  (1'b1),
     .value    (recip_value),
     .mantissa (recip_mantissa),
     .exponent (recip_exponent)
   );
 
-  always_ff @(posedge unit_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      u_valid <= '0;
-      u_ok    <= '0;
-      u_final <= '0;
-      for (int i = 0; i < 3; i++) begin
-        u_numerator[i] <= '0;
-        u_quantity[i]  <= '0;
-        u_group[i]     <= '0;
-      end
-    end else begin
-      u_valid        <= {u_valid[1:0], issue_active};
-      u_ok           <= {u_ok[1:0], denominator_ok};
-      u_final        <= {u_final[1:0], issue_last_group & (issue_quantity == QUANTITY_PRIOR)};
-      u_numerator[0] <= numerator;
-      u_quantity[0]  <= issue_quantity;
-      u_group[0]     <= issue_group;
-      for (int i = 1; i < 3; i++) begin
-        u_numerator[i] <= u_numerator[i - 1];
-        u_quantity[i]  <= u_quantity[i - 1];
-        u_group[i]     <= u_group[i - 1];
-      end
-    end
+  // PRODUCT
+  always_comb begin
+    case (product_quantity)
+      QUANTITY_VX:  numerator = staged_excess;
+      QUANTITY_T11: numerator = NUM_WIDTH'(staged_n11);
+      QUANTITY_T01: numerator = NUM_WIDTH'(staged_n01);
+      default:      numerator = NUM_WIDTH'(staged_sp);
+    endcase
   end
 
-  // PRODUCT
-  always_ff @(posedge unit_clk or negedge reset_n) begin
+  always_ff @(posedge update_clk or negedge reset_n) begin
     if (!reset_n) begin
-      m_valid    <= 1'b0;
-      m_product  <= '0;
-      m_shift    <= '0;
-      m_quantity <= '0;
-      m_ok       <= 1'b0;
-      m_group    <= '0;
-      m_final    <= 1'b0;
+      m_product <= '0;
+      m_shift   <= '0;
     end else begin
-      m_valid    <= u_valid[2];
-      m_product  <= u_numerator[2] * recip_mantissa;
-      m_shift    <= {1'b0, recip_exponent} + ((u_quantity[2] == QUANTITY_PRIOR) ? 6'd16 : 6'd8);
-      m_quantity <= u_quantity[2];
-      m_ok       <= u_ok[2];
-      m_group    <= u_group[2];
-      m_final    <= u_final[2];
+      m_product <= numerator * recip_mantissa;
+      m_shift   <= {1'b0, recip_exponent} + ((product_quantity == QUANTITY_PRIOR) ? 6'd16 : 6'd8);
     end
   end
 
@@ -532,7 +499,7 @@ module ine_em_updater #(
   assign quotient = m_product >> m_shift;
 
   always_comb begin
-    if (m_quantity == QUANTITY_VX) begin
+    if (result_quantity == QUANTITY_VX) begin
       if (quotient < PRODUCT_WIDTH'(16))
         quotient_clamped = 24'd16;
       else if (quotient > PRODUCT_WIDTH'(24'hffffff))
@@ -549,60 +516,34 @@ module ine_em_updater #(
     end
   end
 
-  always_ff @(posedge unit_clk or negedge reset_n) begin
+  // RESULTS
+  // vx, t11 and t01 wait here for the prior, so that all four reach the
+  // group's registers in one cycle and a read never sees half an update.
+  always_ff @(posedge update_clk or negedge reset_n) begin
     if (!reset_n) begin
-      r_valid    <= 1'b0;
-      r_value    <= '0;
-      r_quantity <= '0;
-      r_ok       <= 1'b0;
-      r_group    <= '0;
-      r_final    <= 1'b0;
-    end else begin
-      r_valid    <= m_valid;
-      r_value    <= quotient_clamped;
-      r_quantity <= m_quantity;
-      r_ok       <= m_ok;
-      r_group    <= m_group;
-      r_final    <= m_final;
-    end
-  end
-
-  // STAGING
-  // A group's four results are written together with its prior, so a
-  // register read never sees half an update.
-  always_ff @(posedge unit_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      staged_vx     <= '0;
-      staged_t11    <= '0;
-      staged_t01    <= '0;
-      staged_vx_ok  <= 1'b0;
-      staged_t11_ok <= 1'b0;
-      staged_t01_ok <= 1'b0;
-    end else if (r_valid) begin
-      case (r_quantity)
-        QUANTITY_VX: begin
-          staged_vx    <= r_value;
-          staged_vx_ok <= r_ok;
-        end
-        QUANTITY_T11: begin
-          staged_t11    <= r_value[7:0];
-          staged_t11_ok <= r_ok;
-        end
-        QUANTITY_T01: begin
-          staged_t01    <= r_value[7:0];
-          staged_t01_ok <= r_ok;
-        end
+      result_vx  <= '0;
+      result_t11 <= '0;
+      result_t01 <= '0;
+    end else if (update_step[2]) begin
+      case (result_quantity)
+        QUANTITY_VX:  result_vx  <= quotient_clamped;
+        QUANTITY_T11: result_t11 <= quotient_clamped[7:0];
+        QUANTITY_T01: result_t01 <= quotient_clamped[7:0];
         default: ;
       endcase
     end
   end
 
   // REGISTER REQUESTS
-  // Requests wait while the update runs, and a waiting read goes first.
+  // A request to the group being updated waits until its update is written.
+  // Any request also gives way in the cycle of the update write, which takes
+  // the register bus, and a waiting read goes before a write.
   assign read_group  = GROUP_BITS'(grp_read_address[5:1]);
   assign write_group = GROUP_BITS'(grp_write_address[5:1]);
-  assign read_go     = grp_read_request & ~grp_read_ack & ~update_busy;
-  assign write_go    = grp_write_request & ~grp_write_ack & ~update_busy & ~read_go;
+  assign read_go     = grp_read_request & ~grp_read_ack & ~update_write
+                     & ~(update_busy & (read_group == staged_group));
+  assign write_go    = grp_write_request & ~grp_write_ack & ~update_write
+                     & ~(update_busy & (write_group == staged_group)) & ~read_go;
 
   always_ff @(posedge unit_clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -625,12 +566,11 @@ module ine_em_updater #(
   end
 
   // GROUP REGISTER WRITE
-  assign update_write = r_valid & (r_quantity == QUANTITY_PRIOR);
-  assign bank_write   = update_write | write_go;
+  assign bank_write = update_write | write_go;
 
   always_comb begin
-    if (update_busy)
-      bank_select = r_group;
+    if (update_write)
+      bank_select = staged_group;
     else if (read_go)
       bank_select = read_group;
     else
@@ -666,13 +606,13 @@ module ine_em_updater #(
     bus_t11   = current_t11;
     bus_prior = current_prior;
     if (update_write) begin
-      if (staged_vx_ok)
-        bus_vx = staged_vx;
-      if (staged_t11_ok)
-        bus_t11 = staged_t11;
-      if (staged_t01_ok)
-        bus_t01 = staged_t01;
-      bus_prior = r_value[7:0];
+      if (vx_ok)
+        bus_vx = result_vx;
+      if (t11_ok)
+        bus_t11 = result_t11;
+      if (t01_ok)
+        bus_t01 = result_t01;
+      bus_prior = quotient_clamped[7:0];
     end else if (!grp_write_address[0]) begin
       bus_vx = (merged_vx < 24'd16) ? 24'd16 : merged_vx;
     end else begin
