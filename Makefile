@@ -1,0 +1,115 @@
+TOP = coconut_ine
+FLOW_DIR ?= build/flow/main
+SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FUNC_SDC = constraints/$(TOP)_func.sdc
+SHIFT_SDC = constraints/$(TOP)_shift.sdc
+SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_ports.sdc
+
+export PLATFORM_DIR SRAM_DIR FLOW_DIR
+export FLOW_TOP = $(TOP)
+export FLOW_NETLIST = $(FLOW_DIR)/synth.v
+export FLOW_SDC = $(FUNC_SDC)
+export FLOW_SHIFT_SDC = $(SHIFT_SDC)
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+.PHONY: all synth place cts route gds views check-floorplan check-floorplan-bad clock-report clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+$(FLOW_DIR):
+	mkdir -p $@
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates: its
+# .inputs file holds their hashes and is rewritten only when one differs.
+define stamp
+$(FLOW_DIR)/$(1).inputs: $(2) FORCE | $(FLOW_DIR)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+
+COMMON = flow/settings.tcl flow/session.tcl $(SDC_FILES)
+
+# SYNTHESIS
+$(eval $(call stamp,synth,$(SOURCES) tools/synth.tcl $(SDC_FILES)))
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs
+	@test -n "$(SOURCES)" || { echo "no RTL sources (design.json)"; exit 1; }
+	mkdir -p $(FLOW_DIR)/stages
+	$(call synthesize,$(FLOW_DIR),$(TOP),$(FUNC_SDC),$(SOURCES))
+
+synth: $(FLOW_DIR)/synth.v
+
+# LAYOUT STAGES
+# stage NAME, SCRIPT, PREVIOUS OUTPUT
+define stage
+$(eval $(call stamp,$(1),$(3) $(2) $(COMMON) $(4)))
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
+	$$(call run_stage,$(2),$(FLOW_DIR)/$(1).log)
+endef
+
+$(eval $(call stage,2_1_floorplan,flow/floorplan.tcl,$(FLOW_DIR)/synth.v))
+$(eval $(call stage,2_2_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_1_floorplan.odb))
+$(eval $(call stage,2_3_power_grid,flow/power_grid.tcl,$(FLOW_DIR)/2_2_scan_swap.odb))
+$(eval $(call stage,2_4_pins,flow/pins.tcl,$(FLOW_DIR)/2_3_power_grid.odb))
+$(eval $(call stage,3_1_global_place,flow/global_place.tcl,$(FLOW_DIR)/2_4_pins.odb))
+$(eval $(call stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/3_1_global_place.odb))
+
+# Placement ends with the checks that CI holds it to: every endpoint
+# constrained, every constraint matching, macros legal and supplies joined.
+$(eval $(call stamp,3_3_place,$(FLOW_DIR)/3_2_scan_stitch.odb flow/place.tcl flow/place_checks.tcl $(COMMON)))
+$(FLOW_DIR)/3_3_place.odb: $(FLOW_DIR)/3_3_place.inputs
+	$(call run_stage,flow/place.tcl,$(FLOW_DIR)/3_3_place.log)
+	$(call run_stage,flow/place_checks.tcl,$(FLOW_DIR)/3_3_place_checks.log)
+	@grep -E "^(CHECK|PASS)" $(FLOW_DIR)/3_3_place_checks.log
+$(eval $(call stage,4_1_cts,flow/cts.tcl,$(FLOW_DIR)/3_3_place.odb,scripts/clock_report.tcl))
+$(eval $(call stage,5_1_global_route,flow/global_route.tcl,$(FLOW_DIR)/4_1_cts.odb))
+$(eval $(call stage,5_2_detail_route,flow/detail_route.tcl,$(FLOW_DIR)/5_1_global_route.odb,$(FLOW_POST_ROUTE_HOOK)))
+$(eval $(call stage,6_1_final,flow/final.tcl,$(FLOW_DIR)/5_2_detail_route.odb))
+
+place: $(FLOW_DIR)/3_3_place.odb
+cts: $(FLOW_DIR)/4_1_cts.odb
+route: $(FLOW_DIR)/5_2_detail_route.odb
+
+# GDS
+$(eval $(call stamp,gds,$(FLOW_DIR)/6_1_final.odb flow/merge_gds.py))
+$(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/gds.inputs
+	klayout -zz -r flow/merge_gds.py -rd def=$(FLOW_DIR)/$(TOP).def -rd out=$@ \
+	  -rd platform=$(PLATFORM_DIR) -rd sram=$(SRAM_DIR) > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+
+gds: $(FLOW_DIR)/$(TOP).gds
+
+# HAND-OFF VIEWS
+$(eval $(call stamp,views,$(FLOW_DIR)/6_1_final.odb flow/views.tcl $(COMMON)))
+$(FLOW_DIR)/views/$(TOP).lef: $(FLOW_DIR)/views.inputs
+	mkdir -p $(FLOW_DIR)/views
+	FLOW_CORNER=slow $(call run_stage,flow/views.tcl,$(FLOW_DIR)/views_slow.log)
+	FLOW_CORNER=fast $(call run_stage,flow/views.tcl,$(FLOW_DIR)/views_fast.log)
+
+views: $(FLOW_DIR)/views/$(TOP).lef
+
+# CHECKS
+check-floorplan: $(FLOW_DIR)/3_3_place.odb
+	FLOW_CHECK_DB=$(FLOW_DIR)/2_2_scan_swap.odb $(call run_stage,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log)
+	FLOW_CHECK_DB=$(FLOW_DIR)/3_3_place.odb $(call run_stage,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_placed.log)
+	@grep -hE "^(PASS|FAIL|CHECK)" $(FLOW_DIR)/check_floorplan.log $(FLOW_DIR)/check_placed.log
+
+# The check must refuse the bad case in tests/cases: this target passes only
+# when the check fails on it.
+check-floorplan-bad: $(FLOW_DIR)/3_3_place.odb
+	@if FLOW_CHECK_DB=$(FLOW_DIR)/3_3_place.odb FLOW_CHECK_CASE=tests/cases/floorplan_bad.tcl \
+	    $(call run_check,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan_bad.log); then \
+	  echo "the floorplan check passed the bad case"; exit 1; \
+	else grep -E "^FAIL" $(FLOW_DIR)/check_floorplan_bad.log; echo "bad case refused"; fi
+
+clock-report: $(FLOW_DIR)/4_1_cts.odb
+	FLOW_CHECK_STAGE=4_1_cts $(call run_stage,scripts/clock_report.tcl,$(FLOW_DIR)/clock_report.log)
+	@cat $(FLOW_DIR)/clock_report.txt
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
