@@ -17,7 +17,7 @@ export FLOW_SHIFT_SDC = $(SHIFT_SDC)
 
 include tools/tools.mk
 
-.PHONY: all synth place cts route gds views check-floorplan check-floorplan-bad clock-report clean-flow FORCE
+.PHONY: all synth place cts route gds views picture check-floorplan check-floorplan-bad clock-report clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -113,3 +113,10 @@ clock-report: $(FLOW_DIR)/4_1_cts.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# LAYOUT PICTURE
+# The README's picture, drawn from the final DEF.
+picture: $(FLOW_DIR)/$(TOP).gds
+	IMAGE_FILE=$(abspath doc/layout.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_image.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
