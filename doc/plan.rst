@@ -49,7 +49,7 @@ Units
    * - ``ine_sram_512x32``, ``ine_clock_gate``, ``ine_reset_sync``
      - wrappers for the macro, ``sg13g2_slgcp_1`` and the reset synchronizer
 
-The parameter ``NUM_GROUPS`` (default 28, range 16 to 32) sets the number of tone groups. Each group is a contiguous range of ``GROUP_SIZE = ceil(896 / NUM_GROUPS)`` tones, the last one shorter where the division is not exact. At 28 groups every group holds 32 tones.
+The parameter ``NUM_GROUPS`` (range 16 to 32) sets the number of tone groups. Each group is a contiguous range of ``GROUP_SIZE = ceil(896 / NUM_GROUPS)`` tones, the last one shorter where the division is not exact. We set it to 16, so every group holds 56 tones. The requirements plan about 32,000 cells, and the first full synthesis gave about 51,000 cells at 28 groups, mostly in the datapath (its prefetch queue, three reciprocals and the LLRs riding the chain), so we took the end of the range that comes nearest. At 16 groups synthesis gives 49,600 cells and 752,000 um2 of standard cells, close to the plan's area estimate of 742,000 um2 but far above its cell count: the count stays off, and the area does not.
 
 Numerics
 --------

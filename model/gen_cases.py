@@ -17,8 +17,8 @@ from ine_model import (CTRL_RESET, PASSES, TONES, VAR_BG_INIT_RESET, IneModel,  
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
-NUM_GROUPS = 28
-GROUP_SIZE = TONES // NUM_GROUPS
+NUM_GROUPS = 16
+GROUP_SIZE = -(-TONES // NUM_GROUPS)
 
 
 # CONSTELLATION
@@ -202,14 +202,13 @@ def mu_hook(scenario, rng, symbol, tones):
 
 
 # CASES
-WORKLOAD_RATES = {2: 0.5, 3: 0.5, 7: 0.9, 8: 0.9, 9: 0.9, 12: 0.3, 15: 0.3, 18: 1.0,
-                  21: 0.5, 22: 0.5, 25: 0.9, 27: 0.3}
+WORKLOAD_RATES = {1: 0.5, 4: 0.9, 5: 0.9, 7: 0.3, 9: 0.3, 10: 1.0, 12: 0.5, 14: 0.9, 15: 0.3}
 
 CASES = {
     "workload": Scenario(seed=101, symbols=4, group_hit_rate=WORKLOAD_RATES),
     "negate": Scenario(seed=202, symbols=2, ctrl=CTRL_RESET | 0x2, var_bg_init=0x004000,
                        snr_range=(30.0, 40.0), llr_unit=6.0, burst_inr=(30.0, 40.0),
-                       group_hit_rate={4: 1.0, 10: 0.5, 20: 1.0}, extra=negate_hook),
+                       group_hit_rate={2: 1.0, 6: 0.5, 11: 1.0}, extra=negate_hook),
     "floors": Scenario(seed=303, symbols=6, var_bg_init=16, snr_range=(38.0, 44.0), max_bits=2,
                        line_noise=1.0, gain_range=(16, 32),
                        writes=[(0x0100, 16), (0x0104, 0x0101), (0x0104 + 8, 0xFFFF)],

@@ -1,6 +1,6 @@
 // Impulse-noise estimator and LLR rescaler of the powerline receiver.
 module coconut_ine #(
-  parameter int NUM_GROUPS = 28
+  parameter int NUM_GROUPS = 16
 ) (
   input  logic         clk,
   input  logic         axi_clk,

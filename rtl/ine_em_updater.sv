@@ -1,6 +1,6 @@
 // Background variance write-back, group accumulators and the group parameter update.
 module ine_em_updater #(
-  parameter int NUM_GROUPS = 28
+  parameter int NUM_GROUPS = 16
 ) (
   input  logic                     clk,
   input  logic                     reset_n,

@@ -1,6 +1,6 @@
 // Reads each tone's stored state ahead of the decoder and forms the terms that do not depend on it.
 module ine_prefetch #(
-  parameter int NUM_GROUPS = 28
+  parameter int NUM_GROUPS = 16
 ) (
   input  logic                    clk,
   input  logic                    reset_n,

@@ -1,6 +1,6 @@
 // AXI4-Lite registers, interrupt, and the requests to the memory window and group registers.
 module ine_regs #(
-  parameter int NUM_GROUPS = 28
+  parameter int NUM_GROUPS = 16
 ) (
   input  logic        axi_clk,
   input  logic        reset_n,
