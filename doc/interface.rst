@@ -105,7 +105,7 @@ Every output comes straight from a register. The valid/ready ports follow the us
 Streams
 -------
 
-The equalizer sends each symbol's tones 0 to 895 in order. The block stores them in the fill bank and counts them, so a symbol starts on the first transfer after the previous symbol's 896th. ``eq_ready`` is low while both banks hold a symbol, while the clk domain is in reset or initialising, and while CTRL.run is 0.
+The equalizer sends each symbol's tones 0 to 895 in order. The block stores them in the fill bank and counts them, so a symbol starts on the first transfer after the previous symbol's 896th. ``eq_ready`` is low while both banks hold a symbol, while the clk domain is in reset or initialising, and while CTRL.run is 0. It is also low for up to four cycles after each symbol's 896th sample, while the sequencer marks the bank full and swaps the banks.
 
 The decoder sends tones 0 to 895 in order, four passes per symbol, 3,584 transfers in all. Each transfer returns one ``dec_out`` transfer for the same tone, in order. Without back-pressure the output follows the input by exactly 17 cycles. ``dec_in_ready`` is low between symbols until the next symbol's first 16 tones have been prefetched, while the output is stopped by ``dec_out_ready``, while the clk domain is in reset or initialising, and while CTRL.run is 0. A transfer that is already inside the block always completes.
 
@@ -279,9 +279,9 @@ Each reset is asserted asynchronously at the port and acts on its own domain's c
      - what it does alone
    * - ``rst_n``
      - 8 clk cycles
-     - Clears the datapath, sequencer, sample writer, memory control, parameter update and group registers. Both banks become empty and both streams restart at tone 0 of pass 1, so the equalizer and the decoder must restart with it. Transfers inside the block are lost. Then the parameter macros are initialised for 448 cycles. ``eq_ready`` and ``dec_in_ready`` are low from the second clk edge after rst_n falls until initialisation ends. The axi_clk domain keeps its registers. STATUS.ready is 0 throughout, and window accesses answer SLVERR.
+     - Clears the datapath, sequencer, sample writer, memory control, parameter update and group registers. Both banks become empty and both streams restart at tone 0 of pass 1, so the equalizer and the decoder must restart with it. Transfers inside the block are lost. Then the parameter macros are initialised for 448 cycles. ``eq_ready`` and ``dec_in_ready`` are low from the second clk edge after rst_n falls until initialisation ends, and with CTRL.run set ``eq_ready`` rises 451 clk edges after the domain leaves reset (448 cycles of writes and the handshake). The axi_clk domain keeps its registers. STATUS.ready is 0 throughout, and window accesses answer SLVERR.
    * - ``axi_rst_n``
      - 4 axi_clk cycles
-     - Clears the AXI registers to their reset values, IRQ_STATUS and IRQ_ENABLE, and any waiting window or group request. The AXI port is not ready from the second axi_clk edge after axi_rst_n falls to the second edge after it rises, and accepts a transfer presented right after that. ``irq`` is low. The clk domain keeps running with the new CTRL values. A window reply whose request has been cleared is dropped, so no stale reply answers the first access after the reset.
+     - Clears the AXI registers to their reset values, IRQ_STATUS and IRQ_ENABLE, and any waiting window or group request. The AXI port is not ready from the second axi_clk edge after axi_rst_n falls. The domain leaves reset at the second edge after the rise, the ready outputs rise at the third, and a request held through the release is taken at the fourth. ``irq`` is low. The clk domain keeps running with the new CTRL values. A window reply whose request has been cleared is dropped, so no stale reply answers the first access after the reset.
 
 The lengths cover the two-flop synchronizer in each direction, the clearing of every pipeline stage and handshake flag of the domain, and one full axi_clk cycle for the status that the other domain reads. Asserted together, the resets act independently as above.

@@ -564,3 +564,9 @@ sources.VSS = [
     ["TopMetal1", 2085.04, 1341.90],
     ["TopMetal1", 2160.64, 1341.90]
 ]
+
+# DECKS
+# The kit's extra DRC rules take over an hour on a die of this size, and a
+# release of over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false

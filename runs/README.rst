@@ -1,0 +1,48 @@
+Runs
+====
+
+One row for each run of the flow that decided something, newest last. Slack is at the slow corner for setup and the fast corner for hold, with 5% OCV and the specification's uncertainties, from the flow's own timing unless the row says sign-off. Area is standard cells, macros excluded. A record of each decisive run is in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - 28 groups, before the per-group update
+     - floorplan
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r01_partial_rtl.rst
+   * - r02
+     - 28 groups
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r02_tree_depth.rst
+   * - r03
+     - 28 groups, per-group update
+     - GDS, partial sign-off
+     - +0.716 (sign-off)
+     - 0
+     - +0.034 (sign-off)
+     - 8
+     - 0
+     - 988,000
+     - r03_first_route.rst
