@@ -17,7 +17,7 @@ export FLOW_SHIFT_SDC = $(SHIFT_SDC)
 
 include tools/tools.mk
 
-.PHONY: all synth place cts route gds views picture check-floorplan check-floorplan-bad clock-report clean-flow FORCE
+.PHONY: all synth place cts route gds views picture power-sources check-floorplan check-floorplan-bad clock-report clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -113,6 +113,12 @@ clock-report: $(FLOW_DIR)/4_1_cts.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# POWER FEED POINTS
+# The [power] sources of the sign-off configuration, from the final database.
+power-sources: $(FLOW_DIR)/6_1_final.odb
+	FLOW_CHECK_DB=$(FLOW_DIR)/6_1_final.odb $(call run_stage,scripts/power_sources.tcl,$(FLOW_DIR)/power_sources.log)
+	@grep POWER $(FLOW_DIR)/power_sources.log
 
 # LAYOUT PICTURE
 # The README's picture, drawn from the final DEF.

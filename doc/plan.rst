@@ -298,3 +298,8 @@ ECO provision
 -------------
 
 The ECO adds an 8-bit threshold in CTRL[31:24]. When a tone's posterior exceeds it, the background variance write keeps the old value vb instead of vb'. The base revision already carries vb, vb' and p into the write-back stage next to the parameter macros, and reads CTRL[31:24] as 255, the value that never holds.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 7a623b8, after the first routed layout and a whole sign-off run had shown no change that the back end needed. The outline was fixed with it: core 2,128.80 x 1,330.56 um (4,435 sites by 352 rows), die 2,189.28 x 1,368.36 um, from 52% starting utilization of the frozen scan netlist (834,755 um2 of standard cells with scan flops, 637,759 um2 of macros) at 1.6:1. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.

@@ -38,14 +38,19 @@ foreach inst [$block getInsts] {
 
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_area / $die_ratio) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {round($die_ratio * $core_height / $site_width) * $site_width}]
+
+# The outline was fixed at RTL freeze. It came from the rule below on the
+# frozen netlist, which is still worked out and printed beside it, so that
+# a netlist that drifts from the frozen one shows in the utilization.
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+set sized_area [expr {($cell_area + $macro_area) / $utilization}]
+set sized_rows [expr {round(sqrt($sized_area / $die_ratio) / $row_height)}]
 puts [format "FLOOR cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "FLOOR 52%% rule on this netlist: %d rows, core %.2f um high" $sized_rows [expr {$sized_rows * $row_height}]]
 
 # Eight macros at the planned gaps need this much core width in the north row.
 # A narrower core means the floorplan itself has to change.

@@ -25,6 +25,10 @@ set die_ratio 1.6
 set margin_y 18.9                          ;# five rows, so the core starts on the row grid
 set margin_x [expr {1.6 * $margin_y}]     ;# 63 sites
 set north_row_min_width 1847.0
+# Outline fixed at RTL freeze: 52% starting utilization of the frozen scan
+# netlist at 1.6:1 (352 rows of 3.78 um, 4435 sites of 0.48 um).
+set frozen_core_width 2128.80
+set frozen_core_height 1330.56
 set macro_gap 40.0
 set north_channel 100.0
 set south_channel 60.0
