@@ -28,3 +28,5 @@ tool-versions:
 	@$(SYNTH_TOOL) --version
 	@$(PNR_TOOL) -version
 	@klayout -v
+
+include tools/sim.mk
