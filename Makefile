@@ -126,3 +126,9 @@ picture: $(FLOW_DIR)/$(TOP).gds
 	IMAGE_FILE=$(abspath doc/layout.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_image.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+# GATE-LEVEL CHECKS
+# Scan shift through every chain and the four-state reset check, each with a
+# bad case that must fail, and the idle power ratio. Rules in tools/sim.mk.
+.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad idle-ratio
+scan-sim scan-sim-bad xcheck xcheck-bad idle-ratio: %: gl-%
