@@ -27,6 +27,9 @@ run_check = FLOW_THREADS=$(PNR_THREADS) $(PNR_TOOL) -exit $(1) > $(2) 2>&1
 tool-versions:
 	@$(SYNTH_TOOL) --version
 	@$(PNR_TOOL) -version
+	@$(SIM_TOOL) --version
+	@$(EQUIV_TOOL) --version
 	@klayout -v
 
 include tools/sim.mk
+include tools/eqcheck.mk
