@@ -127,6 +127,14 @@ picture: $(FLOW_DIR)/$(TOP).gds
 	  openroad -no_init -exit scripts/layout_image.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
+# CONTINUOUS INTEGRATION
+# Model checks, the function sign-off, the flow through placement with its
+# checks, equivalence and the early sign-off. Every step runs, and the last
+# line counts those that passed and failed.
+.PHONY: ci
+ci:
+	bash .ci/steps
+
 # GATE-LEVEL CHECKS
 # Scan shift through every chain and the four-state reset check, each with a
 # bad case that must fail, and the idle power ratio. Rules in tools/sim.mk.

@@ -28,4 +28,7 @@ report_cell_usage > $build/3_3_place.cells
 
 # The early sign-off run and other tools read the placement as DEF.
 write_def $build/3_3_place.def
+
+# The equivalence check reads the placed netlist, with the scan chains stitched.
+write_verilog $build/3_3_place.v
 save_stage 3_3_place
