@@ -17,10 +17,10 @@ export FLOW_SHIFT_SDC = $(SHIFT_SDC)
 
 include tools/tools.mk
 
-.PHONY: all synth place cts route gds views picture power-sources check-floorplan check-floorplan-bad clock-report clean-flow FORCE
+.PHONY: all synth place cts route gds views handoff signoff picture power-sources check-floorplan check-floorplan-bad clock-report clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: handoff
 
 $(FLOW_DIR):
 	mkdir -p $@
@@ -126,6 +126,27 @@ picture: $(FLOW_DIR)/$(TOP).gds
 	IMAGE_FILE=$(abspath doc/layout.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_image.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+# HAND-OFF
+# What chip integration takes: GDS, LEF, Liberty for each corner, the routed
+# netlist, SPEF and the constraints of both modes.
+HANDOFF_DIR ?= build/handoff
+handoff: $(FLOW_DIR)/$(TOP).gds $(FLOW_DIR)/views/$(TOP).lef
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/$(TOP).gds $(FLOW_DIR)/views/$(TOP).lef $(FLOW_DIR)/views/$(TOP)_slow.lib \
+	  $(FLOW_DIR)/views/$(TOP)_fast.lib $(FLOW_DIR)/views/$(TOP).v $(FLOW_DIR)/views/$(TOP).spef $(HANDOFF_DIR)/
+	cp $(SDC_FILES) $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
+
+# SIGN-OFF
+# Everything from the sources to GDS, the sign-off command on it, and the
+# project's own checks. Run from a clean checkout; it takes about 40 minutes.
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+signoff: handoff
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad clock-report
+	$(MAKE) --no-print-directory scan-sim scan-sim-bad xcheck xcheck-bad idle-ratio
+	$(MAKE) --no-print-directory equiv equiv-bad
 
 # CONTINUOUS INTEGRATION
 # Model checks, the function sign-off, the flow through placement with its

@@ -44,5 +44,25 @@ One row for each run of the flow that decided something, newest last. Slack is a
      - +0.034 (sign-off)
      - 8
      - 0
-     - 988,000
+     - 988,250
      - r03_first_route.rst
+   * - r04
+     - 28 groups
+     - whole sign-off, dry run
+     - +0.716 (sign-off)
+     - 0
+     - +0.034 (sign-off)
+     - 8
+     - 0
+     - 988,250
+     - r04_first_signoff.rst
+   * - r05
+     - 16 groups, frozen
+     - GDS, whole sign-off PASS
+     - +0.819 (sign-off)
+     - 0
+     - +0.021 (sign-off)
+     - 1
+     - 0
+     - 946,219
+     - r05_signoff.rst

@@ -1,0 +1,21 @@
+name,figure,value
+coconut_ine,bench_busy_end_ns,103225
+coconut_ine,bench_busy_start_ns,42527.5
+coconut_ine,bench_latency_cycles,17
+coconut_ine,bench_pass_cycles,913
+coconut_ine,bench_quiet_end_ns,174047
+coconut_ine,bench_quiet_start_ns,134049
+coconut_ine,bench_symbol_cycles,3642
+coconut_ine,cell_area_um2,946219
+coconut_ine,core_area_um2,2.8325e+06
+coconut_ine,die_area_um2,2.99572e+06
+coconut_ine,excepted_endpoints,8
+coconut_ine,exceptions,6
+coconut_ine,hold_slack_ns,0.02113
+coconut_ine,max_delays_ns,8.333
+coconut_ine,period_ns,8.333
+coconut_ine,power_mw,18.2897
+coconut_ine,setup_slack_ns,0.819394
+coconut_ine,synth_cells,49601
+coconut_ine,timed_endpoints,44998
+coconut_ine,wire_length_um,2.93144e+06
