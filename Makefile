@@ -17,7 +17,7 @@ export FLOW_SHIFT_SDC = $(SHIFT_SDC)
 
 include tools/tools.mk
 
-.PHONY: all synth place cts route gds views handoff signoff picture power-sources check-floorplan check-floorplan-bad clock-report clean-flow FORCE
+.PHONY: all synth place cts route gds views handoff signoff cases picture power-sources check-floorplan check-floorplan-bad clock-report clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -83,6 +83,12 @@ $(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/gds.inputs
 	  -rd platform=$(PLATFORM_DIR) -rd sram=$(SRAM_DIR) > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 
 gds: $(FLOW_DIR)/$(TOP).gds
+
+# CASES
+# The testbench's cases and the RTL's table package, both from the model.
+cases:
+	python3 model/tables.py
+	python3 model/gen_cases.py
 
 # HAND-OFF VIEWS
 $(eval $(call stamp,views,$(FLOW_DIR)/6_1_final.odb flow/views.tcl $(COMMON)))
