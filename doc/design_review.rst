@@ -46,7 +46,7 @@ The plan was reviewed by readers who had no part in writing it and were given on
      - Clock nets are held to a fanout of 8, and the tree builder fills leaves to 8, so the ECO's new flops would need a new leaf buffer and change the frozen tree.
      - serious
      - The base tree leaves at least 8 free sink slots on axi_clk leaves beside the control register and 2 on clk leaves beside the write-back.
-     - free-slot count in the clock-tree report; the ECO's frozen clock-tree check
+     - free-slot count in ``make clock-report`` (70 on axi_clk, 244 on clk in r05); the ECO's frozen clock-tree check once the ECO is built
    * - DR-8
      - A figure of four passes left out the swap, the refill and the update, so it passed while a symbol needed more than 4,608 cycles.
      - minor
@@ -81,7 +81,7 @@ The plan was reviewed by readers who had no part in writing it and were given on
      - The quiet-line plan left axi_clk ungated.
      - minor
      - The AXI registers sit behind enable-driven gates.
-     - idle-ratio script on the workload's quiet window
+     - ``make idle-ratio`` on the workload's quiet window (3.03% in r05)
    * - R2-1
      - An asynchronous reset of one domain cleared a flip-flop that the other, live domain samples at an arbitrary time, for example a window request seen by some memory-control flip-flops and not by others.
      - serious
@@ -106,4 +106,4 @@ The plan was reviewed by readers who had no part in writing it and were given on
      - Base software writes zeros to the reserved control bits, and an ECO threshold of zero would then hold the background of every tone with a nonzero posterior.
      - serious
      - The threshold resets to 255, which never holds. The base reads CTRL[31:24] as 255, and software preserves the bits by read-modify-write.
-     - bench run ``axi`` (reserved bits); the ECO's bench
+     - bench run ``axi`` (CTRL[31:24] reads 255 and ignores writes); the ECO's bench once the ECO is built
