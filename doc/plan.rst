@@ -299,6 +299,16 @@ ECO provision
 
 The ECO adds an 8-bit threshold in CTRL[31:24]. When a tone's posterior exceeds it, the background variance write keeps the old value vb instead of vb'. The base revision already carries vb, vb' and p into the write-back stage next to the parameter macros, and reads CTRL[31:24] as 255, the value that never holds.
 
+Known weaknesses
+----------------
+
+These were found by the reference model's tests and by reasoning, and are left as they are:
+
+- TANH stops at 127 of 128, so a certain outermost 1024-QAM point is regenerated up to 0.42 grid units short, about 13 LSB on each axis. That error enters the residual power of the highest-order tones and raises their background estimate slightly.
+- A background variance far below the true one drives p to 255, and the step towards the residual is weighted by 256 - p, so such a tone recovers by only d / 4096 per symbol at mu_shift 4. Software that sets VAR_BG_INIT keeps it near the expected background.
+- The upper clamp of vb' never binds, because vb' never exceeds the larger of vb and r. It is kept as the formula states it.
+- ``eq_ready`` drops for up to four cycles at each bank swap, which the interface specification states. The equalizer has 3,700 cycles of slack per symbol, so throughput does not change.
+
 RTL freeze
 ----------
 
