@@ -64,3 +64,16 @@ Mutants caught 29 of 30 over all modules and 16 of 20 in control logic. The surv
      - 946,219 um2, 55.9%
    * - wire length, vias
      - 2.93 m, 424,196
+
+``make signoff`` was then run from a clean checkout of commit a2e19bd: the flow from the sources to GDS and views, the whole sign-off command (SIGNOFF PASS, 30 checks, the record check now comparing against runs/signoff.csv), and the project's own checks, each bad case refused. It took 23 minutes on this machine.
+
+::
+
+    SIGNOFF PASS coconut_ine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SCAN PASS 8 chains shifted 2086 cycles
+    SCAN-BAD PASS the cut chain 3 was found
+    XCHECK PASS 9 control outputs known in all 664 cycles after both resets
+    XCHECK-BAD PASS the missing reset was found
+    IDLE PASS ratio 3.03 % (quiet 1.5371 mW over busy 50.8058 mW, limit 15 %)
+    equivalence: exit 0 in build/ci/equiv
+    bad netlist refused
