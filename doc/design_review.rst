@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by readers who had no part in writing it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second reading of the plan followed later and gave the cases R2-1 to R2-5. Each row below gives the failing case, its severity, the fix that the plan now carries (or the reason for none) and the test or run that covers it. A test named here is a run of the top-level testbench (tb/README.rst) or of the reference model's tests (model/tests), or a flow script.
+The plan was reviewed by readers who had no part in writing it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second reading of the plan followed later and gave the cases R2-1 to R2-5. Each row below gives the failing case, its severity, the fix that the plan now carries (or the reason for none) and the test or run that covers it. A test named here is a run of the top-level testbench (Testbench notes, section Runs), a test of the reference model, or a flow script.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Coconut-INE interface specification
 ===================================
 
-This is what the block's users see at its ports and registers. It is complete enough to verify the block from, and the testbench is written from it. The numerics behind the data fields are in the plan (doc/plan.rst, section Numerics).
+This is what the block's users see at its ports and registers. It is complete enough to verify the block from, and the testbench is written from it. The numerics behind the data fields are in the Coconut-INE plan and specification, section Numerics.
 
 Ports
 -----

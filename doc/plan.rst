@@ -3,7 +3,7 @@ Coconut-INE plan and specification
 
 Coconut-INE sits between the equalizer and the channel decoder in the receive path of the powerline modem. For each of the 896 data tones of a symbol it subtracts the decoder's soft estimate of the transmitted point from the stored equalized sample, decides from the residual power how likely it is that impulse noise hit the tone, and scales the tone's ten channel LLRs by background over effective noise variance before the decoder's next pass. Between symbols it re-estimates the impulse statistics of each tone group and the background variance of each tone.
 
-The block runs at 120 MHz and takes one tone per cycle. A symbol with its guard interval lasts 4,608 cycles, and the decoder makes four passes over each symbol, so a pass must take at most 919 cycles. The block is one flat level, ``coconut_ine``, in IHP SG13G2, with about 32,000 standard cells and eight ``RM_IHPSG13_1P_512x32_c2_bm_bist`` macros. The ports, registers, resets and request ordering are specified in the interface specification (doc/interface.rst).
+The block runs at 120 MHz and takes one tone per cycle. A symbol with its guard interval lasts 4,608 cycles, and the decoder makes four passes over each symbol, so a pass must take at most 919 cycles. The block is one flat level, ``coconut_ine``, in IHP SG13G2, planned at about 32,000 standard cells (49,600 as built, see Units), and eight ``RM_IHPSG13_1P_512x32_c2_bm_bist`` macros. The ports, registers, resets and request ordering are specified in the Coconut-INE interface specification.
 
 Data flow
 ---------
