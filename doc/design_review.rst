@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by readers who had no part in writing it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second reading of the plan followed later and gave the cases R2-1 to R2-5, a reading of the ECO revision's plan, before its patch was written, gave E-1 to E-7, and a reading of the compact derivative's floorplan (plan, section Compact derivative), before its first layout, gave C-1 to C-10. Each row below gives the failing case, its severity, the fix that the plan now carries (or the reason for none) and the test or run that covers it. A test named here is a run of the top-level testbench (Testbench notes, section Runs), a test of the reference model, or a flow script.
+The plan was reviewed by readers who had no part in writing it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second reading of the plan followed later and gave the cases R2-1 to R2-5, a reading of the ECO revision's plan, before its patch was written, gave E-1 to E-7, and a reading of the compact derivative's floorplan (plan, section Compact derivative), before its first layout, gave C-1 to C-10, and a reading of the spares and the metal-only ECO (plan, section Spares and the metal-only ECO), before the first layout with spares, gave S-1 to S-6. Each row below gives the failing case, its severity, the fix that the plan now carries (or the reason for none) and the test or run that covers it. A test named here is a run of the top-level testbench (Testbench notes, section Runs), a test of the reference model, or a flow script.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +192,33 @@ The plan was reviewed by readers who had no part in writing it and were given on
      - note
      - Corrected.
      - clock report of the compact layout: insertion 1.977 ns, skew 0.317 ns (run record r12)
+   * - S-1
+     - A gate that took the nearest spare to the centre of every cell it connects to could land in a general group between the two allotments (the compare's and2 gates sit between ``u_em.s2_p`` and the threshold flops 420 um away), emptying up to 15 groups of their only and2 or xor2.
+     - minor
+     - Each gate is sought near its anchors, the base registers beside which the ECO revision places it, and in the allotments before the general groups. The mapping order is the patch's order.
+     - ECO record of the metal-only revision: every gate from an allotment (run record r14)
+   * - S-2
+     - A flop covers two 12 um slots, so the allotments take about 15% of their sites, not a tenth. Under the placer's target of 0.62 that is about 0.68 locally, the density at which the AXI channel mouth overflowed in r11.
+     - minor
+     - The plan gives the real share. No change to the slots, because the register-bank allotment sits mostly below the mouth, and the layout is judged at global route.
+     - global route of the compact layout with spares: no overflow after repair, detailed route without violations (run record r14)
+   * - S-3
+     - The spared netlist has 1,312 instances that the frozen RTL lacks, 75 of them flops; no statement says how the equivalence checks treat them, and a check by name could report 75 unmatched registers.
+     - minor
+     - Every spare carries the prefix ``spare_``. The plan states why the spares are unobservable with scan_en at 0, and that the checks must accept them.
+     - equivalence run of the compact level, sign-off equiv and rtl on the compact level and on the metal-only revision (run record r14)
+   * - S-4
+     - The plan said the kit has no flop with a set; ``sg13g2_sdfbbp_1`` has one.
+     - note
+     - Corrected: one spare flop type serves both the inverted threshold and ``s3_hold``.
+     - none needed
+   * - S-5
+     - 65.65% with the spares is further from 65% than the 314-row core that the outline rejected, and 65% counted with the spares needs a die over the ceiling.
+     - note
+     - The starting utilization is counted without spares (64.91%), as the floorplan check counts it; 65.65% is reported as the placed figure with spares.
+     - floorplan check of the compact level
+   * - S-6
+     - The held layers leave no room for antenna diodes, and a fresh fill run would redraw held layers.
+     - note
+     - Antennas are repaired by layer changes only, and the ECO script stops on a violation. The fill cells stay, and the layout has no metal fill.
+     - antenna check in the ECO script and in sign-off; the frozen base_layers and layers checks (run record r14)

@@ -463,6 +463,146 @@ Results
 
 The layout closed at 65% (run record r12): setup +0.935 ns and hold +0.043 ns at sign-off, insertion delay 1.977 ns and skew 0.317 ns at the tree stage, 69.2% routed, 0.064% of static drop on VDD and no DRC marker. The first whole run missed hold at an SRAM address pin by 1.4 ps, because sign-off put the macro's clock pin 53 ps later than the flow did, so the derivative repairs hold after routing to a margin of 0.08 ns instead of the base's 0.03 ns.
 
+Spares and the metal-only ECO
+-----------------------------
+
+The cost-down chip may take the impulse threshold of the ECO revision only after its customer approves it, which can be after its base layers are made. The compact derivative therefore carries spare cells from its first layout with spares on, and the threshold, if approved, goes in as a metal-only ECO on the routed compact database: every cell, its place and the fill stay as they are, and only wiring changes. The compact level with spares keeps the frozen base's netlist, outline, macros, pins, grid and targets. The metal-only revision is the level ``coconut_ine_compact_eco``.
+
+Patch to be covered
+~~~~~~~~~~~~~~~~~~~
+
+The ECO revision's script makes 96 cells (section ECO revision). They fall into two places, about 420 um apart, and the spares are sized from them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - register bank (``u_regs``)
+     - write-back (``u_em``)
+   * - ``sg13g2_nor4_1``
+     - 8 (two address zero detects)
+     - 
+   * - ``sg13g2_and4_1``
+     - 2
+     - 
+   * - ``sg13g2_and2_1``
+     - 10 (load, select, read data)
+     - 8 (compare)
+   * - ``sg13g2_nand2_1``
+     - 9 (keep, read clear)
+     - 
+   * - ``sg13g2_a22oi_1``
+     - 8 (threshold next state)
+     - 
+   * - ``sg13g2_nor2_1``
+     - 1
+     - 
+   * - ``sg13g2_xor2_1``
+     - 
+     - 7
+   * - ``sg13g2_a21o_1``
+     - 
+     - 7
+   * - ``sg13g2_buf_2``
+     - 
+     - 3 (``s3_hold`` fanout)
+   * - ``sg13g2_mux2_1``
+     - 
+     - 24 (vb choice)
+   * - scan flops with reset
+     - 8 (threshold, on ``u_regs.u_config_gate``, axi_clk)
+     - 1 (``s3_hold``, on ``u_em.u_writeback_gate``, clk)
+
+The threshold resets to 255. As in the ECO revision, it is stored inverted in flops that reset to 0 and is read from Q_N, so one spare flop type serves both registers: ``sg13g2_sdfrbp_1``, which has Q and Q_N (the ECO revision used ``sg13g2_sdfrbpq_1`` for ``s3_hold``). The kit's flop with set and reset (``sg13g2_sdfbbp_1``) would serve the threshold too, but a second type would halve the flops of each kind.
+
+Spare mix and placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two dense allotments cover the patch with at least half as many again of each type, plus inverters, buffers and delay cells for repair:
+
+- register bank, centred on the CTRL, address, write data and read data flops of ``u_regs``: 12 nor4, 4 and4, 15 and2, 14 nand2, 12 a22oi, 4 nor2, 4 inv, 2 buf_2, 4 ``dlygate4sd3_1`` and 12 flops, 83 cells
+- write-back, centred on ``u_em.s2_p``, ``s3_vb`` and ``s4_vb_new``: 12 and2, 11 xor2, 11 a21o, 36 mux2, 5 buf_2, 4 inv, 4 nand2, 4 nor2, 6 ``dlygate4sd3_1`` and 3 flops, 96 cells
+
+A general spread of groups covers the rest of the logic band for later fixes. Each group holds 2 inv_1, 1 buf_2, 2 nand2, 2 nor2, 1 and2, 1 a21oi, 1 o21ai, 1 mux2, 1 xor2, 1 ``dlygate4sd3_1`` and 1 flop, 14 cells. The groups sit on a lattice of 12 columns 160 um apart and 5 rows 153.6 um apart over the band (768 um between the halos), 60 groups, so no point of the band is more than 157 um of Manhattan distance from a group.
+
+Within a group or an allotment the cells stand on slots 12 um apart on every second row, filled outward from the centre. A flop, 18.24 um wide, covers two slots. The spares take about a tenth of the sites in a general group and about 15% in an allotment, and the logic keeps the rest. The slots are searched by query on the rows that the floorplan leaves, outside the macros' halos. The spares are inserted after the first global placement, placed FIXED on legal sites, and the placer, the tree builder and repair work around them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - cells
+     - tie cells
+     - area (um2)
+   * - general spread (60 groups)
+     - 840
+     - 240
+     - 13,392
+   * - register-bank allotment
+     - 83
+     - 25
+     - 1,700
+   * - write-back allotment
+     - 96
+     - 28
+     - 1,695
+   * - total
+     - 1,019
+     - 293
+     - 16,787
+
+Ties and keeping
+~~~~~~~~~~~~~~~~
+
+Every input of a spare gate and the D input of a spare flop is tied low by a ``sg13g2_tielo`` of its own group, at most eight inputs to a tie cell, which is the Liberty fanout limit. A tie net stays inside its group's few slots, so its wire is some tens of um and its slew is that of a small net. Gate outputs are left unconnected. The gates and the tie cells are marked dont-touch, so repair neither removes nor resizes them, and FIXED, so placement and the tree builder do not move them. The flops are not dont-touch, because the tree builder stops on a dont-touch sink, but they are FIXED, and nothing on their data path gives repair a reason to size them.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop is a clock leaf and a scan flop from the start, so the ECO only rewires its D and outputs:
+
+- the 12 flops of the register-bank allotment take the clock of ``u_regs.u_config_gate``, whose enable already covers every CTRL write, and the reset and scan enable of the CTRL flops (``axi_rst_n``'s synchronized reset)
+- the 3 flops of the write-back allotment take the clock of ``u_em.u_writeback_gate`` and the reset and scan enable of the stage-3 flops (``rst_n``'s)
+- each flop of a general group takes the clock, reset and scan enable of the nearest existing flop, so it sits under the same gate as its neighbours
+
+The tree builder then builds the leaves with the spares on them, and the flops are stitched by location with the rest. The chains stay within their domains: the axi_clk chain grows by the 12 register-bank flops and the general flops clocked from axi_clk, the seven clk chains share the rest, about 61, some 9 flops a chain.
+
+With D tied low and the reset of their domain, spare flops hold 0 from reset on, and in shift they pass scan data like any other flop.
+
+Cost
+~~~~
+
+- Utilization: 16,787 um2 more cells, 0.74 points of the core. The starting utilization is counted without spares, as the floorplan check counts it, and stays 64.91%, because the spares are inserted after the first global placement. With them the same netlist stands at 65.65%, and about 70% routed. The outline stays: 65% counted with the spares would need 316 or 317 rows and a die over the 2,420,000 um2 ceiling.
+- Wire: about 300 tie nets of some tens of um and the clock, reset and scan wires of 75 flops, about 15 mm, half a percent of the routed wire length.
+- Power: the spare gates do not switch. The 75 spare flops see the clock of their gate. Most sit under gates that are closed on a quiet line, so the idle ratio should move by less than a tenth of a point, and the workload's power by well under 1%.
+
+Layers that the ECO may change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change makes new masks only for the layers that it touches. The ECO holds:
+
+- every layer below Metal1 (wells, implants, Activ, GatPoly, Cont), because every cell and fill cell stays in its place
+- TopVia1, TopMetal1, TopVia2 and TopMetal2, which carry the supply straps and pins and the chip's own wiring
+- the supply grid on every layer, whose special wires the router never changes
+
+It may change Metal1 to Metal5 and Via1 to Via4, where the signal routing lies. Those are at most nine masks. The sign-off configuration of the metal-only revision holds the layers above by name, and the ECO's record counts the changed shapes on each layer.
+
+Mapping the patch onto spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO script builds the same gates as the ECO revision's script, from the same RTL change and in the same order (threshold flops and their load, the CTRL read, the compare and ``s3_hold``, the vb muxes), but takes each gate from the spares instead of creating it. A gate takes the free spare of its type nearest to the centre of its anchors, the base registers beside which the ECO revision places it (``u_em.s2_p`` for the compare, each ``s4_vb_new`` flop for its mux), inside a search radius of 200 um, looking in the two allotments first and in the general groups only when no allotment spare is in reach, so that the groups keep their cells for later fixes. Its inputs are taken off their tie net and joined to the patch's nets, and its output drives the patch's net. The threshold flops and ``s3_hold`` take spare flops of the right clock gate, which are already leaves and in their chains. Their Q nets already carry scan data, so the patch's loads join them. The spare flops are renamed after the RTL registers that they become, so the equivalence checks match them by name. Every other spare keeps its ``spare_`` name.
+
+Before the ECO, the spared netlist must still equal the frozen RTL in the functional mode. A spare flop's Q reaches only the next flop's scan input, which scan_en = 0 masks, and a spare gate drives nothing, so the spares are unobservable there. The equivalence run of the compact level and sign-off's equiv and rtl checks show that the checkers accept the unmatched spares as such. After the ECO the same holds for the spares left over, against the patched RTL.
+
+Where a type has no free spare within the radius, the script stops and names it. The allotments hold half again of every type, so this patch never restructures. A later change would map an AND onto a NAND and an inverter, or an AND4 onto three AND2, from the general groups.
+
+Timing with spares alone
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new paths are those of the ECO revision, which closed with +0.82 ns of setup and +0.021 ns of hold on the base. The spares lie within about 60 um of their anchors in the allotments, against a few um for the ECO revision's newly placed cells, which adds some 50 ps at most to a path. The worst new setup path, the compare from ``u_em.s2_p`` into ``s3_hold``, has most of a clk cycle. Hold is the risk on short paths into the new flops and the vb muxes: a path that misses hold after routing takes a spare ``dlygate4sd3_1`` of its allotment in front of its endpoint, and a long net that misses setup takes a spare ``buf_2``. No cell is sized or moved.
+
+An antenna diode would be a new cell, so the ECO's routing may repair antennas only by changing layers, and the script stops if a violation is left. The fill cells stay where they are, and the layout has no metal fill, so nothing on a held layer is redrawn.
+
 Known weaknesses
 ----------------
 
