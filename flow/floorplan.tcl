@@ -116,25 +116,6 @@ place_row $south_row $south_channel MX $margin_y
 # narrower than two halos, so they hold no cells either.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# The rows of a pin channel are walled in by macros, so every net of a cell
-# there leaves through the channel's mouth. A density limit keeps the mouth
-# from crowding where the channel is wide.
-if {$channel_density > 0} {
-    foreach {west east top} {p0 p1 1 sa1 sb0 0} {
-        set x1 [expr {[[[find_macro $west] getBBox] xMax] / double($dbu)}]
-        set x2 [expr {[[[find_macro $east] getBBox] xMin] / double($dbu)}]
-        set box [[find_macro $west] getBBox]
-        set y1 [expr {$top ? [$box yMin] / double($dbu) : $margin_y}]
-        set y2 [expr {$top ? $margin_y + $core_height : [$box yMax] / double($dbu)}]
-        create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $channel_density
-        if {$mouth_depth > 0} {
-            set y1 [expr {$top ? $y1 - $macro_halo - $mouth_depth : $y2 + $macro_halo}]
-            create_blockage -region [list [expr {$x1 - $mouth_depth}] $y1 [expr {$x2 + $mouth_depth}] \
-                [expr {$y1 + $mouth_depth}]] -max_density $mouth_density
-        }
-    }
-}
-
 # REPORT
 foreach inst $macros {
     set box [$inst getBBox]

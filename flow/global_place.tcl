@@ -2,9 +2,7 @@ source flow/session.tcl
 open_stage 2_4_pins
 file delete -force $build/3_1_global_place.timing
 
-set options {}
-if {$place_routability} { lappend options -routability_driven }
-global_placement -timing_driven {*}$options -density $place_density
+global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement
 timing_summary $build/3_1_global_place.timing "global placement, before the scan stitch"

@@ -5,9 +5,7 @@ file delete -force $build/3_3_place.timing
 # PLACEMENT
 # The stitch added a net to every flop, so placement is refined from where
 # the cells stand before it is legalized.
-set options {}
-if {$place_routability} { lappend options -routability_driven }
-global_placement -incremental -timing_driven {*}$options -density $place_density
+global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 
 # REPAIR

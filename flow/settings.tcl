@@ -61,10 +61,6 @@ set pin_layer_vertical Metal4
 
 # PLACEMENT
 set place_density 0.55
-set place_routability 0                   ;# 1: cells swell where global routes crowd
-set channel_density 0                     ;# percent of the pin channels' rows that cells may fill, 0 for no limit
-set mouth_depth 0                         ;# um of band in front of each channel held to mouth_density
-set mouth_density 0
 
 # CLOCK TREE
 set cts_cluster_size 6                    ;# of the 8 that the fanout limit allows
