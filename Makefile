@@ -84,7 +84,15 @@ $(eval $(call stage,2_2_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_1_floorplan.o
 $(eval $(call stage,2_3_power_grid,flow/power_grid.tcl,$(FLOW_DIR)/2_2_scan_swap.odb))
 $(eval $(call stage,2_4_pins,flow/pins.tcl,$(FLOW_DIR)/2_3_power_grid.odb))
 $(eval $(call stage,3_1_global_place,flow/global_place.tcl,$(FLOW_DIR)/2_4_pins.odb))
+# A derivative with spares inserts them between global placement and the
+# scan stitch, so that the spare flops join the chains.
+SPARES = $(if $(DERIVATIVE_SETTINGS),$(shell grep -qs '^set spares 1' $(DERIVATIVE_SETTINGS) && echo 1))
+ifeq ($(SPARES),1)
+$(eval $(call stage,3_1_spares,flow/spares.tcl,$(FLOW_DIR)/3_1_global_place.odb))
+$(eval $(call stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/3_1_spares.odb))
+else
 $(eval $(call stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/3_1_global_place.odb))
+endif
 
 # Placement ends with the checks that CI holds it to: every endpoint
 # constrained, every constraint matching, macros legal and supplies joined.
@@ -144,6 +152,16 @@ check-floorplan-bad: $(FLOW_DIR)/3_3_place.odb
 	    $(call run_check,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan_bad.log); then \
 	  echo "the floorplan check passed the bad case"; exit 1; \
 	else grep -E "^FAIL" $(FLOW_DIR)/check_floorplan_bad.log; echo "bad case refused"; fi
+
+# The same check must refuse spares that are missing, misplaced or on the
+# wrong clock gate (a derivative with spares only).
+.PHONY: check-spares-bad
+check-spares-bad: $(FLOW_DIR)/3_3_place.odb
+	@if FLOW_CHECK_DB=$(FLOW_DIR)/3_3_place.odb FLOW_CHECK_CASE=tests/cases/spares_bad.tcl \
+	    $(call run_check,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_spares_bad.log); then \
+	  echo "the floorplan check passed the bad spares"; exit 1; \
+	elif grep -E "^FAIL spares" $(FLOW_DIR)/check_spares_bad.log; then echo "bad spares refused"; \
+	else tail -5 $(FLOW_DIR)/check_spares_bad.log; echo "the bad spares failed for another reason"; exit 1; fi
 
 clock-report: $(FLOW_DIR)/4_1_cts.odb
 	FLOW_CHECK_STAGE=4_1_cts $(call run_stage,scripts/clock_report.tcl,$(FLOW_DIR)/clock_report.log)
@@ -347,6 +365,6 @@ compact-handoff:
 
 # The project's own checks on the derivative's layout.
 compact-checks:
-	$(COMPACT_MAKE) check-floorplan check-floorplan-bad clock-report
+	$(COMPACT_MAKE) check-floorplan check-floorplan-bad check-spares-bad clock-report
 	$(COMPACT_MAKE) scan-sim scan-sim-bad xcheck xcheck-bad idle-ratio
 	$(COMPACT_MAKE) equiv

@@ -1,5 +1,5 @@
 source flow/session.tcl
-open_stage 3_1_global_place
+open_stage [expr {$spares ? "3_1_spares" : "3_1_global_place"}]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

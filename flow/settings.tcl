@@ -61,6 +61,7 @@ set pin_layer_vertical Metal4
 
 # PLACEMENT
 set place_density 0.55
+set spares 0                              ;# 1: spare cells after the first global placement
 
 # CLOCK TREE
 set cts_cluster_size 6                    ;# of the 8 that the fanout limit allows

@@ -281,5 +281,125 @@ if {![llength $write_back]} {
 }
 verdict "room beside the parameter write-back" $problems [format "(%.0f um2 free of %.0f um2)" $free $rows_area]
 
+# SPARES
+# Count by type in every group, each group where the plan puts it, gates and
+# ties kept, every spare input tied, and each spare flop on the clock gate of
+# its allotment.
+proc clock_gate_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string match *lgcp* [[$inst getMaster] getName]]} { return [$inst getName] }
+        if {![regexp {_(buf|inv)_} [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return none
+}
+
+proc spare_centre {insts} {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+
+if {$spares} {
+    set problems {}
+    set groups [dict create]
+    set ties [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_(.+)_(sg13g2_[a-z0-9]+_[0-9]+)_[0-9]+$} [$inst getName] -> group master]} {
+            dict lappend groups $group $inst
+        } elseif {[regexp {^spare_(.+)_tie_\d+$} [$inst getName] -> group]} {
+            dict lappend ties $group $inst
+        }
+    }
+    set plan [dict create]
+    set reach [dict create]
+    set gate [dict create]
+    foreach {name allotment} $spare_allotments {
+        dict set plan $name [dict get $allotment cells]
+        set anchors {}
+        foreach pattern [dict get $allotment anchors] {
+            foreach inst [$block getInsts] {
+                if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
+                    lappend anchors $inst
+                }
+            }
+        }
+        dict set reach $name [concat [spare_centre $anchors] 120]
+        dict set gate $name [dict get $allotment clock_gate]
+    }
+    set macro_height [[[lindex [lmap i [$block getInsts] { expr {[[$i getMaster] isBlock] ? $i : [continue]} }] 0] getMaster] getHeight]
+    set band_low [expr {[$core yMin] + $macro_height + round($macro_halo * $dbu)}]
+    set band_high [expr {[$core yMax] - $macro_height - round($macro_halo * $dbu)}]
+    for {set row 0} {$row < $spare_rows} {incr row} {
+        for {set column 0} {$column < $spare_columns} {incr column} {
+            set name [format "group%d_%d" $row $column]
+            dict set plan $name $spare_group
+            dict set reach $name [list [expr {[$core xMin] + ($column + 0.5) * [$core dx] / double($spare_columns)}] \
+                [expr {$band_low + ($row + 0.5) * ($band_high - $band_low) / double($spare_rows)}] 40]
+        }
+    }
+
+    set counted 0
+    dict for {name cells} $plan {
+        set found [dict create]
+        if {[dict exists $groups $name]} {
+            foreach inst [dict get $groups $name] { dict incr found [[$inst getMaster] getName] }
+        }
+        foreach {master count} $cells {
+            set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+            if {$have != $count} { lappend problems "$name holds $have $master, plan $count" }
+            incr counted $have
+        }
+        if {![dict exists $groups $name]} continue
+        lassign [dict get $reach $name] x y limit
+        foreach inst [concat [dict get $groups $name] [expr {[dict exists $ties $name] ? [dict get $ties $name] : {}}]] {
+            lassign [spare_centre [list $inst]] cell_x cell_y
+            set distance [microns [expr {abs($cell_x - $x) + abs($cell_y - $y)}]]
+            if {$distance > $limit} { lappend problems [format "%s is %.0f um from its group's place" [$inst getName] $distance] }
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend problems "[$inst getName] is not fixed" }
+            set master [$inst getMaster]
+            if {[$master isSequential]} {
+                if {[dict exists $gate $name] && [clock_gate_of [$inst findITerm CLK]] ne [dict get $gate $name]} {
+                    lappend problems "[$inst getName] is clocked from [clock_gate_of [$inst findITerm CLK]], not [dict get $gate $name]"
+                }
+                set checked {D}
+            } else {
+                if {![$inst isDoNotTouch]} { lappend problems "[$inst getName] is not dont-touch" }
+                set checked {}
+                foreach term [$master getMTerms] {
+                    if {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "INPUT"} { lappend checked [$term getName] }
+                }
+            }
+            if {[string match *tie* [$master getName]]} {
+                set net [[$inst getFirstOutput] getNet]
+                if {$net eq "NULL" || [llength [$net getITerms]] - 1 > $spare_tie_fanout} {
+                    lappend problems "[$inst getName] drives over $spare_tie_fanout inputs"
+                }
+                continue
+            }
+            foreach pin $checked {
+                set net [[$inst findITerm $pin] getNet]
+                set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+                if {$driver eq "NULL" || ![string match *tie* [[[$driver getInst] getMaster] getName]]} {
+                    lappend problems "[$inst getName]/$pin is not tied"
+                }
+            }
+        }
+    }
+    dict for {name insts} $groups {
+        if {![dict exists $plan $name]} { lappend problems "spares of an unplanned group $name" }
+    }
+    verdict "spares" $problems "($counted spares in [dict size $plan] groups)"
+}
+
 if {$failures} { error "$failures floorplan checks failed" }
 puts "CHECK floorplan and scan: all passed"
