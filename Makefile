@@ -105,7 +105,7 @@ $(eval $(call stage,4_1_cts,flow/cts.tcl,$(FLOW_DIR)/3_3_place.odb,scripts/clock
 $(eval $(call stage,5_1_global_route,flow/global_route.tcl,$(FLOW_DIR)/4_1_cts.odb))
 $(eval $(call stage,5_2_detail_route,flow/detail_route.tcl,$(FLOW_DIR)/5_1_global_route.odb,$(FLOW_POST_ROUTE_HOOK)))
 ifeq ($(REVISION),eco)
-$(eval $(call stamp,6_1_final,$(ECO_BASE_DIR)/6_1_final.odb $(ECO_BASE_DIR)/scan_chains.txt flow/eco.tcl $(COMMON)))
+$(eval $(call stamp,6_1_final,$(ECO_BASE_DIR)/6_1_final.odb $(ECO_BASE_DIR)/scan_chains.txt flow/eco.tcl flow/eco_patch.tcl $(COMMON)))
 $(FLOW_DIR)/6_1_final.odb: $(FLOW_DIR)/6_1_final.inputs
 	FLOW_BASE_DIR=$(ECO_BASE_DIR) $(call run_stage,flow/eco.tcl,$(FLOW_DIR)/7_1_eco.log)
 else
