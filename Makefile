@@ -108,6 +108,12 @@ ifeq ($(REVISION),eco)
 $(eval $(call stamp,6_1_final,$(ECO_BASE_DIR)/6_1_final.odb $(ECO_BASE_DIR)/scan_chains.txt flow/eco.tcl flow/eco_patch.tcl $(COMMON)))
 $(FLOW_DIR)/6_1_final.odb: $(FLOW_DIR)/6_1_final.inputs
 	FLOW_BASE_DIR=$(ECO_BASE_DIR) $(call run_stage,flow/eco.tcl,$(FLOW_DIR)/7_1_eco.log)
+else ifeq ($(REVISION),metal)
+$(eval $(call stamp,6_1_final,$(ECO_BASE_DIR)/6_1_final.odb $(ECO_BASE_DIR)/scan_chains.txt flow/eco_metal.tcl flow/eco_patch.tcl $(COMMON) flow/derivative_$(FLOW_DERIVATIVE).tcl))
+$(FLOW_DIR)/6_1_final.odb: $(FLOW_DIR)/6_1_final.inputs
+	FLOW_BASE_DIR=$(ECO_BASE_DIR) $(call run_stage,flow/eco_metal.tcl,$(FLOW_DIR)/7_1_eco.log)
+	python3 scripts/layer_changes.py $(ECO_BASE_DIR)/$(TOP).def $(FLOW_DIR)/$(TOP).def > $(FLOW_DIR)/layer_changes.txt
+	@cat $(FLOW_DIR)/layer_changes.txt
 else
 $(eval $(call stage,6_1_final,flow/final.tcl,$(FLOW_DIR)/5_2_detail_route.odb))
 endif
@@ -169,6 +175,23 @@ clock-report: $(FLOW_DIR)/4_1_cts.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# EXTRA DRC RULES
+# The kit's extra rule deck on the final GDS. It runs outside CI and outside
+# make signoff, which runs the main deck, because it takes far longer.
+DRC_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+DRC_THREADS ?= 2
+
+.PHONY: drc-extra
+drc-extra: $(FLOW_DIR)/$(TOP).gds
+	rm -rf $(FLOW_DIR)/drc_extra && mkdir -p $(FLOW_DIR)/drc_extra
+	@start=$$(date +%s); \
+	klayout -b -r $(DRC_DECKS)/sg13g2_maximal.drc -rd input=$(abspath $<) -rd topcell=$(TOP) \
+	  -rd report=$(abspath $(FLOW_DIR)/drc_extra/extra.lyrdb) -rd run_mode=deep -rd threads=$(DRC_THREADS) \
+	  -rd log=$(abspath $(FLOW_DIR)/drc_extra/extra.log) > $(FLOW_DIR)/drc_extra/klayout.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/drc_extra/klayout.log; exit 1; }; \
+	echo "extra rules on $< took $$(( $$(date +%s) - start )) s"
+	python3 scripts/drc_markers.py $(FLOW_DIR)/drc_extra/extra.lyrdb
 
 # POWER FEED POINTS
 # The [power] sources of the sign-off configuration, from the final database.
@@ -233,12 +256,12 @@ handoff-revision: $(HANDOFF_DIR)/handoff_timing.txt
 ifneq ($(REVISION)$(DERIVATIVE),base)
 handoff: handoff-revision
 else
-handoff: handoff-revision eco-handoff compact-handoff
+handoff: handoff-revision eco-handoff compact-handoff compact-eco-handoff
 endif
 
 # SIGN-OFF
 # Everything from the sources to GDS for every level (base, ECO revision,
-# compact derivative), the sign-off command on each, and the project's own
+# compact derivative, its metal-only ECO revision), the sign-off command on each, and the project's own
 # checks on each. Run from a clean checkout.
 # Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
@@ -252,6 +275,8 @@ signoff: handoff
 	$(MAKE) --no-print-directory eco-checks eco-equiv || status=1; \
 	signoff run signoff/$(TOP)_compact.toml --out $(SIGNOFF_OUT)_compact || status=1; \
 	$(MAKE) --no-print-directory compact-checks || status=1; \
+	signoff run signoff/$(TOP)_compact_eco.toml --out $(SIGNOFF_OUT)_compact_eco || status=1; \
+	$(MAKE) --no-print-directory compact-eco-checks || status=1; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo every step passed || echo some step failed)"; exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -368,3 +393,33 @@ compact-checks:
 	$(COMPACT_MAKE) check-floorplan check-floorplan-bad check-spares-bad clock-report
 	$(COMPACT_MAKE) scan-sim scan-sim-bad xcheck xcheck-bad idle-ratio
 	$(COMPACT_MAKE) equiv
+
+# COMPACT ECO REVISION
+# The impulse threshold as a metal-only change on the compact layout (plan,
+# section Spares and the metal-only ECO): the patches in eco/ as for the ECO
+# revision, and flow/eco_metal.tcl on the compact's routed database, which
+# wires spare cells and adds none.
+COMPACT_ECO_FLOW_DIR ?= build/flow/compact_eco
+COMPACT_ECO_MAKE = $(MAKE) --no-print-directory REVISION=metal FLOW_DERIVATIVE=compact \
+  FLOW_DIR=$(COMPACT_ECO_FLOW_DIR) ECO_BASE_DIR=build/flow/compact \
+  SOURCES="$(addprefix $(ECO_SRC)/,$(SOURCES))" BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))" GL_CASES=$(ECO_SRC)/tests/cases \
+  GL_DIR=build/gl/compact_eco EQUIV_DIR=build/ci/equiv_compact_eco XCHECK_RTL=$(ECO_SRC)/rtl \
+  HANDOFF_DIR=$(HANDOFF_ROOT)/compact_eco
+
+.PHONY: compact-eco compact-eco-handoff compact-eco-checks
+compact-eco: eco-sources compact
+	$(COMPACT_ECO_MAKE) synth gds
+
+compact-eco-handoff: compact-eco
+	$(COMPACT_ECO_MAKE) handoff-revision
+	cp flow/eco_metal.tcl flow/eco_patch.tcl $(HANDOFF_ROOT)/compact_eco/
+
+# The project's own checks on the metal-only revision: scan shift through
+# every chain, the four-state reset check, the idle ratio, the clock report
+# and the equivalence of the routed netlist with the patched RTL.
+compact-eco-checks: compact-eco
+	$(COMPACT_ECO_MAKE) scan-sim scan-sim-bad xcheck xcheck-bad idle-ratio
+	FLOW_DIR=$(COMPACT_ECO_FLOW_DIR) FLOW_DERIVATIVE=compact FLOW_CHECK_STAGE=6_1_final \
+	  $(call run_stage,scripts/clock_report.tcl,$(COMPACT_ECO_FLOW_DIR)/clock_report.log)
+	@cat $(COMPACT_ECO_FLOW_DIR)/clock_report.txt
+	$(COMPACT_ECO_MAKE) equiv-eco

@@ -590,7 +590,7 @@ It may change Metal1 to Metal5 and Via1 to Via4, where the signal routing lies. 
 Mapping the patch onto spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO script builds the same gates as the ECO revision's script, from the same RTL change and in the same order (threshold flops and their load, the CTRL read, the compare and ``s3_hold``, the vb muxes), but takes each gate from the spares instead of creating it. A gate takes the free spare of its type nearest to the centre of its anchors, the base registers beside which the ECO revision places it (``u_em.s2_p`` for the compare, each ``s4_vb_new`` flop for its mux), inside a search radius of 200 um, looking in the two allotments first and in the general groups only when no allotment spare is in reach, so that the groups keep their cells for later fixes. Its inputs are taken off their tie net and joined to the patch's nets, and its output drives the patch's net. The threshold flops and ``s3_hold`` take spare flops of the right clock gate, which are already leaves and in their chains. Their Q nets already carry scan data, so the patch's loads join them. The spare flops are renamed after the RTL registers that they become, so the equivalence checks match them by name. Every other spare keeps its ``spare_`` name.
+The ECO script builds the same gates as the ECO revision's script, from the same RTL change and in the same order (threshold flops and their load, the CTRL read, the compare and ``s3_hold``, the vb muxes), but takes each gate from the spares instead of creating it. A gate takes the free spare of its type nearest to the centre of its anchors, the base registers beside which the ECO revision places it (``u_em.s2_p`` for the compare, each ``s4_vb_new`` flop for its mux). The two allotments were sized for this patch, so their spares are taken first and at any distance. The general groups serve only a type that the allotments lack, within 200 um, so that they keep their cells for later fixes. Its inputs are taken off their tie net and joined to the patch's nets, and its output drives the patch's net. The threshold flops and ``s3_hold`` take the nearest spare flops on the right clock gate and reset, which are already leaves and in their chains. Only the allotment of that gate has such flops. The register-bank allotment is centred among the address and data registers, and its flops stand 225 to 400 um from the CTRL flops that anchor the threshold in the ECO revision. The threshold's nets run to the register bank and to the write-back in either revision, so this costs little. Their Q nets already carry scan data, so the patch's loads join them. The spare flops are renamed after the RTL registers that they become, so the equivalence checks match them by name. Every other spare keeps its ``spare_`` name.
 
 Before the ECO, the spared netlist must still equal the frozen RTL in the functional mode. A spare flop's Q reaches only the next flop's scan input, which scan_en = 0 masks, and a spare gate drives nothing, so the spares are unobservable there. The equivalence run of the compact level and sign-off's equiv and rtl checks show that the checkers accept the unmatched spares as such. After the ECO the same holds for the spares left over, against the patched RTL.
 
