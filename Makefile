@@ -182,7 +182,14 @@ clean-flow:
 DRC_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 DRC_THREADS ?= 2
 
-.PHONY: drc-extra
+.PHONY: drc-extra eco-drc-extra compact-drc-extra compact-eco-drc-extra
+eco-drc-extra: eco
+	$(ECO_MAKE) drc-extra
+compact-drc-extra: compact
+	$(COMPACT_MAKE) drc-extra
+compact-eco-drc-extra: compact-eco
+	$(COMPACT_ECO_MAKE) drc-extra
+
 drc-extra: $(FLOW_DIR)/$(TOP).gds
 	rm -rf $(FLOW_DIR)/drc_extra && mkdir -p $(FLOW_DIR)/drc_extra
 	@start=$$(date +%s); \

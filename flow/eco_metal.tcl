@@ -218,7 +218,12 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/$top.spef
 read_spef $build/$top.spef
 timing_summary $build/7_1_eco.timing "ECO routed and extracted"
-set eco_pins [get_pins -of_objects [get_cells [lmap cell $new_cells { $cell getName }]]]
+# Paths through the patch's data pins; the flops' clock, reset and scan pins
+# belong to the compact layout's own paths.
+set eco_pins {}
+foreach pin [get_pins -of_objects [get_cells [lmap cell $new_cells { $cell getName }]]] {
+    if {![regexp {/(CLK|RESET_B|SCE|SCD)$} [get_full_name $pin]]} { lappend eco_pins $pin }
+}
 report_checks -corner slow -path_delay max -through $eco_pins -format end -group_path_count 5 >> $build/7_1_eco.timing
 report_checks -corner fast -path_delay min -through $eco_pins -format end -group_path_count 5 >> $build/7_1_eco.timing
 report_checks -corner slow -path_delay max -through $eco_pins >> $build/7_1_eco.timing
