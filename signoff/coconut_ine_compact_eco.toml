@@ -19,4 +19,14 @@ gds = "build/flow/compact_eco/coconut_ine.gds"
 start = "build/flow/compact/coconut_ine.def"
 keep = ["base_layers", "pins", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the threshold fix may come after the compact chip's base layers are made, so it changes only Metal1 to Metal5 and Via1 to Via4"
+# The nine spare flops that the fix uses take the names of the RTL registers
+# that they become, so the clock tree sees each as a sink removed and one
+# added. Each stays on its leaf, in its place and in its chain position.
+except = [
+    "spare_register_bank_sg13g2_sdfrbp_1_0", "spare_register_bank_sg13g2_sdfrbp_1_1",
+    "spare_register_bank_sg13g2_sdfrbp_1_2", "spare_register_bank_sg13g2_sdfrbp_1_3",
+    "spare_register_bank_sg13g2_sdfrbp_1_5", "spare_register_bank_sg13g2_sdfrbp_1_7",
+    "spare_register_bank_sg13g2_sdfrbp_1_9", "spare_register_bank_sg13g2_sdfrbp_1_11",
+    "spare_write_back_sg13g2_sdfrbp_1_1", "u_regs.ctrl_threshold*", "u_em.s3_hold*",
+]
+reason = "the threshold fix may come after the compact chip's base layers are made, so it changes only Metal1 to Metal5 and Via1 to Via4; the spare flops that it uses are renamed after their RTL registers"
