@@ -26,19 +26,39 @@ coconut_ine_compact,bench_pass_cycles,913
 coconut_ine_compact,bench_quiet_end_ns,174047
 coconut_ine_compact,bench_quiet_start_ns,134049
 coconut_ine_compact,bench_symbol_cycles,3642
-coconut_ine_compact,cell_area_um2,932750
+coconut_ine_compact,cell_area_um2,956856
 coconut_ine_compact,core_area_um2,2.26843e+06
 coconut_ine_compact,die_area_um2,2.41474e+06
 coconut_ine_compact,excepted_endpoints,8
 coconut_ine_compact,exceptions,6
-coconut_ine_compact,hold_slack_ns,0.042515
+coconut_ine_compact,hold_slack_ns,0.066864
 coconut_ine_compact,max_delays_ns,8.333
 coconut_ine_compact,period_ns,8.333
-coconut_ine_compact,power_mw,18.0251
-coconut_ine_compact,setup_slack_ns,0.935046
+coconut_ine_compact,power_mw,18.1069
+coconut_ine_compact,setup_slack_ns,0.731754
 coconut_ine_compact,synth_cells,49601
-coconut_ine_compact,timed_endpoints,44998
-coconut_ine_compact,wire_length_um,2.82256e+06
+coconut_ine_compact,timed_endpoints,45298
+coconut_ine_compact,wire_length_um,2.84557e+06
+coconut_ine_compact_eco,bench_busy_end_ns,103225
+coconut_ine_compact_eco,bench_busy_start_ns,42527.5
+coconut_ine_compact_eco,bench_latency_cycles,17
+coconut_ine_compact_eco,bench_pass_cycles,913
+coconut_ine_compact_eco,bench_quiet_end_ns,174047
+coconut_ine_compact_eco,bench_quiet_start_ns,134049
+coconut_ine_compact_eco,bench_symbol_cycles,3642
+coconut_ine_compact_eco,cell_area_um2,956856
+coconut_ine_compact_eco,core_area_um2,2.26843e+06
+coconut_ine_compact_eco,die_area_um2,2.41474e+06
+coconut_ine_compact_eco,excepted_endpoints,8
+coconut_ine_compact_eco,exceptions,6
+coconut_ine_compact_eco,hold_slack_ns,0.066936
+coconut_ine_compact_eco,max_delays_ns,8.333
+coconut_ine_compact_eco,period_ns,8.333
+coconut_ine_compact_eco,power_mw,18.1111
+coconut_ine_compact_eco,setup_slack_ns,0.731579
+coconut_ine_compact_eco,synth_cells,49816
+coconut_ine_compact_eco,timed_endpoints,45316
+coconut_ine_compact_eco,wire_length_um,2.85944e+06
 coconut_ine_eco,bench_busy_end_ns,103225
 coconut_ine_eco,bench_busy_start_ns,42527.5
 coconut_ine_eco,bench_latency_cycles,17
