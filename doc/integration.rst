@@ -102,7 +102,7 @@ The scan test program must use the chain lengths of the revision that it tests.
 Compact derivative for the cost-down chip
 -----------------------------------------
 
-The compact derivative is the base revision's netlist laid out again at a smaller outline (plan, section Compact derivative). Function, ports, registers, clocks, modes, port budgets and scan chains (seven clk chains of 1,011 flops, one axi_clk chain of 153) are the base's, and its views carry the same cell and port names, so the cost-down chip instantiates ``coconut_ine`` from ``build/handoff/compact`` exactly as another chip would from ``build/handoff/base``. What differs is physical:
+The compact derivative is the base revision's netlist laid out again at a smaller outline (plan, section Compact derivative). Function, ports, registers, clocks, modes and port budgets are the base's, and so are the eight scan chains, lengthened by the spare flops (seven clk chains of 1,019 or 1,020 flops, one axi_clk chain of 166, against 1,011 and 153), and its views carry the same cell and port names, so the cost-down chip instantiates ``coconut_ine`` from ``build/handoff/compact`` exactly as another chip would from ``build/handoff/base``. What differs is physical:
 
 .. list-table::
    :header-rows: 1
@@ -138,4 +138,16 @@ The compact derivative is the base revision's netlist laid out again at a smalle
      - the base's arcs and delays
      - the same arcs, with the derivative's own delays and insertion delay
 
-Pin positions are given by the LEF of each folder, which the chip must take from the folder of the layout that it places. The derivative's sign-off assumes the same supply feed as the base's: every TopMetal1 strap fed at a vertical pitch of 151.2 um for each net from the chip's TopMetal2. The ECO revision is not available at the compact outline.
+Pin positions are given by the LEF of each folder, which the chip must take from the folder of the layout that it places. The derivative's sign-off assumes the same supply feed as the base's: every TopMetal1 strap fed at a vertical pitch of 151.2 um for each net from the chip's TopMetal2.
+
+The compact layout carries 1,019 spare cells and 293 tie cells for late changes (plan, section Spares and the metal-only ECO). Their inputs are tied low and their outputs are open, so they do nothing until a metal-only change wires them in. The 75 spare flops are in the scan chains and hold 0 after reset, so test patterns for the compact derivative must come from its own netlist.
+
+Compact ECO revision
+~~~~~~~~~~~~~~~~~~~~
+
+The impulse threshold of the ECO revision is available at the compact outline as a metal-only change, the level ``coconut_ine_compact_eco`` in ``build/handoff/compact_eco``. Its function, registers and software view are the ECO revision's. Every cell, fill cell, pin and strap stands where it stands in the compact derivative, so the two compact revisions share every mask up to Cont and TopVia1 to TopMetal2, and differ only in:
+
+- Metal1, Metal2, Metal3, Metal4 and Metal5
+- Via1, Via2, Via3 and Via4
+
+The chip can therefore make its base layers before the customer decides, and take either set of nine masks. The LEF, the pins and the supply feed are the compact derivative's. The Liberty views differ in the new threshold paths and in small delay changes on the 50 nets that the router moved. The scan chains keep their lengths, and the nine flops that the fix uses keep their chain positions under their register names. The ECO script is in the hand-off folder with the views.

@@ -599,9 +599,14 @@ Where a type has no free spare within the radius, the script stops and names it.
 Timing with spares alone
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The new paths are those of the ECO revision, which closed with +0.82 ns of setup and +0.021 ns of hold on the base. The spares lie within about 60 um of their anchors in the allotments, against a few um for the ECO revision's newly placed cells, which adds some 50 ps at most to a path. The worst new setup path, the compare from ``u_em.s2_p`` into ``s3_hold``, has most of a clk cycle. Hold is the risk on short paths into the new flops and the vb muxes: a path that misses hold after routing takes a spare ``dlygate4sd3_1`` of its allotment in front of its endpoint, and a long net that misses setup takes a spare ``buf_2``. No cell is sized or moved.
+The new paths are those of the ECO revision, which closed with +0.82 ns of setup and +0.021 ns of hold on the base. The allotments' spares lie up to about 85 um from their centres, and further from anchors that stand at an allotment's edge, against a few um for the ECO revision's newly placed cells. At some 0.1 ns for every 100 um of wire, that costs a few tenths of a ns at most on paths with several ns to spare. The worst new setup path, the compare from ``u_em.s2_p`` into ``s3_hold``, has most of a clk cycle. Hold is the risk on short paths into the new flops and the vb muxes: a path that misses hold after routing takes a spare ``dlygate4sd3_1`` of its allotment in front of its endpoint, and a long net that misses setup takes a spare ``buf_2``. No cell is sized or moved.
 
 An antenna diode would be a new cell, so the ECO's routing may repair antennas only by changing layers, and the script stops if a violation is left. The fill cells stay where they are, and the layout has no metal fill, so nothing on a held layer is redrawn.
+
+Results
+~~~~~~~
+
+The compact layout with spares passed the whole sign-off (run record r14): setup +0.732 ns, hold +0.067 ns, 70.3% routed, 0.048% of static drop, 18.11 mW, idle ratio 2.92%. Setup lost 0.2 ns against the layout without spares, on the reciprocal seed path, which stayed the worst. The ECO wired all 96 gates from the allotments, none from the general groups, with the muxes up to 181 um and the threshold flops up to 416 um from their anchors. The worst paths through the patch had +1.01 ns of setup and +0.19 ns of hold in the flow, so no spare delay cell or buffer was needed. Only Metal1 to Metal5 and Via1 to Via4 changed.
 
 Known weaknesses
 ----------------
