@@ -160,3 +160,14 @@ One row for each run of the flow that decided something, newest last. Slack is a
      - 0
      - 946,219 / 947,926 / 932,750
      - r13_release_1_1.rst
+   * - r14
+     - d30faf3 (compact layout from f2a2570)
+     - frozen (base), compact outline with spares; patched RTL for the compact ECO
+     - whole sign-off of the compact with spares, PASS; metal-only ECO, whole sign-off FAIL on frozen (renamed spare flops), then --only frozen PASS
+     - +0.732 / +0.732 (sign-off)
+     - 0
+     - +0.067 / +0.067 (sign-off)
+     - 0
+     - 0
+     - 956,856 / 956,856
+     - r14_spares_metal_eco.rst

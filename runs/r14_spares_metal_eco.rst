@@ -163,7 +163,47 @@ Worst paths through the patch's data pins, flow extraction (build/flow/compact_e
     hold  axi_clk  u_regs.ctrl_threshold[0] -> a22oi -> its own D                 +0.19 ns
     hold  clk      u_em.s3_hold/Q -> u_em.s1_excess[22]/SCD (scan)                 +0.20 ns
 
-No delay cell or buffer was needed for hold or setup. The project's checks on the revision passed: scan shift through all 8 chains with the renamed flops and the cut-chain case found, the four-state check and its bad case, the idle ratio (2.92%), the clock report (unchanged tree), and the routed netlist EQUIVALENT to the patched RTL.
+No delay cell or buffer was needed for hold or setup.
+
+Sign-off of the compact ECO revision
+------------------------------------
+
+The first whole run (17 min) passed every check but one:
+
+::
+
+    FAIL  frozen       7 of 8 items passed
+        fail clock_tree: 18 changes: spare_register_bank_sg13g2_sdfrbp_1_0 (removed), spare_register_bank_sg13g2_sdfrbp_1_1 (removed), ... and 13 more
+    SIGNOFF FAIL coconut_ine_compact_eco (not signed off): 29 passed; failed: frozen
+
+The nine spare flops that the fix uses take the names of their RTL registers, so that the equivalence checks pair them by name, and the clock-tree item keys sinks by name. base_layers, pins, outline and the four held layers passed. The nine spare names and the two register patterns now stand under the frozen table's ``except`` with that reason, and ``--only frozen`` then passed, 9 of 9, with ``note: clock_tree: frozen.except allows 18 changes``. The whole run is repeated in the clean-checkout run of release 1.2 (run record r16).
+
+Figures of the first whole run, beside the compact layout's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - compact with spares
+     - compact ECO revision
+   * - setup, func, slow corner
+     - +0.732 ns
+     - +0.732 ns
+   * - hold, fast corner
+     - +0.067 ns
+     - +0.067 ns
+   * - wire length
+     - 2,845,571 um
+     - 2,859,439 um
+   * - power
+     - 18.107 mW
+     - 18.111 mW
+   * - rtl check, registers proved (rest on random runs)
+     - 
+     - 6,728 of 7,250
+   * - frozen figures
+     - 
+     - cells_added 9, cells_removed 9 (the renames), cells_moved 0, cells_resized 0, nets_rerouted 309 The project's checks on the revision passed: scan shift through all 8 chains with the renamed flops and the cut-chain case found, the four-state check and its bad case, the idle ratio (2.92%), the clock report (unchanged tree), and the routed netlist EQUIVALENT to the patched RTL.
 
 Not run here
 ------------
