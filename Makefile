@@ -177,10 +177,11 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # EXTRA DRC RULES
-# The kit's extra rule deck on the final GDS. It runs outside CI and outside
-# make signoff, which runs the main deck, because it takes far longer.
+# The kit's extra rule deck on the final GDS, flat, in tiles run side by side
+# (scripts/drc_tiles.py). It runs outside CI and outside make signoff, which
+# runs the main deck, because it takes hours of processor time.
 DRC_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-DRC_THREADS ?= 2
+DRC_JOBS ?= 8
 
 .PHONY: drc-extra eco-drc-extra compact-drc-extra compact-eco-drc-extra
 eco-drc-extra: eco
@@ -191,14 +192,9 @@ compact-eco-drc-extra: compact-eco
 	$(COMPACT_ECO_MAKE) drc-extra
 
 drc-extra: $(FLOW_DIR)/$(TOP).gds
-	rm -rf $(FLOW_DIR)/drc_extra && mkdir -p $(FLOW_DIR)/drc_extra
-	@start=$$(date +%s); \
-	klayout -b -r $(DRC_DECKS)/sg13g2_maximal.drc -rd input=$(abspath $<) -rd topcell=$(TOP) \
-	  -rd report=$(abspath $(FLOW_DIR)/drc_extra/extra.lyrdb) -rd run_mode=deep -rd threads=$(DRC_THREADS) \
-	  -rd log=$(abspath $(FLOW_DIR)/drc_extra/extra.log) > $(FLOW_DIR)/drc_extra/klayout.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/drc_extra/klayout.log; exit 1; }; \
-	echo "extra rules on $< took $$(( $$(date +%s) - start )) s"
-	python3 scripts/drc_markers.py $(FLOW_DIR)/drc_extra/extra.lyrdb
+	rm -rf $(FLOW_DIR)/drc_extra
+	@python3 scripts/drc_tiles.py $< $(FLOW_DIR)/drc_extra --deck $(DRC_DECKS)/sg13g2_maximal.drc \
+	  --jobs $(DRC_JOBS) > $(FLOW_DIR)/drc_extra.txt 2>&1; status=$$?; cat $(FLOW_DIR)/drc_extra.txt; exit $$status
 
 # POWER FEED POINTS
 # The [power] sources of the sign-off configuration, from the final database.
