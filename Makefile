@@ -184,17 +184,19 @@ DRC_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 DRC_JOBS ?= 8
 
 .PHONY: drc-extra eco-drc-extra compact-drc-extra compact-eco-drc-extra
+# An ECO revision takes the tiles that are the same as its base's from the
+# base's run, so that run must come first.
 eco-drc-extra: eco
-	$(ECO_MAKE) drc-extra
+	$(ECO_MAKE) drc-extra DRC_REUSE=$(FLOW_DIR)/drc_extra
 compact-drc-extra: compact
 	$(COMPACT_MAKE) drc-extra
 compact-eco-drc-extra: compact-eco
-	$(COMPACT_ECO_MAKE) drc-extra
+	$(COMPACT_ECO_MAKE) drc-extra DRC_REUSE=build/flow/compact/drc_extra
 
 drc-extra: $(FLOW_DIR)/$(TOP).gds
 	rm -rf $(FLOW_DIR)/drc_extra
 	@python3 scripts/drc_tiles.py $< $(FLOW_DIR)/drc_extra --deck $(DRC_DECKS)/sg13g2_maximal.drc \
-	  --jobs $(DRC_JOBS) > $(FLOW_DIR)/drc_extra.txt 2>&1; status=$$?; cat $(FLOW_DIR)/drc_extra.txt; exit $$status
+	  --jobs $(DRC_JOBS) $(if $(DRC_REUSE),--reuse $(DRC_REUSE)) > $(FLOW_DIR)/drc_extra.txt 2>&1; status=$$?; cat $(FLOW_DIR)/drc_extra.txt; exit $$status
 
 # POWER FEED POINTS
 # The [power] sources of the sign-off configuration, from the final database.

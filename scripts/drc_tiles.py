@@ -8,7 +8,9 @@
 # pad, MIM and laser rules reach further, on layers that the block lacks.
 import argparse
 import concurrent.futures
+import hashlib
 import os
+import shutil
 import re
 import subprocess
 import sys
@@ -24,8 +26,12 @@ def cut_tile(layout, top, box, path):
     tile = db.Layout()
     tile.dbu = layout.dbu
     tile.create_cell("tile").copy_tree(layout.cell(index))
-    tile.write(path)
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    tile.write(path, options)
     layout.delete_cell(index)
+    with open(path, "rb") as gds:
+        return hashlib.sha256(gds.read()).hexdigest()
 
 
 def run_tile(deck, gds, report, log):
@@ -62,7 +68,9 @@ def main():
     parser.add_argument("--tile", type=float, default=400.0)
     parser.add_argument("--halo", type=float, default=40.0)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--reuse", help="tiles of another level's run, taken where a tile is the same byte for byte")
     args = parser.parse_args()
+    args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
     start = time.time()
 
@@ -82,15 +90,30 @@ def main():
             if row == rows - 1:
                 own.top = die.top + 1
             name = f"tile_{row}_{column}"
-            cut_tile(layout, top, own.enlarged(args.halo, args.halo), os.path.join(args.out, name + ".gds"))
+            digest = cut_tile(layout, top, own.enlarged(args.halo, args.halo), os.path.join(args.out, name + ".gds"))
+            with open(os.path.join(args.out, name + ".sha256"), "w") as out:
+                out.write(digest + "\n")
             tiles.append((name, own))
     print(f"{len(tiles)} tiles of about {die.width() / columns:.0f} x {die.height() / rows:.0f} um, halo {args.halo} um")
 
-    status = {}
+    # A tile whose cut is the same byte for byte as one that another level's
+    # run checked has the same result, so its report is taken from there.
+    reused = set()
+    if args.reuse:
+        for name, _ in tiles:
+            before = os.path.join(args.reuse, name)
+            if not (os.path.exists(before + ".sha256") and os.path.exists(before + ".lyrdb")):
+                continue
+            if open(before + ".sha256").read() == open(os.path.join(args.out, name + ".sha256")).read():
+                shutil.copy(before + ".lyrdb", os.path.join(args.out, name + ".lyrdb"))
+                reused.add(name)
+        print(f"{len(reused)} tiles the same as in {args.reuse}, taken from there")
+
+    status = {name: 0 for name in reused}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {pool.submit(run_tile, args.deck, os.path.join(args.out, name + ".gds"),
                                os.path.join(args.out, name + ".lyrdb"), os.path.join(args.out, name + ".log")): name
-                   for name, _ in tiles}
+                   for name, _ in tiles if name not in reused}
         for future in concurrent.futures.as_completed(futures):
             status[futures[future]] = future.result()
 
@@ -121,7 +144,7 @@ def main():
     total = sum(counted.values())
     minutes = (time.time() - start) / 60
     verdict = "FAIL" if failed or total else "PASS"
-    print(f"{verdict} {total} markers in {len(tiles)} tiles, {minutes:.0f} min ({args.gds})")
+    print(f"{verdict} {total} markers in {len(tiles)} tiles ({len(tiles) - len(reused)} checked here), {minutes:.0f} min ({args.gds})")
     return 1 if verdict == "FAIL" else 0
 
 
