@@ -171,3 +171,25 @@ One row for each run of the flow that decided something, newest last. Slack is a
      - 0
      - 956,856 / 956,856
      - r14_spares_metal_eco.rst
+   * - r15
+     - 8967993 layouts, script of the landing commit
+     - every level
+     - the kit's extra DRC rules, flat, in tiles
+     - 
+     - 
+     - 
+     - 
+     - see record
+     - 
+     - r15_extra_drc.rst
+   * - r16
+     - 8967993 (clean checkout)
+     - every level
+     - make signoff and release runs, PASS at every level
+     - +0.819 / +0.820 / +0.732 / +0.732 (sign-off)
+     - 0
+     - +0.021 / +0.021 / +0.067 / +0.067 (sign-off)
+     - 0
+     - 0
+     - 946,219 / 947,926 / 956,856 / 956,856
+     - r16_release_1_2.rst
