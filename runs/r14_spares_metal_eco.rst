@@ -68,7 +68,16 @@ The spares add 16,785 um2. The other 7,300 um2 of cell area came from repair on 
 The metal-only ECO
 ------------------
 
-flow/eco_metal.tcl builds the ECO revision's 96 gates (flow/eco_patch.tcl) and takes each from the spares. Two attempts stopped before routing. The first searched 200 um round the threshold's anchor, the CTRL flops, and found only six spare flops on the configuration gate. The register-bank allotment is centred among the address and data registers, 225 to 416 um from those flops. The second stopped on the compare's a21o gates, because ``u_em.s2_p[6]`` stands 200 um west of the write-back allotment. The allotments were sized for this patch, so their spares are now taken at any distance, and the general groups serve only a type that the allotments lack, within 200 um. The third attempt wired every gate from the allotments, and no general group gave a cell.
+flow/eco_metal.tcl builds the ECO revision's 96 gates (flow/eco_patch.tcl) and takes each from the spares. Four attempts stopped before routing, each on a spare that it could not find:
+
+- A search of 200 um round each gate's anchors found no spare flop for the first threshold bit. The threshold is anchored at the CTRL flops, and the register-bank allotment is centred among the address and data registers, 225 to 416 um away.
+- With 400 um for flops, the seventh threshold bit found none.
+- With no radius for flops, which only their allotment can serve, the compare's a21o gates ran out at 200 um, because ``u_em.s2_p[6]`` stands about 200 um west of the write-back allotment.
+- At 250 um the same gate found none.
+
+The allotments were sized for this patch, so their spares are now taken at any distance, and the general groups serve only a type that the allotments lack, within 200 um.
+
+The fifth attempt wired every gate from the allotments, and no general group gave a cell.
 
 .. list-table::
    :header-rows: 1
