@@ -212,7 +212,9 @@ Figures of the first whole run, beside the compact layout's:
      - 6,728 of 7,250
    * - frozen figures
      - 
-     - cells_added 9, cells_removed 9 (the renames), cells_moved 0, cells_resized 0, nets_rerouted 309 The project's checks on the revision passed: scan shift through all 8 chains with the renamed flops and the cut-chain case found, the four-state check and its bad case, the idle ratio (2.92%), the clock report (unchanged tree), and the routed netlist EQUIVALENT to the patched RTL.
+     - cells_added 9, cells_removed 9 (the renames), cells_moved 0, cells_resized 0, nets_rerouted 309
+
+The project's checks on the revision passed: scan shift through all 8 chains with the renamed flops and the cut-chain case found, the four-state check and its bad case, the idle ratio (2.92%), the clock report (unchanged tree), and the routed netlist EQUIVALENT to the patched RTL.
 
 Not run here
 ------------
