@@ -1,6 +1,11 @@
 # CLOCKS
+# axi_clk runs at half the rate of clk, from the same divider. A speed grade
+# gives its own clk period in CLK_PERIOD_NS, and nothing else changes.
 set clk_period 8.333
-set axi_period 16.666
+if {[info exists ::env(CLK_PERIOD_NS)]} {
+    set clk_period $::env(CLK_PERIOD_NS)
+}
+set axi_period [expr {2 * $clk_period}]
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
