@@ -81,15 +81,16 @@ gl-xcheck-bad:
 	  else echo "XCHECK-BAD FAIL the missing reset was not found (exit $$status)"; exit 1; fi
 
 # IDLE POWER
-# A first run of the workload on the routed netlist must pass the bench and
-# gives the windows from its FIGURE lines. Two more runs of the same stimulus
+# A first run of the workload on the routed netlist, at the level's clk
+# period, must pass the bench and gives the windows from its FIGURE lines. Two more runs of the same stimulus
 # record the toggles of each window, and the power tool reads them with the
 # extracted parasitics at the typical corner.
 IDLE_DIR = $(GL_DIR)/idle
+IDLE_ARGS = +test=workload +cases=$(GL_CASES)$(if $(CLK_PERIOD_NS), +period_ns=$(CLK_PERIOD_NS))
 gl-idle-ratio:
 	@mkdir -p $(IDLE_DIR)
 	@test -f $(GL_NETLIST) -a -f $(GL_SPEF) || { echo "IDLE FAIL no $(GL_NETLIST) or $(GL_SPEF)"; exit 1; }
-	@status=0; $(call simulate_gates,$(IDLE_DIR)/workload.log,tb_coconut_ine,$(GL_NETLIST) $(BENCH_FILES),+test=workload +cases=$(GL_CASES)) \
+	@status=0; $(call simulate_gates,$(IDLE_DIR)/workload.log,tb_coconut_ine,$(GL_NETLIST) $(BENCH_FILES),$(IDLE_ARGS)) \
 	  || status=$$?; grep "^FIGURE" $(IDLE_DIR)/workload.log; $(call verdict,$(IDLE_DIR)/workload.log,BENCH,$$status)
 	@awk '$$1 == "FIGURE" && $$2 ~ /_ns$$/ { sub(/_ns$$/, "", $$2); printf "%s %.0f\n", $$2, $$3 * 1000 }' \
 	  $(IDLE_DIR)/workload.log > $(IDLE_DIR)/windows.txt
@@ -100,7 +101,7 @@ gl-idle-ratio:
 	    to=$$(awk -v name=$${window}_end '$$1 == name { print $$2 }' $(IDLE_DIR)/windows.txt); \
 	    rm -f $(IDLE_DIR)/$$window.saif; \
 	    echo "$$window window $$from to $$to ps"; \
-	    $(call simulate_activity,$(IDLE_DIR)/$$window.log,$(GL_NETLIST) $(BENCH_FILES),+test=workload +cases=$(GL_CASES),$(IDLE_DIR)/$$window.saif,$$from,$$to) \
+	    $(call simulate_activity,$(IDLE_DIR)/$$window.log,$(GL_NETLIST) $(BENCH_FILES),$(IDLE_ARGS),$(IDLE_DIR)/$$window.saif,$$from,$$to) \
 	      || true; \
 	  done
 	@GL_THREADS=$(SIM_THREADS) GL_DIR=$(IDLE_DIR) GL_NETLIST=$(GL_NETLIST) GL_SPEF=$(GL_SPEF) \
