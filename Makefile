@@ -4,16 +4,24 @@ REVISION ?= base
 
 # DERIVATIVES
 # A derivative lays out the base's netlist with settings of its own
-# (flow/derivative_NAME.tcl), in a build folder of its own.
+# (flow/derivative_NAME.tcl), in a build folder of its own. A speed grade is
+# a derivative whose settings give its own clk period (clk_period_ns): it
+# has its own synthesis, and every step reads the constraints at that period.
 DERIVATIVE ?=
 ifeq ($(DERIVATIVE),)
 FLOW_DIR ?= $(BASE_FLOW_DIR)
 else
 FLOW_DIR ?= build/flow/$(DERIVATIVE)
 DERIVATIVE_SETTINGS = flow/derivative_$(DERIVATIVE).tcl
+GRADE_PERIOD := $(shell sed -n 's/^set clk_period_ns  *\([0-9.]*\).*/\1/p' $(DERIVATIVE_SETTINGS))
 GL_DIR ?= build/gl/$(DERIVATIVE)
 EQUIV_DIR ?= build/ci/equiv_$(DERIVATIVE)
-EQUIV_HINTS ?= $(BASE_FLOW_DIR)/stages
+EQUIV_HINTS ?= $(if $(GRADE_PERIOD),$(FLOW_DIR),$(BASE_FLOW_DIR))/stages
+endif
+ifneq ($(GRADE_PERIOD),)
+export CLK_PERIOD_NS = $(GRADE_PERIOD)
+else
+unexport CLK_PERIOD_NS
 endif
 export FLOW_DERIVATIVE = $(DERIVATIVE)
 SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -53,8 +61,10 @@ endef
 COMMON = flow/settings.tcl flow/session.tcl $(SDC_FILES) $(DERIVATIVE_SETTINGS)
 
 # SYNTHESIS
-ifeq ($(DERIVATIVE),)
-$(eval $(call stamp,synth,$(SOURCES) tools/synth.tcl $(SDC_FILES)))
+# The base and a speed grade synthesize the sources.
+OWN_SYNTHESIS = $(if $(DERIVATIVE),$(GRADE_PERIOD),base)
+ifneq ($(OWN_SYNTHESIS),)
+$(eval $(call stamp,synth,$(SOURCES) tools/synth.tcl $(SDC_FILES) $(DERIVATIVE_SETTINGS)))
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs
 	@test -n "$(SOURCES)" || { echo "no RTL sources (design.json)"; exit 1; }
 	mkdir -p $(FLOW_DIR)/stages
@@ -261,13 +271,14 @@ handoff-revision: $(HANDOFF_DIR)/handoff_timing.txt
 ifneq ($(REVISION)$(DERIVATIVE),base)
 handoff: handoff-revision
 else
-handoff: handoff-revision eco-handoff compact-handoff compact-eco-handoff
+handoff: handoff-revision eco-handoff compact-handoff compact-eco-handoff grade-handoff
 endif
 
 # SIGN-OFF
 # Everything from the sources to GDS for every level (base, ECO revision,
-# compact derivative, its metal-only ECO revision), the sign-off command on each, and the project's own
-# checks on each. Run from a clean checkout.
+# compact derivative, its metal-only ECO revision, 132 MHz grade), the
+# sign-off command on each, and the project's own checks on each. Run from a
+# clean checkout.
 # Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 signoff: handoff
@@ -282,6 +293,8 @@ signoff: handoff
 	$(MAKE) --no-print-directory compact-checks || status=1; \
 	signoff run signoff/$(TOP)_compact_eco.toml --out $(SIGNOFF_OUT)_compact_eco || status=1; \
 	$(MAKE) --no-print-directory compact-eco-checks || status=1; \
+	signoff run signoff/$(TOP)_132mhz.toml --out $(SIGNOFF_OUT)_132mhz || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo every step passed || echo some step failed)"; exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -428,3 +441,33 @@ compact-eco-checks: compact-eco
 	  $(call run_stage,scripts/clock_report.tcl,$(COMPACT_ECO_FLOW_DIR)/clock_report.log)
 	@cat $(COMPACT_ECO_FLOW_DIR)/clock_report.txt
 	$(COMPACT_ECO_MAKE) equiv-eco
+
+# 132 MHZ GRADE
+# The base's function at 132 MHz (plan, section 132 MHz grade): its own
+# synthesis at clk 7.576 ns and the base's floorplan, with the settings of
+# flow/derivative_132mhz.tcl, built in build/flow/132mhz.
+GRADE_MAKE = $(MAKE) --no-print-directory DERIVATIVE=132mhz FLOW_DIR=build/flow/132mhz
+
+.PHONY: grade grade-handoff grade-checks grade-drc-extra grade-timing
+grade:
+	$(GRADE_MAKE) gds
+
+grade-handoff:
+	$(GRADE_MAKE) handoff-revision
+
+grade-drc-extra:
+	$(GRADE_MAKE) drc-extra
+
+# The project's own checks on the grade's layout.
+grade-checks: grade
+	$(GRADE_MAKE) check-floorplan check-floorplan-bad clock-report
+	$(GRADE_MAKE) scan-sim scan-sim-bad xcheck xcheck-bad idle-ratio
+	$(GRADE_MAKE) equiv
+
+# The base's routed database timed at the grade's clk period, by path class
+# and unit (scripts/grade_timing.tcl), with the extracted wires of the flow.
+GRADE_CLOCK := $(shell sed -n 's/^set clk_period_ns  *\([0-9.]*\).*/\1/p' flow/derivative_132mhz.tcl)
+grade-timing: $(BASE_FLOW_DIR)/6_1_final.odb
+	CLK_PERIOD_NS=$(GRADE_CLOCK) FLOW_DIR=$(BASE_FLOW_DIR) FLOW_CHECK_STAGE=6_1_final \
+	  $(call run_stage,scripts/grade_timing.tcl,$(BASE_FLOW_DIR)/grade_timing.log)
+	@sed -n '1,/^== setup/p' $(BASE_FLOW_DIR)/grade_timing_$(subst .,p,$(GRADE_CLOCK)).txt | head -n -1
