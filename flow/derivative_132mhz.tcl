@@ -4,7 +4,8 @@
 # twice that.
 set clk_period_ns 7.576
 
-# FLOORPLAN
-# The base's outline, macro rows, pins and grid. The grade's own netlist
-# gives its own starting utilization on that outline.
-set utilization_ceiling 0.53
+# REPAIR
+# Sign-off read hold at the SRAM data inputs 0.046 ns lower than the flow's
+# extraction on the first layout at 7.576 ns (+0.020 ns against +0.066 ns).
+# The compact derivative met the same gap with this margin after routing.
+set routed_hold_margin 0.08

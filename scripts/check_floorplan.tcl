@@ -48,17 +48,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set measured [expr {$area / $core_area}]
-# A speed grade keeps the base's outline, so the figure of its own netlist
-# is reported and held under a ceiling instead.
 set problems {}
-if {[info exists utilization_ceiling]} {
-    if {!$placed && $measured > $utilization_ceiling} { lappend problems [format "%.2f%% over the ceiling" [expr {100 * $measured}]] }
-    verdict "utilization" $problems [format "(%.2f%% on the base's outline, ceiling %.0f%% at the floorplan)" \
-        [expr {100 * $measured}] [expr {100 * $utilization_ceiling}]]
-} else {
-    if {!$placed && abs($measured - $utilization) > 0.005} { lappend problems [format "%.2f%%" [expr {100 * $measured}]] }
-    verdict "utilization" $problems [format "(%.2f%%, target %.0f%% at the floorplan)" [expr {100 * $measured}] [expr {100 * $utilization}]]
-}
+if {!$placed && abs($measured - $utilization) > 0.005} { lappend problems [format "%.2f%%" [expr {100 * $measured}]] }
+verdict "utilization" $problems [format "(%.2f%%, target %.0f%% at the floorplan)" [expr {100 * $measured}] [expr {100 * $utilization}]]
 
 # MACROS
 # North row R0 flush with the top of the core, south row MX flush with the
