@@ -458,11 +458,14 @@ grade-handoff:
 grade-drc-extra:
 	$(GRADE_MAKE) drc-extra
 
-# The project's own checks on the grade's layout.
+# The project's own checks on the grade's layout. Equivalence is proved for
+# the placed netlist, as for the base, and for the routed one by the rule
+# that the ECO revisions use.
 grade-checks: grade
 	$(GRADE_MAKE) check-floorplan check-floorplan-bad clock-report
 	$(GRADE_MAKE) scan-sim scan-sim-bad xcheck xcheck-bad idle-ratio
 	$(GRADE_MAKE) equiv
+	$(GRADE_MAKE) equiv-eco EQUIV_DIR=build/ci/equiv_132mhz_routed
 
 # The base's routed database timed at the grade's clk period, by path class
 # and unit (scripts/grade_timing.tcl), with the extracted wires of the flow.

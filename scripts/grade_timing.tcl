@@ -117,6 +117,30 @@ puts $out "HOLD, fast corner"
 set hold_worst [class_table $out min fast $hold_margin_listed]
 close $out
 
+# SRAM READS BY MACRO
+# The read keeps its margin only while the macro's clock pin leads its
+# capture flops. The lead is the capture flops' mean clock arrival less the
+# macro's, both as midpoints of early and late at the slow corner.
+set latencies [clock_latencies clk slow]
+set out [open $report_file a]
+puts $out "\nSRAM READS BY MACRO, slow corner"
+puts $out [format "%-34s %8s %9s %9s %8s %9s" macro "A_CLK ns" "flops ns" "lead ns" "flops" "read ns"]
+foreach macro [get_cells -hierarchical -filter "ref_name == $sram_master"] {
+    set clock_pin [get_full_name [get_pins -of_objects $macro -filter "name == A_CLK"]]
+    set paths [find_timing_paths -path_delay max -corner slow -from $macro \
+        -group_path_count 64 -endpoint_path_count 1 -sort_by_slack]
+    set arrivals {}
+    foreach path $paths {
+        set flop_clock [get_full_name [get_pins -of_objects [get_cells -of_objects [get_property $path endpoint]] -filter "name == CLK"]]
+        if {[dict exists $latencies $flop_clock]} { lappend arrivals [dict get $latencies $flop_clock] }
+    }
+    set flops [expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : 0.0}]
+    set macro_arrival [dict get $latencies $clock_pin]
+    puts $out [format "%-34s %8.3f %9.3f %9.3f %8d %9.3f" [get_full_name $macro] $macro_arrival $flops \
+        [expr {$flops - $macro_arrival}] [llength $arrivals] [get_property [lindex $paths 0] slack]]
+}
+close $out
+
 # WORST PATH OF EACH SETUP CLASS
 foreach key [dict keys $setup_worst] {
     set path [dict get $setup_worst $key]
