@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by readers who had no part in writing it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second reading of the plan followed later and gave the cases R2-1 to R2-5, a reading of the ECO revision's plan, before its patch was written, gave E-1 to E-7, and a reading of the compact derivative's floorplan (plan, section Compact derivative), before its first layout, gave C-1 to C-10, and a reading of the spares and the metal-only ECO (plan, section Spares and the metal-only ECO), before the first layout with spares, gave S-1 to S-6. Each row below gives the failing case, its severity, the fix that the plan now carries (or the reason for none) and the test or run that covers it. A test named here is a run of the top-level testbench (Testbench notes, section Runs), a test of the reference model, or a flow script.
+The plan was reviewed by readers who had no part in writing it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second reading of the plan followed later and gave the cases R2-1 to R2-5, a reading of the ECO revision's plan, before its patch was written, gave E-1 to E-7, and a reading of the compact derivative's floorplan (plan, section Compact derivative), before its first layout, gave C-1 to C-10, a reading of the spares and the metal-only ECO (plan, section Spares and the metal-only ECO), before the first layout with spares, gave S-1 to S-6, and a reading of the 132 MHz grade (plan, section 132 MHz grade), given the requirements, the request's figures and that section, gave G-1 to G-5. Each row below gives the failing case, its severity, the fix that the plan now carries (or the reason for none) and the test or run that covers it. A test named here is a run of the top-level testbench (Testbench notes, section Runs), a test of the reference model, or a flow script.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +222,28 @@ The plan was reviewed by readers who had no part in writing it and were given on
      - note
      - Antennas are repaired by layer changes only, and the ECO script stops on a violation. The fill cells stay, and the layout has no metal fill.
      - antenna check in the ECO script and in sign-off; the frozen base_layers and layers checks (run record r14)
+   * - G-1
+     - The read budget of +0.281 ns at 7.576 ns rests on the capture flops' clock arriving 0.28 ns (nominal) after the macro's A_CLK. With equal arrivals the worst read misses by 0.02 ns at 6.445 ns of access and by 0.13 ns at 6.55 ns, and the plan's rule allowing A_CLK up to 0.2 ns after its flops had the wrong sign. A tree balanced to zero skew would fail the read.
+     - serious
+     - The plan now says where the lead comes from (each read port's output clock gate puts its capture flops one gate below the macro's branch), gives the lead that each access time needs (0, 0.12 and 0.26 ns), and drops the wrong rule. ``make grade-timing`` reports each macro's lead and worst read.
+     - per-macro table of ``make grade-timing``: leads of 0.23 to 0.30 ns in the base and 0.29 to 0.39 ns in the grade's layout; sign-off's setup check on every read (run record r17)
+   * - G-2
+     - Sign-off read the worst arithmetic paths 0.09 to 0.13 ns below the flow on the base's database, more than the repair's setup margin of 0.05 ns, so a grade that the flow repairs to +0.05 ns could miss at sign-off.
+     - serious
+     - None to the margin: the grade's first layout was timed by sign-off and compared with the flow endpoint by endpoint. Repair at 7.576 ns left the worst paths well above the margin, and sign-off read them 0.016 to 0.049 ns below the flow, at +0.282 ns.
+     - sign-off of the grade's layouts, with the flow's slack beside sign-off's on the worst endpoints (run record r17)
+   * - G-3
+     - Sign-off read hold at the SRAM inputs 0.035 ns below the flow on the base (+0.021 against +0.056 ns), so a post-route hold margin of 0.03 ns leaves an input that can miss.
+     - serious
+     - The grade repairs hold after routing to 0.08 ns, as the compact derivative does. The first layout, at 0.03 ns, had +0.020 ns at sign-off, where the flow read +0.066 ns at an SRAM data input.
+     - sign-off hold of the grade: +0.020 ns at 0.03 ns, +0.039 ns at 0.08 ns (run record r17)
+   * - G-4
+     - The plan held the grade's starting utilization under 53%, a ceiling above the requirements' 52%.
+     - serious
+     - The grade is held to 52% within half a point, the floorplan check's rule for the base. The outline is the base's, fixed at RTL freeze, so the figure is what the grade's netlist gives on it and is reported.
+     - floorplan check of the grade in CI: 52.09% (run record r17)
+   * - G-5
+     - The power estimate counted the macros at 0.61 mW, while the kit's 36 pJ a read and 42 pJ a write give at least 6.7 mW at full rate at 120 MHz.
+     - minor
+     - The plan now says that sign-off's figure averages the whole workload, quiet window included, and gives the macros' power in the idle ratio's busy window at 132 MHz beside it. The static drop stays far under 3% at either figure.
+     - sign-off power and IR drop of the grade; idle ratio's busy window (run record r17)

@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Coconut-INE is delivered as a hard block with its GDS, LEF, Liberty for the slow and fast corners, the routed netlist, SPEF and the constraints of both modes. It comes in two revisions: the base, and the ECO revision, which adds the impulse threshold in CTRL[31:24] by a change on the base's routed layout. For the cost-down chip the base is also laid out at a smaller outline, the compact derivative. These notes say what the chip must provide around it.
+Coconut-INE is delivered as a hard block with its GDS, LEF, Liberty for the slow and fast corners, the routed netlist, SPEF and the constraints of both modes. It comes in two revisions: the base, and the ECO revision, which adds the impulse threshold in CTRL[31:24] by a change on the base's routed layout. For the cost-down chip the base is also laid out at a smaller outline, the compact derivative, and for the modem's 66 MS/s variant it is built again for 132 MHz, the 132 MHz grade. These notes say what the chip must provide around it.
 
 Hand-off files
 --------------
 
-``make handoff`` writes one hand-off folder for each revision and for the compact derivative, ``build/handoff/base``, ``build/handoff/eco`` and ``build/handoff/compact``, with the same files in each:
+``make handoff`` writes one hand-off folder for each revision, for the compact derivative and its metal-only revision, and for the 132 MHz grade, ``build/handoff/base``, ``build/handoff/eco``, ``build/handoff/compact``, ``build/handoff/compact_eco`` and ``build/handoff/132mhz``, with the same files in each:
 
 =========================  ================================================================
 File                       Contents
@@ -151,3 +151,50 @@ The impulse threshold of the ECO revision is available at the compact outline as
 - Via1, Via2, Via3 and Via4
 
 The chip can therefore make its base layers before the customer decides, and take either set of nine masks. The LEF, the pins and the supply feed are the compact derivative's. The Liberty views differ in the new threshold paths and in small delay changes on the 50 nets that the router moved. The scan chains keep their lengths, and the nine flops that the fix uses keep their chain positions under their register names. The ECO script is in the hand-off folder with the views.
+
+132 MHz grade
+-------------
+
+A chip for the modem's 66 MS/s variant takes the 132 MHz grade, level ``coconut_ine_132mhz``, from ``build/handoff/132mhz``. It is the base revision's function, registers and software view, synthesized and laid out again for a clk period of 7.576 ns on the base's outline, macro places, pins and supply grid (plan, section 132 MHz grade). Its LEF has the base's size, pins and straps, so a chip can place either view in the same slot. The netlist, Liberty, SPEF and SDC are its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - 132 MHz grade
+   * - ``clk``
+     - 120 MHz, 8.333 ns
+     - 132 MHz, 7.576 ns
+   * - ``axi_clk``
+     - 60 MHz, 16.666 ns
+     - 66 MHz, 15.152 ns
+   * - scan shift, both clocks
+     - 25 MHz
+     - 25 MHz
+   * - ``eq_*``, delay outside the block (45%)
+     - 3.750 ns
+     - 3.409 ns
+   * - ``dec_*``, delay outside the block, in and out (50%)
+     - 4.167 ns
+     - 3.788 ns
+   * - ``s_axi_*`` and ``irq``, delay outside the block (40% of axi_clk)
+     - 6.666 ns
+     - 6.061 ns
+   * - ``rst_n``, ``axi_rst_n`` into their synchronizers, maximum delay
+     - 8.333 ns
+     - 7.576 ns
+   * - minimum reset lengths
+     - 8 clk cycles, 4 axi_clk cycles
+     - 8 clk cycles (60.6 ns), 4 axi_clk cycles (60.6 ns)
+   * - power on the workload, typical corner, whole-run average (sign-off)
+     - 18.29 mW
+     - see the README
+   * - standard cells and macros at full load (idle ratio's busy window)
+     - 
+     - 54.6 mW and 8.2 mW
+   * - scan chains
+     - seven clk chains of 1,011 flops, one axi_clk chain of 153
+     - the same lengths, from the grade's own netlist
+
+The clock ports must still be delivered within 150 ps of each other, and axi_clk must rise on every other clk edge. The port budgets are the same shares of the period, so every delay outside the block is 10% shorter in ns. The block's insertion delay stays under 2.7 ns, and the grade's Liberty gives its own. The chip feeds the grade's straps as the base's, every 151.2 um on each TopMetal1 strap. Test patterns for the grade come from its own netlist, because synthesis at 7.576 ns gives different cells and chain orders, though the chain lengths are the base's.

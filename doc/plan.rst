@@ -608,6 +608,200 @@ Results
 
 The compact layout with spares passed the whole sign-off (run record r14): setup +0.732 ns, hold +0.067 ns, 70.3% routed, 0.048% of static drop, 18.11 mW, idle ratio 2.92%. Setup lost 0.2 ns against the layout without spares, on the reciprocal seed path, which stayed the worst. The ECO wired all 96 gates from the allotments, none from the general groups, with the muxes up to 181 um and the threshold flops up to 416 um from their anchors. The worst paths through the patch had +1.01 ns of setup and +0.19 ns of hold in the flow, so no spare delay cell or buffer was needed. Only Metal1 to Metal5 and Via1 to Via4 changed.
 
+132 MHz grade
+-------------
+
+The modem's 66 MS/s variant samples the line 10% faster, so the block runs at 132 MHz: clk 7.576 ns and axi_clk 15.152 ns from the same divider, with scan shift still at 25 MHz. The grade, level ``coconut_ine_132mhz``, is the base's function (the frozen RTL, without the impulse threshold) on the base's outline, macro places, pins and grid. Cycle counts do not change: 896 tones at one a cycle, a pass in at most 919 cycles and four a symbol of 4,608 cycles, and at most 20 cycles from a decoder tone in to its LLRs out. Every other target is the base's, with the port budgets as the same shares of the shorter periods.
+
+The grade has its own synthesis at 7.576 ns and its own layout, with the settings of ``flow/derivative_132mhz.tcl``, which the make variable ``DERIVATIVE=132mhz`` selects, in build/flow/132mhz. Its settings file gives the clk period, and make hands it to synthesis, every stage and every check as ``CLK_PERIOD_NS``. The functional constraints read it and derive axi_clk as twice the clk period, so both levels are timed from the same constraint files and the period is the only difference. The reset release's maximum delay follows the clk period. The shift mode's constraints do not change.
+
+Timing the base at 7.576 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed the base's routed database with the grade's constraints before any layout of the grade (``make grade-timing``, scripts/grade_timing.tcl, on the flow's extracted wires; and ``signoff run --only timing`` on the same database, run record r17). No endpoint fails at either corner. Sign-off gives +0.062 ns of setup and +0.021 ns of hold, against +0.819 ns and +0.021 ns at 8.333 ns. The setup slack of a path within clk moves by the 0.757 ns that the period loses, and hold does not move, so the worst setup path is still the base's: ``u_mem.pf_macro[0]`` (which parameter macro the prefetch reads) through vb's leading-one detect into ``u_prefetch.u_vb_recip.seed_a``. The estimate in the request for the grade, a miss of about 0.7 ns on that path, took the whole 0.757 ns from the path but left out its 0.819 ns at 8.333 ns.
+
+The worst path of each class at the slow corner, with the flow's extraction, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst endpoint
+     - slack at 7.576 ns
+     - endpoints within 0.3 ns
+   * - register to register, prefetch (reciprocal seed, excess ceiling)
+     - ``u_prefetch.excess_ceil11[12]``
+     - +0.155 ns (sign-off +0.062 ns on the seed)
+     - 6
+   * - register to register, rescaler (ten products)
+     - ``u_rescaler.upper17[8][7]``
+     - +0.160 ns
+     - 19
+   * - register to register, parameter update (multiplier, seed)
+     - ``u_em.m_product[44]``
+     - +0.219 ns (sign-off +0.090 ns on ``u_em.u_recip.seed_a[3]``)
+     - 13
+   * - register to register, mixture
+     - ``u_mixture.low10[27]``
+     - +0.267 ns
+     - 3
+   * - SRAM read into the register at the macro pins
+     - ``u_mem.read_data[5][21]``
+     - +0.281 ns
+     - 1
+   * - register to register, soft regenerator
+     - ``u_regen.mean6[0][12]``
+     - +0.759 ns
+     - 0
+   * - input ports (decoder, equalizer, AXI)
+     - ``u_rescaler.skid[1][56]``
+     - +0.831 ns
+     - 0
+   * - output ports
+     - ``scan_out[1]``, functional mode
+     - +1.360 ns
+     - 0
+   * - axi_clk to clk
+     - ``u_em.g_group[7].u_bank_gate``
+     - +2.321 ns
+     - 0
+   * - clk to axi_clk
+     - ``u_regs.s_axi_rdata[5]``
+     - +3.169 ns (sign-off +2.947 ns)
+     - 0
+   * - register into SRAM inputs
+     - 
+     - more than 4 ns
+     - 0
+
+Hold at the fast corner is as in the base: the worst endpoints are SRAM data and address inputs (+0.056 ns in the flow, +0.021 ns at sign-off), then register inputs and ports at +0.09 ns or more.
+
+SRAM read and write paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read launches at the macro's A_CLK and is captured by a scan flop placed at the macro's pins. At the slow corner the Liberty's access time is 6.38 to 6.55 ns over the slews and loads that the layout gives (6.69 ns at its largest slew and load), and the 5% late derate makes it 6.70 to 6.88 ns. The budget of the worst read path in the base at 7.576 ns is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ns
+   * - period
+     - 7.576
+   * - access, late derate (6.445 x 1.05)
+     - -6.767
+   * - wire and one buffer to the capture flop
+     - -0.182
+   * - setup of the capture flop (``sg13g2_sdfrbpq_1``, slow corner)
+     - -0.335
+   * - setup uncertainty
+     - -0.250
+   * - capture clock 1.818 ns (early derate) against A_CLK 1.711 ns (late derate)
+     - +0.107
+   * - clock reconvergence pessimism removed (their common tree)
+     - +0.132
+   * - slack
+     - +0.281
+
+The budget holds because the macro's clock pin leads its capture flops. Each read port's capture flops sit behind the port's output clock gate (``u_mem.g_port[N].u_output_gate``), one gate and its buffers below the branch that clocks the macro, so they see the edge later than A_CLK. In the base the lead is 0.23 to 0.30 ns at the slow corner, the midpoint of early and late (``make grade-timing``, table below). Without it the same path would miss: with A_CLK and its capture flops at the same nominal arrival, the derates on their unshared clock paths cost about 0.06 ns, and the worst read comes to about -0.02 ns at 6.445 ns of access and -0.13 ns at 6.55 ns. A macro therefore needs a lead of at least 0, 0.12 and 0.26 ns at access times of 6.445, 6.55 and 6.69 ns. The lead comes from the RTL's clock gates and stays whatever the tree builder balances, because it balances gated branches only coarsely. ``make grade-timing`` prints each macro's A_CLK arrival, its capture flops' mean arrival, the lead and the worst read, and sign-off's setup check judges every read path itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - A_CLK (ns)
+     - capture flops (ns)
+     - lead (ns)
+     - worst read at 7.576 ns
+   * - ``u_sram_p0``, ``u_sram_p1``
+     - 1.630, 1.628
+     - 1.916, 1.924
+     - 0.286, 0.296
+     - +0.488, +0.464
+   * - ``u_sram_r0``, ``u_sram_r1``
+     - 1.630, 1.629
+     - 1.898, 1.916
+     - 0.268, 0.286
+     - +0.485, +0.281
+   * - ``u_sram_sa0``, ``u_sram_sa1``
+     - 1.666, 1.666
+     - 1.898, 1.894
+     - 0.231, 0.228
+     - +0.434, +0.384
+   * - ``u_sram_sb0``, ``u_sram_sb1``
+     - 1.633, 1.633
+     - 1.899, 1.882
+     - 0.266, 0.248
+     - +0.457, +0.458
+
+Every read port must keep its capture flops in the first rows beside the pin edge, so that the wire and its buffer stay near the 0.18 ns above.
+
+A write, or the address and enables of a read, comes from a register beside the macro. The macro's setup times at the slow corner are -0.79 to +0.97 ns, so these paths take under 2 ns of the period and keep more than 4 ns. Their hold at the fast corner is the binding side: the address needs 0.28 to 0.51 ns after A_CLK, growing with A_CLK's slew, and data and mask similar times, against a clock-to-output of about 0.1 ns from the flop beside the pins. The repair pads these inputs with delay cells to the hold margin, 0.1 ns at the tree as in the base. After routing the grade repairs to 0.08 ns, as the compact derivative does, instead of the base's 0.03 ns: on the base's database sign-off reads these inputs 0.035 ns lower than the flow (+0.021 ns against +0.056 ns), and an input that the flow leaves at 0.03 ns would then miss.
+
+Clock latency at the macros would trade these two paths. A clock pin that is moved Δ later gives the read Δ less and every input's hold Δ more to find, about 600 inputs over the eight macros. A capture flop moved Δ later gives the read Δ more but takes Δ from the path that leaves it, which for the parameter macros leads to the vb path that is already the worst. Moving A_CLK earlier helps both the read and the input hold, at the cost of the input setup, which has over 4 ns to spare. The output clock gates already give that lead, so the grade adds no latency of its own.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+Every class meets 7.576 ns on the base's own database, so the grade needs no register stage and no clock latency of its own. Its synthesis and every repair step are timed at 7.576 ns, which gives the repair the whole period to work towards, and we expect the setup of every class to rise from the base database's figures above, as the base's did against its first trial. The layout's means, in the order we would use them:
+
+- Synthesis and repair at 7.576 ns for the arithmetic paths (reciprocal seeds, products, the multipliers of the update, the excess ceiling), with the base's setup margin of 0.05 ns. Sizing and buffering only. Sign-off reads the worst of these 0.09 to 0.13 ns lower than the flow on the base's database, more than that margin, so the grade's first layout is judged by sign-off's own timing, endpoint by endpoint against the flow's, before the margin is settled.
+- For the SRAM reads, the capture flops beside the pins behind their output clock gates, which give each macro its lead, as in the base. No latency at macro clock pins.
+- Hold at the SRAM inputs at 0.1 ns at the tree and 0.08 ns after routing.
+
+A register stage in the RTL would be added only where a report of the grade's own layout shows a class that these cannot reach. Where it could go, and what it costs:
+
+- On the decoder-dependent chain (soft regenerator, mixture, rescaler) each stage adds a cycle of latency, and 3 cycles remain under the bound of 20. The pass grows from 913 to at most 916 cycles of 919.
+- In the prefetch (vb's reciprocal and rho) a stage uses the prefetch's lead: it reads tone n + 16 while the decoder delivers tone n, so the queue's 16 tones cover a deeper pipeline without changing the latency, and ``dec_in_ready`` still waits for 16 queued tones at a symbol's start.
+- On the parameter write-back a stage delays each write by one cycle. The one-entry write buffer of each parameter macro defers a write that meets a read by one cycle, and the interleave keeps each macro's stream at every other cycle, so the buffer still never holds two writes. The memory window's wait for a free cycle does not change.
+- On an SRAM read, a stage after the capture flop counts like the prefetch's (parameter and sample macros) or adds a cycle to a window read (residual macros), which the AXI read channel absorbs without a rule change.
+
+Clocks, ports, power
+~~~~~~~~~~~~~~~~~~~~
+
+clk and axi_clk keep one divider, axi_clk rising on every other clk edge, so the timer still times every crossing as a synchronous path in one clk period, now 7.576 ns, less the 0.40 ns of setup uncertainty between the two clocks (the 150 ps allowed between the two clock ports on top of the 250 ps). The worst crossing in the base has over 2.3 ns to spare (table above). The levels and two-cycle events of the crossing rules are counted in cycles, so they hold as they are.
+
+Port budgets at 7.576 ns, counted from the mean clock arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - share
+     - outside the block
+     - left inside, before 0.25 ns of uncertainty
+   * - ``eq_*``
+     - 45% of 7.576 ns
+     - 3.409 ns
+     - 4.167 ns
+   * - ``dec_*``
+     - 50% of 7.576 ns
+     - 3.788 ns
+     - 3.788 ns
+   * - ``s_axi_*``, ``irq``
+     - 40% of 15.152 ns
+     - 6.061 ns
+     - 9.091 ns
+   * - test and scan ports, functional mode
+     - 50% of 7.576 or 15.152 ns
+     - 3.788 or 7.576 ns
+     - 3.788 or 7.576 ns
+   * - every port, shift mode
+     - 50% of 40 ns
+     - 20 ns
+     - 20 ns
+
+Most inputs go straight into a register at the pin. The tightest is ``dec_out_ready``, which steers the two-entry skid buffer through about 2.1 ns of logic and keeps +0.83 ns of its 3.8 ns in the base at 7.576 ns.
+
+Power follows the clock at the same work per cycle. Sign-off's power is the average over the whole workload at the typical corner, quiet window included: the base's 18.29 mW (5.0 mW of it in the clock tree, 0.61 mW in the macros) becomes about 20.1 mW, and the static drop about 1.1 times the base's 0.204%, some 0.23% on VDD against 3%. At full load the macros draw far more than that average. The kit gives 36 pJ a read and 42 pJ a write, and the idle ratio's busy window, a stretch of full-rate symbols, shows 8.19 mW in the macros beside 54.57 mW in the standard cells on the grade's routed netlist at 132 MHz (run record r17). The idle ratio is a ratio of two standard-cell powers at the same clock, so it stays near the base's 3.03% against 15%.
+
+The clock tree does not depend on the period: the base's insertion delay of 2.06 ns and skew of 0.30 ns stand against the same 2.7 ns and 0.6 ns. The skew limit is 7.9% of the grade's period against 7.2% of the base's, and the skew between a macro and its capture flops counts in the read budget above.
+
+Utilization
+~~~~~~~~~~~
+
+The grade keeps the base's core, 2,128.80 x 1,330.56 um, so its starting utilization is what its own netlist gives there. Synthesis at 7.576 ns sizes up a few cells, so it is expected a little above the base's 51.99%. The floorplan check holds it to the requirements' 52% within half a point, the rule that it applies to the base, and prints the figure, so that the base's placement density of 0.55 and its routing supply still apply.
+
 Known weaknesses
 ----------------
 
