@@ -19,6 +19,26 @@ coconut_ine,setup_slack_ns,0.819394
 coconut_ine,synth_cells,49601
 coconut_ine,timed_endpoints,44998
 coconut_ine,wire_length_um,2.93144e+06
+coconut_ine_132mhz,bench_busy_end_ns,93847.7
+coconut_ine_132mhz,bench_busy_start_ns,38664.1
+coconut_ine_132mhz,bench_latency_cycles,17
+coconut_ine_132mhz,bench_pass_cycles,913
+coconut_ine_132mhz,bench_quiet_end_ns,158236
+coconut_ine_132mhz,bench_quiet_start_ns,121871
+coconut_ine_132mhz,bench_symbol_cycles,3642
+coconut_ine_132mhz,cell_area_um2,942067
+coconut_ine_132mhz,core_area_um2,2.8325e+06
+coconut_ine_132mhz,die_area_um2,2.99572e+06
+coconut_ine_132mhz,excepted_endpoints,8
+coconut_ine_132mhz,exceptions,6
+coconut_ine_132mhz,hold_slack_ns,0.039028
+coconut_ine_132mhz,max_delays_ns,7.576
+coconut_ine_132mhz,period_ns,7.576
+coconut_ine_132mhz,power_mw,19.6509
+coconut_ine_132mhz,setup_slack_ns,0.282351
+coconut_ine_132mhz,synth_cells,49908
+coconut_ine_132mhz,timed_endpoints,44998
+coconut_ine_132mhz,wire_length_um,2.94398e+06
 coconut_ine_compact,bench_busy_end_ns,103225
 coconut_ine_compact,bench_busy_start_ns,42527.5
 coconut_ine_compact,bench_latency_cycles,17
