@@ -802,6 +802,11 @@ Utilization
 
 The grade keeps the base's core, 2,128.80 x 1,330.56 um, so its starting utilization is what its own netlist gives there. Synthesis at 7.576 ns sizes up a few cells, so it is expected a little above the base's 51.99%. The floorplan check holds it to the requirements' 52% within half a point, the rule that it applies to the base, and prints the figure, so that the base's placement density of 0.55 and its routing supply still apply.
 
+Results
+~~~~~~~
+
+The grade closed without an RTL change (run record r17). Its first layout, with the base's settings, passed every check of sign-off with +0.282 ns of setup and +0.020 ns of hold. Following finding G-3, hold is repaired to 0.08 ns after routing, and the second layout passed the whole sign-off: setup +0.282 ns and hold +0.039 ns, 52.09% at the floorplan and 55.8% routed, insertion delay 2.115 ns and skew 0.321 ns at the tree stage, 19.65 mW on the workload, 0.105% of static drop on VDD, idle ratio 2.98%. The worst setup path is now the rescaler's product after its reciprocal, and the reciprocal seeds that bound the base at 7.576 ns keep +0.34 ns or more. Every macro's capture flops see the edge 0.29 to 0.39 ns after its A_CLK.
+
 Known weaknesses
 ----------------
 

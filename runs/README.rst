@@ -193,3 +193,14 @@ One row for each run of the flow that decided something, newest last. Slack is a
      - 0
      - 946,219 / 947,926 / 956,856 / 956,856
      - r16_release_1_2.rst
+   * - r17
+     - 78679aa sources (base timing, first layout), 5b8e671 (second layout), ec7511b (record)
+     - frozen (base), synthesized at 7.576 ns
+     - base timed at 7.576 ns; 132 MHz grade to GDS twice, whole sign-off FAIL on the record alone, then PASS
+     - +0.062 (base) / +0.282 / +0.282 (sign-off)
+     - 0
+     - +0.021 / +0.020 / +0.039 (sign-off)
+     - 1 / 1
+     - 0
+     - 946,219 / 942,030 / 942,067
+     - r17_grade_132mhz.rst
