@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by readers who had no part in writing it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second reading of the plan followed later and gave the cases R2-1 to R2-5, a reading of the ECO revision's plan, before its patch was written, gave E-1 to E-7, and a reading of the compact derivative's floorplan (plan, section Compact derivative), before its first layout, gave C-1 to C-10, a reading of the spares and the metal-only ECO (plan, section Spares and the metal-only ECO), before the first layout with spares, gave S-1 to S-6, and a reading of the 132 MHz grade (plan, section 132 MHz grade), given the requirements, the request's figures and that section, gave G-1 to G-5. Each row below gives the failing case, its severity, the fix that the plan now carries (or the reason for none) and the test or run that covers it. A test named here is a run of the top-level testbench (Testbench notes, section Runs), a test of the reference model, or a flow script.
+The plan was reviewed by readers who had no part in writing it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second reading of the plan followed later and gave the cases R2-1 to R2-5, a reading of the ECO revision's plan, before its patch was written, gave E-1 to E-7, and a reading of the compact derivative's floorplan (plan, section Compact derivative), before its first layout, gave C-1 to C-10, a reading of the spares and the metal-only ECO (plan, section Spares and the metal-only ECO), before the first layout with spares, gave S-1 to S-6, and a reading of the 132 MHz grade (plan, section 132 MHz grade), given the requirements, the grade's targets and the base's figures, and that section, gave G-1 to G-5. Each row below gives the failing case, its severity, the fix that the plan now carries (or the reason for none) and the test or run that covers it. A test named here is a run of the top-level testbench (Testbench notes, section Runs), a test of the reference model, or a flow script.
 
 .. list-table::
    :header-rows: 1

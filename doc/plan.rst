@@ -618,7 +618,7 @@ The grade has its own synthesis at 7.576 ns and its own layout, with the setting
 Timing the base at 7.576 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We timed the base's routed database with the grade's constraints before any layout of the grade (``make grade-timing``, scripts/grade_timing.tcl, on the flow's extracted wires; and ``signoff run --only timing`` on the same database, run record r17). No endpoint fails at either corner. Sign-off gives +0.062 ns of setup and +0.021 ns of hold, against +0.819 ns and +0.021 ns at 8.333 ns. The setup slack of a path within clk moves by the 0.757 ns that the period loses, and hold does not move, so the worst setup path is still the base's: ``u_mem.pf_macro[0]`` (which parameter macro the prefetch reads) through vb's leading-one detect into ``u_prefetch.u_vb_recip.seed_a``. The estimate in the request for the grade, a miss of about 0.7 ns on that path, took the whole 0.757 ns from the path but left out its 0.819 ns at 8.333 ns.
+We timed the base's routed database with the grade's constraints before any layout of the grade (``make grade-timing``, scripts/grade_timing.tcl, on the flow's extracted wires; and ``signoff run --only timing`` on the same database, run record r17). No endpoint fails at either corner. Sign-off gives +0.062 ns of setup and +0.021 ns of hold, against +0.819 ns and +0.021 ns at 8.333 ns. The setup slack of a path within clk moves by the 0.757 ns that the period loses, and hold does not move, so the worst setup path is still the base's: ``u_mem.pf_macro[0]`` (which parameter macro the prefetch reads) through vb's leading-one detect into ``u_prefetch.u_vb_recip.seed_a``. An early estimate of a miss of about 0.7 ns on that path took the whole 0.757 ns from it but left out its 0.819 ns at 8.333 ns.
 
 The worst path of each class at the slow corner, with the flow's extraction, is:
 

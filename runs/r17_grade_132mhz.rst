@@ -25,7 +25,7 @@ Its worst setup path is the base's worst at 8.333 ns, 0.757 ns poorer:
     0.1143 clk u_prefetch.excess10[3]$_DFF_PP0_ u_prefetch.excess_ceil11[12]$_DFF_PP0_
     2.9473 axi_clk u_em.grp_read_ack$_DFFE_PP0P_ u_regs.s_axi_rdata[5]$_DFF_PP0_
 
-The request for the grade expected this path to miss by about 0.7 ns. It keeps +0.062 ns. The plan's section 132 MHz grade gives the flow's table by class and unit, the SRAM read budget, and each macro's clock lead, which the same run printed.
+An early estimate had this path missing by about 0.7 ns. It keeps +0.062 ns. The plan's section 132 MHz grade gives the flow's table by class and unit, the SRAM read budget, and each macro's clock lead, which the same run printed.
 
 First layout
 ------------
