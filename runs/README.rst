@@ -204,3 +204,14 @@ One row for each run of the flow that decided something, newest last. Slack is a
      - 0
      - 946,219 / 942,030 / 942,067
      - r17_grade_132mhz.rst
+   * - r18
+     - ec7511b (clean checkout)
+     - every level
+     - make signoff and release runs, PASS at every level
+     - +0.819 / +0.820 / +0.732 / +0.732 / +0.282 (sign-off)
+     - 0
+     - +0.021 / +0.021 / +0.067 / +0.067 / +0.039 (sign-off)
+     - 0
+     - 0
+     - 946,219 / 947,926 / 956,856 / 956,856 / 942,067
+     - r18_release_1_3.rst
