@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by readers who had no part in writing it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second reading of the plan followed later and gave the cases R2-1 to R2-5, a reading of the ECO revision's plan, before its patch was written, gave E-1 to E-7, and a reading of the compact derivative's floorplan (plan, section Compact derivative), before its first layout, gave C-1 to C-10, a reading of the spares and the metal-only ECO (plan, section Spares and the metal-only ECO), before the first layout with spares, gave S-1 to S-6, and a reading of the 132 MHz grade (plan, section 132 MHz grade), given the requirements, the grade's targets and the base's figures, and that section, gave G-1 to G-5. Each row below gives the failing case, its severity, the fix that the plan now carries (or the reason for none) and the test or run that covers it. A test named here is a run of the top-level testbench (Testbench notes, section Runs), a test of the reference model, or a flow script.
+The plan was reviewed by readers who had no part in writing it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second reading of the plan followed later and gave the cases R2-1 to R2-5, a reading of the ECO revision's plan, before its patch was written, gave E-1 to E-7, and a reading of the compact derivative's floorplan (plan, section Compact derivative), before its first layout, gave C-1 to C-10, a reading of the spares and the metal-only ECO (plan, section Spares and the metal-only ECO), before the first layout with spares, gave S-1 to S-6, and a reading of the 132 MHz grade (plan, section 132 MHz grade), given the requirements, the grade's targets and the base's figures, and that section, gave G-1 to G-5. The low-power revision was read twice: once in the plan, given the requirements and the base's measured power, which gave LP-1 to LP-5, and once in the plan's section Low-power revision, given the requirements, the revision's bars and the base's busy-window breakdown, before the revision's first layout, which gave the rows from LP-6 on. Each row below gives the failing case, its severity, the fix that the plan now carries (or the reason for none) and the test or run that covers it. A test named here is a run of the top-level testbench (Testbench notes, section Runs), a test of the reference model, or a flow script.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +247,53 @@ The plan was reviewed by readers who had no part in writing it and were given on
      - minor
      - The plan now says that sign-off's figure averages the whole workload, quiet window included, and gives the macros' power in the idle ratio's busy window at 132 MHz beside it. The static drop stays far under 3% at either figure.
      - sign-off power and IR drop of the grade; idle ratio's busy window (run record r17)
+   * - LP-1
+     - A saving of 15% needs 7.62 mW, about 2,200 flops stopped on every busy cycle. The passes run back to back in the busy window (116 idle cycles of 7,284) and the base already gates by stage, unit, bank and queue slot, so gating idle cycles gives about 0.4 mW.
+     - serious
+     - The bar is 10% (at most 45.72 mW), sought where flops are clocked on cycles on which they keep their value, then in the clock network, sizing and hold buffers, each measure priced from the base's busy activity before it is made.
+     - the plan's breakdown of the base's busy window by group, unit and bank (``make power-breakdown``); the idle ratio on the revision's routed netlist
+   * - LP-2
+     - The revision copies the base, so a chip that ships the impulse threshold (CTRL[31:24]) could not take it.
+     - minor
+     - The revision replaces the base only. A chip that ships the threshold keeps the ECO revision.
+     - integration notes, section Low-power revision
+   * - LP-3
+     - Windows taken from the revision's own run could move; 1,000 quiet cycles moved into the busy window read 11.7% lower. A read mux of about 1,650 cells adds glitch power that zero-delay activity cannot see.
+     - minor
+     - Both windows stay at the base's times, and the revision's idle rule fails when the run gives others. A measure that adds logic in front of registers has its glitch cost estimated and is credited no further.
+     - the revision's idle ratio, windows compared with the base's; plan, section What zero-delay activity leaves out
+   * - LP-4
+     - New gates add enable logic and the chains are stitched again, so cycle-for-cycle behaviour cannot hold in shift mode.
+     - minor
+     - The rule binds functional mode. Eight chains on the base's scan ports, none longer than the base's longest.
+     - port comparison on every bench run; scan shift through every chain; floorplan check of the revision (chain count and length)
+   * - LP-5
+     - "The quiet window must not rise" had no tolerance, while a new layout of one netlist moves it by about 4%, and a gate on an always-running branch adds about 3 uW.
+     - minor
+     - The quiet window stays within 4% of the base's 1.54 mW, and every new gate sits below a unit gate.
+     - the revision's idle ratio, quiet window; gate activity check, quiet window
+   * - LP-6
+     - The skid gates' enable comes from ``dec_out_ready`` at 50% of the period. The plan's "about 1 ns" at the gate took the grade's 0.83 ns as if the input delay had stayed 4.17 ns. At 50% of 7.576 ns it means 1.21 ns at 8.333 ns, and less the gate clock's lead of 0.5 to 1.0 ns and its setup, 0.1 to 0.6 ns are left. Before the tree is built the gate and its flops are clocked together, so synthesis and placement see 1.6 ns and leave the path alone. The entry gates' enables, through a mod-14 reduction and a 14-way decode, take 2.6 to 4.0 ns, not "4 ns or more" of slack.
+     - minor
+     - The plan gives the figure on the right basis and names the skid gates' enable as the path to watch. The flow times every gate's enable with the propagated tree after clock tree synthesis, where the constraints are read again and timing is repaired, and sign-off times them with propagated clocks and OCV at both corners.
+     - setup at the gates' enables after the tree and at sign-off (run record r20)
+   * - LP-7
+     - The count of valid flags runs from 0 to 15, but the modulus is 14. A subtraction read as (``in_tone`` mod 14 - count, plus 14 once if negative) gives -1 for ``in_tone`` 28 with stages 1 to 15 full, where entry 13 is right. In steady flow that happens on every 14th read.
+     - minor
+     - The plan writes the index as (``in_tone`` mod 14 + 28 - count) mod 14.
+     - port comparison on every bench run (every tone's LLRs reach ``dec_out_data``); the workload holds stages 1 to 15 full for whole passes
+   * - LP-8
+     - Both bars are read from zero-delay activity, so the 0.5 mW charged for the read mux's glitches never shows in the measured figure, and on silicon it is no upper bound: bit 0 of the select toggles every cycle into about 420 select pins (about 2.5 pF), 0.4 mW for each extra transition.
+     - minor
+     - The plan prices A at 6.6 mW on the bars' basis and keeps the glitch charge beside it as a charge against the margin, not as a bound.
+     - plan, section What zero-delay activity leaves out
+   * - LP-9
+     - The whole workload's sign-off power (at most 18.29 mW) was in no check, and the chain rule leaves no spare: 7,077 clk flops are exactly 7 x 1,011, so one added flop (a registered enable, a duplicated register) gives a chain of 1,012.
+     - minor
+     - The revision's run record compares sign-off's power figure with the base's. The floorplan check fails the revision on a chain over 1,011 flops or a count other than eight, and the RTL adds no flop to the clk domain.
+     - floorplan check of the revision and its bad case; sign-off power (run record r20)
+   * - LP-10
+     - Figures in the section's tables: a unit row summed to 0.96 where its parts give 1.01, the residual and vb row was 1.26 where the banks give 1.29 mW, and a 16-entry queue gives chains of 1,029, not 1,028.
+     - note
+     - Corrected.
+     - none needed

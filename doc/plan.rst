@@ -282,6 +282,75 @@ There are two modes, ``func`` (test_mode = 0, scan_en = 0) and ``shift`` (test_m
 
 Clock gating uses ``ine_clock_gate`` with its test enable on scan_en. Four unit gates sit at the clock root: datapath (prefetch to rescaler), parameter update, sample writer and the memory-control registers. Below them are a gate for each group's register bank and valid-driven gates for the pipeline stages. The AXI registers sit behind enable-driven gates on axi_clk. On a quiet line only the sequencer, the handshake registers, the reset synchronizers and the roots of the two trees toggle.
 
+Clock gates
+~~~~~~~~~~~
+
+Every gate is an ``ine_clock_gate`` whose gated clock rises on a cycle only when its enable was high while the clock was low. The table gives each gate's enable and its activity on the workload, as a share of the cycles of its own clock. The busy window is a stretch of back-to-back symbols at full rate, in which a tone enters the chain on a share rho of the clk cycles (rho is 0.984 in the workload: 896 tones a pass, four passes and the swap and update in 3,642 cycles). The quiet window is a line with no equalizer or decoder transfer and no AXI access, in which every gate stays closed on every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - gate
+     - opens on a cycle on which
+     - busy window
+   * - ``u_seq.u_datapath_gate``
+     - a bank swap is due, the read bank holds the symbol being decoded, or a prefetch, chain or output stage holds a tone (the enable is registered)
+     - every cycle
+   * - ``u_prefetch.g_gate[s]``, s = 1 to 11
+     - prefetch stage s - 1 holds a tone
+     - rho
+   * - ``u_prefetch.u_vb_recip_gate``, ``u_rho_recip_gate``
+     - one of the three stages of that reciprocal holds a tone
+     - rho to rho + 0.01
+   * - ``u_prefetch.g_slot[e].u_gate``, e = 0 to 15
+     - one of the four field groups of queue slot e is written (a tone n with n mod 16 = e leaves prefetch stage 0, 5, 7 or 11)
+     - 4 rho / 16
+   * - ``u_regen.g_gate[s]``, s = 1 to 7; ``u_mixture.g_gate[s]``, s = 8 to 12; ``u_rescaler.g_gate[s]``, s = 13 to 17
+     - a tone enters stage s (stage 1 on a decoder input handshake, later stages when the chain advances with a tone in stage s - 1)
+     - rho
+   * - ``u_rescaler.u_recip_gate``
+     - a tone enters stage 14, 15 or 16
+     - rho to rho + 0.01
+   * - ``u_mem.u_unit_gate``
+     - any macro access, window request or reply, or buffered write is pending, or initialisation runs
+     - at least rho
+   * - ``u_mem.g_port[m].u_input_gate``, m = 0 to 7
+     - macro m is read or written (its address, data and enable registers load)
+     - sample macros (m = 0 to 3) about rho / 4 plus the equalizer's writes; residual macros (4, 5) rho / 2; parameter macros (6, 7) rho / 2 plus the final pass's writes
+   * - ``u_mem.g_port[m].u_output_gate``
+     - macro m was read in the cycle before (its read register loads)
+     - sample macros rho / 4, residual macros only on window reads, parameter macros rho / 2
+   * - ``u_em.u_unit_gate``
+     - a write-back or update stage holds a tone or group, a residual or parameter write is due, or a group register request or acknowledge is pending
+     - at least rho
+   * - ``u_em.u_writeback_gate``
+     - a final-pass tone is at the write-back, or an update stage holds a group
+     - about rho / 4
+   * - ``u_em.u_staging_gate``
+     - the last tone of a group leaves write-back stage 2 in the final pass
+     - NUM_GROUPS cycles a symbol
+   * - ``u_em.u_update_gate``
+     - the per-symbol update runs
+     - about 8 NUM_GROUPS cycles a symbol
+   * - ``u_em.g_group[g].u_bank_gate``
+     - the update or an AXI group write writes group g's registers
+     - once or twice a symbol
+   * - ``u_writer.u_unit_gate``
+     - an equalizer sample is taken or a sample word is written
+     - the equalizer's transfer rate, about 0.25
+   * - ``u_regs.u_aw_gate``, ``u_w_gate``, ``u_ar_gate`` (axi_clk)
+     - an AW, W or AR transfer takes place
+     - one cycle for each transfer of its channel
+   * - ``u_regs.u_rdata_gate`` (axi_clk)
+     - a read's reply data is formed
+     - one cycle for each AR transfer
+   * - ``u_regs.u_config_gate`` (axi_clk)
+     - a register write is performed
+     - one cycle for each write to a register
+
+A gate held open costs power but no function, so the bench's checks of the outputs cannot see it. The gate activity check (Testbench notes) counts each gate's open cycles in both windows of the workload against this table.
+
 Floorplan
 ---------
 
@@ -806,6 +875,249 @@ Results
 ~~~~~~~
 
 The grade closed without an RTL change (run record r17). Its first layout, with the base's settings, passed every check of sign-off with +0.282 ns of setup and +0.020 ns of hold. Following finding G-3, hold is repaired to 0.08 ns after routing, and the second layout passed the whole sign-off: setup +0.282 ns and hold +0.039 ns, 52.09% at the floorplan and 55.8% routed, insertion delay 2.115 ns and skew 0.321 ns at the tree stage, 19.65 mW on the workload, 0.105% of static drop on VDD, idle ratio 2.98%. The worst setup path is now the rescaler's product after its reciprocal, and the reciprocal seeds that bound the base at 7.576 ns keep +0.34 ns or more. Every macro's capture flops see the edge 0.29 to 0.39 ns after its A_CLK.
+
+Low-power revision
+------------------
+
+The chip's next tapeout takes a low-power revision of the base in place of the base, level ``coconut_ine_lp``. It is the base's function, with every port in functional mode behaving as the base's cycle for cycle, on the base's outline, macro places, pins and power grid, at 120 MHz with every target of the base, so that the chip takes it without a change of its own. A chip that ships the impulse threshold keeps the ECO revision, since the revision does not carry CTRL[31:24]. Scan chains are stitched again, still eight on the base's scan ports, and none may be longer than the base's longest (1,011 flops).
+
+Its standard-cell power at full load must be at least 10% below the base's. Full load is the idle ratio's busy window of the workload (42.5 to 103.2 us of the workload run, two symbols of 3,642 cycles at full rate), at the typical corner, from the zero-delay activity of the routed netlist and its own extraction, by the same script as for the base and with both windows at the base's times. The base reads 50.81 mW there, so the revision must read at most 45.72 mW. The quiet window (134.0 to 174.0 us) stays within 4% of the base's 1.54 mW, which is the spread between layouts of one netlist, the whole workload's sign-off power must not rise above the base's 18.29 mW, and the idle ratio stays under 15%.
+
+The RTL changes stand as patches in lp/, which make applies to a copy of the sources in build/lp/src, as it does for the ECO revision, and the base's RTL and layout do not change. The revision has its own synthesis of the patched RTL at the base's period and its own layout on the base's floorplan, with the settings of ``flow/derivative_lp.tcl`` (make variable ``DERIVATIVE=lp``), in build/flow/lp.
+
+The base's busy-window power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` takes the idle ratio's busy-window activity and the base's routed netlist with its extraction, asks the power engine for every cell's power (scripts/power_instances.tcl), and groups it (scripts/power_breakdown.py). Flops, clock gates and hold buffers are found by cell and name, clock buffers as the cells between the clock ports and the clock pins, and every other cell is shared among the units of the registers and macros that it feeds. A net's switching power counts with the cell that drives it, so the clock network's wire and the flops' clock-pin loads count with the clock buffers. The same script on the base's netlist gives (run record r19):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - mW
+   * - flops (the power engine's sequential group)
+     - 7,230
+     - 25.918
+   * - clock buffers: internal 6.772, wire and pin loads below them 6.421
+     - 1,859
+     - 13.194
+   * - clock gates
+     - 91
+     - 0.407
+   * - logic
+     - 39,157
+     - 8.452
+   * - repair buffers (placement, tree and routing repair)
+     - 8,802
+     - 2.766
+   * - hold buffers
+     - 615
+     - 0.069
+   * - all standard cells
+     -
+     - 50.806
+
+The clock group of the idle ratio (13.74 mW) is the clock buffers and gates with a little of the ports' input buffers, and its combinational group (11.15 mW) is logic, repair and hold buffers. By unit, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - clock buffers below its gates
+     - logic and buffers feeding it
+     - total
+   * - prefetch
+     - 6.44
+     - 2.94
+     - 4.65
+     - 14.02
+   * - soft regenerator
+     - 5.60
+     - 2.30
+     - 1.33
+     - 9.27
+   * - mixture evaluator
+     - 4.95
+     - 2.52
+     - 1.68
+     - 9.19
+   * - rescaler
+     - 4.19
+     - 1.16
+     - 2.39
+     - 7.77
+   * - memory control
+     - 2.68
+     - 1.52
+     - 0.86
+     - 5.16
+   * - parameter update
+     - 1.56
+     - 0.71
+     - 0.32
+     - 2.63
+   * - below the datapath gate, above the stage gates
+     - 0.28 (sequencer)
+     - 1.47
+     - 0.01
+     - 1.77
+   * - clock roots, sample writer, AXI registers, reset synchronizers, ports
+     - 0.23
+     - 0.58
+     - 0.20
+     - 1.01
+
+A least-squares fit over every flop gives 42.3 fJ for a clock edge and 55.4 fJ for an output change. The clock buffers below the chain's stage gates spend about 25 fJ more for each flop edge (5.98 mW for 2,010 flops clocked on 0.984 of the cycles). A flop clocked on every cycle therefore costs about 8 uW before any data change.
+
+Every register bank, with its flops, the share of cycles on which each is clocked and the share on which its output changes, is listed in the breakdown. The chain runs back to back in the busy window, so its stage gates are open on 0.984 of the cycles, and the banks whose flops are clocked while they keep their value stand out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register bank
+     - flops
+     - clocked
+     - changed
+     - mW
+   * - channel LLRs through the chain: ``u_regen.llr1`` to ``llr6``, ``residual_llr``, ``u_mixture.llr8`` to ``llr11``, ``posterior_llr``, ``u_rescaler.llr13`` to ``llr16``
+     - 16 x 60
+     - 0.984
+     - 0.279
+     - 6.437
+   * - queue slots ``u_prefetch.g_slot[*]``: sample, param, rho_term, be_term, a_term, bm_term
+     - 1,760
+     - 0.246
+     - 0.012 to 0.029
+     - 2.262, and 1.586 in the 400 clock buffers below the 16 slot gates
+   * - skid buffer ``u_rescaler.skid``
+     - 128
+     - 1.000
+     - 0.000
+     - 0.672
+   * - ``u_mem.macro_data``, ``buffer_data``, ``read_data``, ``win_read_data``
+     - 608
+     - 0.25 to 1.0
+     - 0.00 to 0.08
+     - 1.775
+   * - ``u_prefetch.g_yb[*].held``
+     - 112
+     - 0.984
+     - 0.436
+     - 0.867
+   * - residual power and vb through the mixture (``r9`` to ``r11``, ``wb_r``, ``vb9`` to ``vb11``, ``wb_vb``)
+     - 192
+     - 0.984
+     - 0.20 to 0.25
+     - 1.29
+   * - ``u_em.param_data``, ``resid_data``
+     - 64
+     - 0.987
+     - 0.05, 0.25
+     - 0.412
+
+The other pipeline registers change on a quarter to a half of the cycles on which they are clocked, because a new tone's values differ from the last one's, and a gate cannot tell which of them will change.
+
+Measures and their price
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each measure is priced from the breakdown above before it is made, largest first. A flop edge saved is worth 42.3 fJ in the flop and about 25 fJ in the buffers below its gate, at 120 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 15 15
+
+   * - measure
+     - price
+     - saving
+     - made
+   * - A. LLR queue: the channel LLRs wait in a queue of 14 entries instead of moving through 14 registers
+     - ``llr2`` to ``llr15`` (840 flops, 5.61 mW) and their clock buffers (840 x 0.984 edges, 2.48 mW) go. 840 entry flops, each written on 1/14 of the tones, cost 0.50 mW with a change on half of their bits at each write, and 0.18 mW in the buffers below their gates; 14 gates 0.06 mW; the 14:1 read mux and its index, about 1,400 cells, 0.5 mW in zero-delay activity and as much again for glitches; ``llr1`` now loads 14 entries, 0.2 mW. On the bars' zero-delay basis the glitch charge does not show, and A reads 6.6 mW
+     - 6.1 mW
+     - yes
+   * - B. one gate for each field group of a queue slot, instead of one a slot
+     - each of the 1,760 flops is clocked on 1 tone in 16 instead of 4: 1.65 mW in the flops, the buffers below the slot gates open a quarter as often (1.19 mW); 48 more gates, 0.22 mW; the fields' load muxes go and are not credited
+     - 2.6 mW
+     - yes
+   * - C. a gate for each skid entry, open only when that entry is written
+     - the 128 flops (0.67 mW) and the buffers that clock them (128 edges, 0.38 mW); two gates, 0.01 mW
+     - 1.0 mW
+     - yes
+   * - D. the other banks clocked while they hold: memory-control data registers, the yb and residual delay lines, the write-back data registers
+     - about 2.4 mW of clock edges on cycles without a change, less the gates and muxes that each would need
+     - up to 2 mW
+     - no: ``macro_data`` feeds the SRAM inputs, where hold binds, and the delay lines would need a queue and a mux each
+   * - E. clock network structure: leaf clusters of 8 (the fanout limit) instead of 6
+     - about a quarter of the 1,389 leaf buffers, whose internal power is most of the buffers' 6.77 mW internal, less longer leaf wires
+     - about 0.8 mW
+     - no: measures A to C remove about 1,000 always-clocked flops and their leaves, and larger clusters cost skew
+   * - F. sizing down on paths with slack
+     - the power recovery of the repair step on the 8,802 repair buffers and 39,157 logic cells (11.2 mW), estimated at 3 to 5%
+     - 0.3 to 0.6 mW
+     - no
+   * - G. hold buffers
+     - 615 buffers, 0.069 mW in all, mostly on SRAM inputs that switch rarely
+     - under 0.07 mW
+     - no
+
+A to C together come to about 9.7 mW, or 10.2 mW on the zero-delay basis of the bars, against the 5.09 mW needed, so the revision is expected at 40 to 42 mW in the busy window. The margin of 4.6 mW covers an error of nearly half in the estimate, and measure D stays in reserve.
+
+LLR queue
+~~~~~~~~~
+
+The ten channel LLRs of a tone (60 bits) are used only by the ten products of stage 17. The base carries them from the input register behind the pins (``llr1``, stage 1) through a register in each later stage to ``llr16``, the products' input. In the revision ``llr1`` and ``llr16`` stay, and ``ine_llr_queue`` holds the values in between: 14 entries of 60 bits, each behind its own gate below the datapath gate. A tone n is written into entry n mod 14 when it moves from stage 1 to stage 2, and ``llr16`` loads entry m mod 14 when tone m moves from stage 15 to stage 16.
+
+No entry is overwritten before it is read. Each stage holds at most one tone and tones never pass each other, so when tone n + 14 is written from stage 1, tones n + 1 to n + 13 occupy thirteen of stages 2 to 15 and tone n is in stage 15 or later. Every stage moves on the same advance signal, so if tone n is in stage 15 it moves to stage 16, and is read, at the same edge as the write, which lands after the read. The entry index needs no register of its own. A decoder handshake always comes with an advance (the sequencer offers ``dec_in_ready`` only at an edge where the chain moves), so stage 1 holds the latest tone taken, whose number is the sequencer's ``in_tone`` less one, and the tone in stage 15 is ``in_tone`` less the number of tones in stages 1 to 15, counted from the stage valid flags. That count runs from 0 to 15 against a modulus of 14, so the read index is (``in_tone`` mod 14 + 28 - count) mod 14. ``in_tone`` counts 0 to 895 and wraps, and 896 is 64 times 14, so tone numbers stay consecutive modulo 14 across passes and symbols. A reset clears the flags, ``in_tone`` and the entries together.
+
+The queue keeps the flop count of the clk domain at the base's 7,077: its 840 entry flops replace ``llr2`` to ``llr15``, and its index is combinational. The chains therefore keep 1,011 flops each, and the axi_clk chain 153. A queue of 16 entries indexed by the low bits of ``in_tone`` would be simpler, but needs 120 more flops (chains of up to 1,029) or its read mux in front of the products, whose path from ``llr16`` keeps only 1.26 ns at the slow corner.
+
+The read mux and its index form a new path into ``llr16``: the valid flags and ``in_tone``, a count of 15 flags, a subtraction modulo 14, the select fanout and four mux levels, about 4 ns against the 8.3 ns period. The write path from ``llr1`` into the entries is a wire with a fanout of 14.
+
+Gates of the revision
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - gate
+     - opens on a cycle on which
+     - busy window
+   * - ``u_llr_queue.g_entry[e].u_gate``, e = 0 to 13 (replaces the LLR registers of stages 2 to 15)
+     - a tone n with n mod 14 = e moves from stage 1 to stage 2
+     - rho / 14
+   * - ``u_prefetch.g_slot[e].u_sample_gate``, ``u_rho_gate``, ``u_a_gate``, ``u_bm_gate``, e = 0 to 15 (replace ``g_slot[e].u_gate``)
+     - the sample and param, rho and be, a, or bm fields of slot e are written: a tone n with n mod 16 = e leaves prefetch stage 0, 5, 7 or 11
+     - rho / 16 each
+   * - ``u_rescaler.g_skid[k].u_gate``, k = 0, 1
+     - skid entry k is written: entry 0 on a pop, or on a push into an empty buffer, entry 1 on a push into a buffer holding one result
+     - none while the decoder holds ``dec_out_ready`` high
+
+Every other gate of the base stays, with its enable. Each new gate:
+
+- sits below the datapath unit gate, one level down as the stage gates do, so the quiet window sees none of them and the tree's depth does not change. Insertion delay stays near the base's 2.06 ns against 2.7 ns, and the tree builder balances the new branches with the stage gates' (skew expected near the base's 0.30 ns, against 0.6 ns).
+- has its enable from registers through a few levels of logic: the slot gates' from a valid flag and a slot counter, the entry gates' from the advance, the stage 1 valid flag and the mod-14 index of ``in_tone``. The gate's clock arrives about 0.5 to 1 ns before its flops' clocks, and these enables still keep 4 ns or more. The entry gates' enables pass a mod-14 reduction and a 14-way decode, about 2.6 to 4.0 ns. The skid gates' enables come from ``dec_out_ready``, whose input delay is 50% of the period, through ``output_free`` and the push and pop terms. That path reaches the skid registers with 0.83 ns to spare at 7.576 ns in the 132 MHz grade, with its input delay at 50% of that period, which is about 1.2 ns at 8.333 ns. Less the gate clock's lead of 0.5 to 1.0 ns and the gate's setup, 0.1 to 0.6 ns are left. It is the revision's tightest new path. Before the tree is built the gate and its flops are clocked together, so synthesis and placement see more slack than there is. The flow times it with the propagated tree after clock tree synthesis, where the constraints are read again and timing is repaired, and sign-off times it at both corners.
+- keeps its test enable on scan_en, so every flop behind it shifts. The new flops are scan flops like every other, and the chains are stitched again by location.
+- is reset with everything else: entries, fields and skid registers clear to 0, and the indices come from registers that reset, so the four-state check sees no unknown control output.
+
+The memory control's gates do not change, so the SRAM read registers still sit behind their output gates, and each macro's capture flops still see the edge after its A_CLK as in the base. ``make grade-timing`` and the clock report give each macro's lead on the revision's layout.
+
+What zero-delay activity leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power figures come from zero-delay simulation, which sees a net change at most once a cycle. The queue's read mux changes its select on every cycle, and its nodes can glitch while the select bits settle at different times. We charge measure A with the mux's zero-delay power a second time as its glitch cost (0.5 mW), and credit it no further than that. The bars are read from zero-delay activity, so this charge never shows in the measured figure, and it is no bound on silicon either: bit 0 of the select toggles every cycle into about 420 select pins (about 2.5 pF), and each spurious transition there costs about 0.4 mW. The charge stands against the margin of 4.6 mW. The slot and skid gates add no logic in front of registers: the fields lose their load muxes instead.
+
+Checks
+~~~~~~
+
+- The locked testbench runs on the patched copy, with coverage and mutants, and its figures (latency 17, pass 913, symbol 3,642 cycles) must not move.
+- The port comparison (Testbench notes) runs every bench run with the base's RTL as the device and the revision's RTL beside it on the same inputs, and compares every output port on every clock edge. A copy that differs by one cycle must fail it.
+- The gate activity check (Testbench notes) counts each gate's open cycles in both windows against the tables of this section and of section Clock gates, at every level.
+- The revision's placed and routed netlists are proved equal to the patched RTL.
+- The idle ratio runs with both windows at the base's times and fails when the busy window exceeds 45.72 mW or the quiet window leaves 1.476 to 1.599 mW (4% either side of the base's 1.5371 mW).
+- The floorplan check fails the revision on a chain longer than 1,011 flops or a count other than eight. The clk domain keeps exactly 7,077 flops, so no measure may add one.
+- The revision's run record sets sign-off's power on the whole workload beside the base's 18.29 mW.
 
 Known weaknesses
 ----------------
