@@ -7,6 +7,9 @@ REVISION ?= base
 # (flow/derivative_NAME.tcl), in a build folder of its own. A speed grade is
 # a derivative whose settings give its own clk period (clk_period_ns): it
 # has its own synthesis, and every step reads the constraints at that period.
+# A derivative with a design file in a folder of its name (lp/design.json)
+# synthesizes the sources listed there, a patched copy, at the base's period
+# unless its settings give another.
 DERIVATIVE ?=
 ifeq ($(DERIVATIVE),)
 FLOW_DIR ?= $(BASE_FLOW_DIR)
@@ -14,9 +17,10 @@ else
 FLOW_DIR ?= build/flow/$(DERIVATIVE)
 DERIVATIVE_SETTINGS = flow/derivative_$(DERIVATIVE).tcl
 GRADE_PERIOD := $(shell sed -n 's/^set clk_period_ns  *\([0-9.]*\).*/\1/p' $(DERIVATIVE_SETTINGS))
+DERIVATIVE_DESIGN := $(wildcard $(DERIVATIVE)/design.json)
 GL_DIR ?= build/gl/$(DERIVATIVE)
 EQUIV_DIR ?= build/ci/equiv_$(DERIVATIVE)
-EQUIV_HINTS ?= $(if $(GRADE_PERIOD),$(FLOW_DIR),$(BASE_FLOW_DIR))/stages
+EQUIV_HINTS ?= $(if $(GRADE_PERIOD)$(DERIVATIVE_DESIGN),$(FLOW_DIR),$(BASE_FLOW_DIR))/stages
 endif
 ifneq ($(GRADE_PERIOD),)
 export CLK_PERIOD_NS = $(GRADE_PERIOD)
@@ -24,7 +28,9 @@ else
 unexport CLK_PERIOD_NS
 endif
 export FLOW_DERIVATIVE = $(DERIVATIVE)
-SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))' 2>/dev/null)
+BASE_SOURCES := $(call design_files,design.json)
+SOURCES ?= $(if $(DERIVATIVE_DESIGN),$(call design_files,$(DERIVATIVE_DESIGN)),$(BASE_SOURCES))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FUNC_SDC = constraints/$(TOP)_func.sdc
@@ -61,8 +67,9 @@ endef
 COMMON = flow/settings.tcl flow/session.tcl $(SDC_FILES) $(DERIVATIVE_SETTINGS)
 
 # SYNTHESIS
-# The base and a speed grade synthesize the sources.
-OWN_SYNTHESIS = $(if $(DERIVATIVE),$(GRADE_PERIOD),base)
+# The base, a speed grade and a derivative with a design file of its own
+# synthesize their sources.
+OWN_SYNTHESIS = $(if $(DERIVATIVE),$(GRADE_PERIOD)$(DERIVATIVE_DESIGN),base)
 ifneq ($(OWN_SYNTHESIS),)
 $(eval $(call stamp,synth,$(SOURCES) tools/synth.tcl $(SDC_FILES) $(DERIVATIVE_SETTINGS)))
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs
@@ -92,7 +99,18 @@ endef
 $(eval $(call stage,2_1_floorplan,flow/floorplan.tcl,$(FLOW_DIR)/synth.v))
 $(eval $(call stage,2_2_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_1_floorplan.odb))
 $(eval $(call stage,2_3_power_grid,flow/power_grid.tcl,$(FLOW_DIR)/2_2_scan_swap.odb))
+# A derivative whose settings keep the base's pins (pins_from_base) copies
+# them from the base's placed DEF, because the pin placer's result follows
+# the netlist.
+PINS_FROM_BASE = $(if $(DERIVATIVE_SETTINGS),$(shell grep -qs '^set pins_from_base 1' $(DERIVATIVE_SETTINGS) && echo 1))
+ifeq ($(PINS_FROM_BASE),1)
+export FLOW_PIN_DEF = $(BASE_FLOW_DIR)/3_3_place.def
+$(FLOW_PIN_DEF): FORCE
+	@$(MAKE) --no-print-directory DERIVATIVE= FLOW_DIR=$(BASE_FLOW_DIR) place
+$(eval $(call stage,2_4_pins,flow/pins_from_base.tcl,$(FLOW_DIR)/2_3_power_grid.odb,$(FLOW_PIN_DEF)))
+else
 $(eval $(call stage,2_4_pins,flow/pins.tcl,$(FLOW_DIR)/2_3_power_grid.odb))
+endif
 $(eval $(call stage,3_1_global_place,flow/global_place.tcl,$(FLOW_DIR)/2_4_pins.odb))
 # A derivative with spares inserts them between global placement and the
 # scan stitch, so that the spare flops join the chains.
@@ -146,6 +164,29 @@ cases:
 	python3 model/tables.py
 	python3 model/gen_cases.py
 
+# DESIGN FILES
+# The design files of the 132 MHz grade and the low-power revision are
+# written from design.json by scripts/derive_design.py, whose --check fails
+# where a committed one differs. It must refuse a copy with the grade's clk
+# period changed.
+DESIGN_BAD_DIR = build/ci/design_files_bad
+.PHONY: design-files design-files-bad
+design-files:
+	python3 scripts/derive_design.py
+
+design-files-bad:
+	rm -rf $(DESIGN_BAD_DIR) && mkdir -p $(DESIGN_BAD_DIR)/grade $(DESIGN_BAD_DIR)/lp
+	cp grade/design.json $(DESIGN_BAD_DIR)/grade/
+	cp lp/design.json $(DESIGN_BAD_DIR)/lp/
+	sed -i 's/"period_ns": 7.576,/"period_ns": 7.5,/' $(DESIGN_BAD_DIR)/grade/design.json
+	@grep -q '"period_ns": 7.5,' $(DESIGN_BAD_DIR)/grade/design.json || { echo "the copy was not changed"; exit 1; }
+	@if python3 scripts/derive_design.py --check --dir $(DESIGN_BAD_DIR) > $(DESIGN_BAD_DIR)/check.log 2>&1; then \
+	  cat $(DESIGN_BAD_DIR)/check.log; echo "the design file check passed the changed copy"; exit 1; \
+	elif grep -q "^grade/design.json differs" $(DESIGN_BAD_DIR)/check.log \
+	    && grep -q "^lp/design.json up to date" $(DESIGN_BAD_DIR)/check.log; then \
+	  cat $(DESIGN_BAD_DIR)/check.log; echo "changed copy refused"; \
+	else cat $(DESIGN_BAD_DIR)/check.log; echo "the changed copy failed for another reason"; exit 1; fi
+
 # HAND-OFF VIEWS
 $(eval $(call stamp,views,$(FLOW_DIR)/6_1_final.odb flow/views.tcl $(COMMON)))
 $(FLOW_DIR)/views/$(TOP).lef: $(FLOW_DIR)/views.inputs
@@ -178,6 +219,18 @@ check-spares-bad: $(FLOW_DIR)/3_3_place.odb
 	  echo "the floorplan check passed the bad spares"; exit 1; \
 	elif grep -E "^FAIL spares" $(FLOW_DIR)/check_spares_bad.log; then echo "bad spares refused"; \
 	else tail -5 $(FLOW_DIR)/check_spares_bad.log; echo "the bad spares failed for another reason"; exit 1; fi
+
+# A level whose settings bound the chains (scan_chain_limit) must have two
+# chains joined into one refused on that bound and on the chain count.
+.PHONY: check-scan-bad
+check-scan-bad: $(FLOW_DIR)/3_3_place.odb
+	@if FLOW_CHECK_DB=$(FLOW_DIR)/3_3_place.odb FLOW_CHECK_CASE=tests/cases/scan_joined.tcl \
+	    $(call run_check,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_scan_bad.log); then \
+	  echo "the floorplan check passed the joined chains"; exit 1; \
+	elif grep -E "^FAIL scan chains" $(FLOW_DIR)/check_scan_bad.log | grep -E "flops, over [0-9]+" \
+	    | grep -qE "[0-9]+ chains hold flops, not 8"; then \
+	  grep -E "^FAIL scan chains" $(FLOW_DIR)/check_scan_bad.log; echo "joined chains refused"; \
+	else tail -5 $(FLOW_DIR)/check_scan_bad.log; echo "the joined chains failed for another reason"; exit 1; fi
 
 clock-report: $(FLOW_DIR)/4_1_cts.odb
 	FLOW_CHECK_STAGE=4_1_cts $(call run_stage,scripts/clock_report.tcl,$(FLOW_DIR)/clock_report.log)
@@ -267,18 +320,19 @@ handoff-revision: $(HANDOFF_DIR)/handoff_timing.txt
 	@cat $<
 	@ls $(HANDOFF_DIR)
 
-# Both revisions, the ECO script beside the ECO's views, and the derivative.
+# Both revisions, the ECO script beside the ECO's views, the derivatives and
+# the low-power revision.
 ifneq ($(REVISION)$(DERIVATIVE),base)
 handoff: handoff-revision
 else
-handoff: handoff-revision eco-handoff compact-handoff compact-eco-handoff grade-handoff
+handoff: handoff-revision eco-handoff compact-handoff compact-eco-handoff grade-handoff lp-handoff
 endif
 
 # SIGN-OFF
 # Everything from the sources to GDS for every level (base, ECO revision,
-# compact derivative, its metal-only ECO revision, 132 MHz grade), the
-# sign-off command on each, and the project's own checks on each. Run from a
-# clean checkout.
+# compact derivative, its metal-only ECO revision, 132 MHz grade, low-power
+# revision), the sign-off command on each, and the project's own checks on
+# each. Run from a clean checkout.
 # Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 signoff: handoff
@@ -295,6 +349,8 @@ signoff: handoff
 	$(MAKE) --no-print-directory compact-eco-checks || status=1; \
 	signoff run signoff/$(TOP)_132mhz.toml --out $(SIGNOFF_OUT)_132mhz || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
+	signoff run signoff/$(TOP)_lp.toml --out $(SIGNOFF_OUT)_lp || status=1; \
+	$(MAKE) --no-print-directory lp-checks || status=1; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo every step passed || echo some step failed)"; exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -310,6 +366,23 @@ ci:
 # bad case that must fail, and the idle power ratio. Rules in tools/sim.mk.
 .PHONY: scan-sim scan-sim-bad xcheck xcheck-bad idle-ratio idle-ratio-mutant
 scan-sim scan-sim-bad xcheck xcheck-bad idle-ratio idle-ratio-mutant: %: gl-%
+
+# POWER BREAKDOWN
+# The busy window that make idle-ratio left in $(GL_DIR)/idle, cell by cell,
+# then summed by group, unit and register bank.
+BREAKDOWN_PERIOD_PS = $(shell python3 -c 'import json; print(round(1000 * $(or $(CLK_PERIOD_NS),json.load(open("design.json"))["clocks"][0]["period_ns"])))')
+
+.PHONY: power-breakdown
+power-breakdown:
+	@test -f $(IDLE_DIR)/busy.saif -a -f $(IDLE_DIR)/windows.txt -a -f $(GL_NETLIST) -a -f $(GL_SPEF) \
+	  || { echo "BREAKDOWN FAIL no busy activity, windows, netlist or parasitics; make idle-ratio first"; exit 1; }
+	GL_THREADS=$(SIM_THREADS) GL_NETLIST=$(GL_NETLIST) GL_SPEF=$(GL_SPEF) GL_SAIF_SCOPE=tb_coconut_ine/dut \
+	  GL_WINDOWS=$(IDLE_DIR)/windows.txt GL_WINDOW=busy GL_SAIF=$(IDLE_DIR)/busy.saif GL_OUT=$(IDLE_DIR)/busy_instances.txt \
+	  timeout $(SIM_TIMEOUT) $(POWER_TOOL) -no_init -threads $(SIM_THREADS) -exit scripts/power_instances.tcl \
+	  > $(IDLE_DIR)/busy_instances.log 2>&1 || { tail -20 $(IDLE_DIR)/busy_instances.log; exit 1; }
+	python3 scripts/power_breakdown.py --netlist $(GL_NETLIST) --power $(IDLE_DIR)/busy_instances.txt \
+	  --saif $(IDLE_DIR)/busy.saif --period-ps $(BREAKDOWN_PERIOD_PS) > $(IDLE_DIR)/busy_breakdown.txt
+	@head -n 20 $(IDLE_DIR)/busy_breakdown.txt
 
 # ECO REVISION
 # The impulse threshold (plan, section ECO revision). The patches in eco/ go
@@ -474,3 +547,81 @@ grade-timing: $(BASE_FLOW_DIR)/6_1_final.odb
 	CLK_PERIOD_NS=$(GRADE_CLOCK) FLOW_DIR=$(BASE_FLOW_DIR) FLOW_CHECK_STAGE=6_1_final \
 	  $(call run_stage,scripts/grade_timing.tcl,$(BASE_FLOW_DIR)/grade_timing.log)
 	@sed -n '1,/^== setup/p' $(BASE_FLOW_DIR)/grade_timing_$(subst .,p,$(GRADE_CLOCK)).txt | head -n -1
+
+# LOW-POWER REVISION
+# The base's function with less clock power (plan, section Low-power
+# revision). The patches in lp/ go onto a copy of the sources as the ECO's
+# do, and the patched RTL has its own synthesis at the base's period and its
+# own layout on the base's floorplan, with the settings of
+# flow/derivative_lp.tcl, built in build/flow/lp. lp/design.json lists the
+# copy's files.
+LP_SRC ?= build/lp/src
+LP_FLOW_DIR ?= build/flow/lp
+LP_PATCHES = $(sort $(wildcard lp/*.patch))
+LP_COPIED = $(BASE_SOURCES) $(wildcard tb/*.sv tb/*.rst) $(wildcard model/*.py model/tests/*.py) \
+  $(wildcard tests/cases/*.txt tests/cases/*.py tests/cases/*.tcl tests/cases/*.patch) design.json
+LP_MAKE = $(MAKE) --no-print-directory DERIVATIVE=lp FLOW_DIR=$(LP_FLOW_DIR) \
+  BENCH_FILES="$(addprefix $(LP_SRC)/,$(BENCH_FILES))" GL_CASES=$(LP_SRC)/tests/cases XCHECK_RTL=$(LP_SRC)/rtl
+
+.PHONY: lp lp-sources lp-place lp-handoff lp-lef-bad lp-checks lp-drc-extra
+$(LP_FLOW_DIR)/sources.inputs: $(LP_COPIED) $(LP_PATCHES) FORCE
+	@mkdir -p $(LP_FLOW_DIR)
+	@sha256sum $(LP_COPIED) $(LP_PATCHES) > $@.new
+	@if cmp -s $@.new $@ && [ -d $(LP_SRC) ]; then rm $@.new; else mv $@.new $@; echo "inputs of the low-power sources changed"; fi
+
+$(LP_SRC)/patched: $(LP_FLOW_DIR)/sources.inputs
+	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
+	tar cf - $(LP_COPIED) tests/cases | tar xf - -C $(LP_SRC)
+	for patch in $(LP_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(LP_SRC) < $$patch || exit 1; done
+	@files="$(call design_files,lp/design.json)"; test -n "$$files" || { echo "lp/design.json lists no files"; exit 1; }; \
+	for file in $$files; do test -f $$file || { echo "$$file of lp/design.json is missing after the patches"; exit 1; }; done
+	cd $(LP_SRC) && python3 model/gen_cases.py
+	touch $@
+
+lp-sources: $(LP_SRC)/patched
+
+# A step of the revision's own build reads its sources only once they are
+# patched.
+$(filter $(LP_SRC)/%,$(SOURCES)): $(LP_SRC)/patched ;
+
+lp: lp-sources
+	$(LP_MAKE) gds
+
+lp-place: lp-sources
+	$(LP_MAKE) place
+
+lp-drc-extra: lp
+	$(LP_MAKE) drc-extra
+
+# The hand-off LEF's outline and pins must be the base's.
+lp-handoff: lp views
+	$(LP_MAKE) handoff-revision
+	python3 scripts/compare_lef.py $(BASE_FLOW_DIR)/views/$(TOP).lef $(HANDOFF_ROOT)/lp/$(TOP).lef
+	$(MAKE) --no-print-directory lp-lef-bad
+
+# The comparison must refuse a copy of the revision's LEF with one pin moved.
+LEF_BAD = $(LP_FLOW_DIR)/lef_bad/$(TOP).lef
+lp-lef-bad:
+	@mkdir -p $(dir $(LEF_BAD))
+	python3 tests/cases/lef_pin_moved.py $(HANDOFF_ROOT)/lp/$(TOP).lef $(LEF_BAD)
+	@if python3 scripts/compare_lef.py $(BASE_FLOW_DIR)/views/$(TOP).lef $(LEF_BAD) > $(LEF_BAD).log 2>&1; then \
+	  cat $(LEF_BAD).log; echo "the LEF comparison passed the moved pin"; exit 1; \
+	elif grep -qE "^LEF FAIL .*pin irq " $(LEF_BAD).log; then grep -E "^LEF FAIL" $(LEF_BAD).log; echo "moved pin refused"; \
+	else cat $(LEF_BAD).log; echo "the moved pin failed for another reason"; exit 1; fi
+
+# The project's own checks on the revision's layout, on its patched RTL where
+# they read RTL. Equivalence is proved for the placed and the routed netlist.
+lp-checks: lp
+	$(LP_MAKE) check-floorplan check-floorplan-bad check-scan-bad clock-report
+	$(LP_MAKE) scan-sim scan-sim-bad xcheck xcheck-bad idle-ratio
+	$(LP_MAKE) equiv
+	$(LP_MAKE) equiv-eco EQUIV_DIR=build/ci/equiv_lp_routed
+
+# The revision's idle ratio must read the base's windows from the workload
+# run, and the windows must meet bars of their own: busy at least 10% under
+# the base's 50.81 mW, quiet within 4% of the base's 1.5371 mW.
+ifeq ($(DERIVATIVE),lp)
+IDLE_WINDOWS = busy_start 42527465 busy_end 103225037 quiet_start 134048804 quiet_end 174047204
+IDLE_BUSY_MAX_MW = 45.72
+IDLE_QUIET_MW = 1.4756 1.5986
+endif

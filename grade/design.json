@@ -1,4 +1,5 @@
 {
+  "generated": "written by scripts/derive_design.py from design.json; change design.json and run the script",
   "top": "coconut_ine",
   "files": [
     "rtl/ine_tables_pkg.sv",

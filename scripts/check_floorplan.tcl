@@ -154,7 +154,9 @@ verdict "pin sides and layers" $problems
 # SCAN CHAINS
 # Each chain runs from scan_in to scan_out through SCD and Q, within one
 # clock domain, and does not end on a synchronizer's first stage. Chains of a
-# domain differ in length by one at most, and every scan flop is in one.
+# domain differ in length by one at most, and every scan flop is in one. A
+# level whose settings give scan_chain_limit also has eight chains that hold
+# flops, none longer than the limit.
 proc clock_root {iterm} {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
@@ -206,6 +208,7 @@ proc reaches_port {net port} {
 
 set problems {}
 set chained 0
+set filled 0
 set lengths {}
 foreach clock [array names scan_chains] {
     foreach chain $scan_chains($clock) {
@@ -230,10 +233,15 @@ foreach clock [array names scan_chains] {
                 lappend problems "chain $chain ends on synchronizer stage [$last getName]"
             }
         }
+        if {[info exists scan_chain_limit] && $length > $scan_chain_limit} {
+            lappend problems "chain $chain holds $length flops, over $scan_chain_limit"
+        }
+        if {$length} { incr filled }
         dict lappend lengths $clock $length
         incr chained $length
     }
 }
+if {[info exists scan_chain_limit] && $filled != 8} { lappend problems "$filled chains hold flops, not 8" }
 dict for {clock counts} $lengths {
     if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1} { lappend problems "$clock chains unbalanced: $counts" }
 }

@@ -228,9 +228,11 @@ def main():
         syy += y * y
         sxp += x * p
         syp += y * p
+    # A window in which no flop output changes (a quiet line) has no fit.
     determinant = sxx * syy - sxy * sxy
-    e_clock = (sxp * syy - syp * sxy) / determinant
-    e_data = (syp * sxx - sxp * sxy) / determinant
+    fitted = determinant > 1e-9 * max(sxx * syy, 1e-30)
+    e_clock = (sxp * syy - syp * sxy) / determinant if fitted else 0.0
+    e_data = (syp * sxx - sxp * sxy) / determinant if fitted else 0.0
 
     total = sum(by_group.values())
     print(f"window {duration / 1e6:.3f} us, {cycles:.0f} cycles of {args.period_ps / 1000:.3f} ns")
@@ -252,7 +254,10 @@ def main():
         print(f"{unit:14s}" + "".join(f"{row[group] * 1e3:16.3f}" for group in groups)
               + f"{sum(row.values()) * 1e3:10.3f}")
     print()
-    print(f"== flop energy: {e_clock * 1e15:.1f} fJ a clock edge, {e_data * 1e15:.1f} fJ an output change (fit)")
+    if fitted:
+        print(f"== flop energy: {e_clock * 1e15:.1f} fJ a clock edge, {e_data * 1e15:.1f} fJ an output change (fit)")
+    else:
+        print("== flop energy: no fit, since no flop output changes in the window; idle-edge figures are 0")
     print()
     print("== register banks (clocked and changed: cycles a flop, as a share of all cycles)")
     print(f"{'bank':44s} {'flops':>6s} {'mW':>8s} {'clocked':>8s} {'changed':>8s} {'idle-edge mW':>13s}")
