@@ -87,6 +87,15 @@ gl-xcheck-bad:
 # extracted parasitics at the typical corner.
 IDLE_DIR = $(GL_DIR)/idle
 IDLE_ARGS = +test=workload +cases=$(GL_CASES)$(if $(CLK_PERIOD_NS), +period_ns=$(CLK_PERIOD_NS))
+
+# A level that sets IDLE_WINDOWS (name and time in ps, for each of the four)
+# fails when the run printed other windows. IDLE_BUSY_MAX_MW and
+# IDLE_QUIET_MW (lowest and highest) bound the standard-cell power of the two
+# windows where they are set.
+IDLE_WINDOWS ?=
+IDLE_BUSY_MAX_MW ?=
+IDLE_QUIET_MW ?=
+
 gl-idle-ratio:
 	@mkdir -p $(IDLE_DIR)
 	@test -f $(GL_NETLIST) -a -f $(GL_SPEF) || { echo "IDLE FAIL no $(GL_NETLIST) or $(GL_SPEF)"; exit 1; }
@@ -96,6 +105,11 @@ gl-idle-ratio:
 	  $(IDLE_DIR)/workload.log > $(IDLE_DIR)/windows.txt
 	@test $$(grep -cE "^(busy|quiet)_(start|end) [0-9]+$$" $(IDLE_DIR)/windows.txt) -eq 4 \
 	  || { echo "IDLE FAIL the workload printed no power windows"; exit 1; }
+	@if [ -n "$(IDLE_WINDOWS)" ]; then \
+	  printf '%s %s\n' $(IDLE_WINDOWS) | sort > $(IDLE_DIR)/windows_expected.txt; \
+	  sort $(IDLE_DIR)/windows.txt | diff $(IDLE_DIR)/windows_expected.txt - \
+	    || { echo "IDLE FAIL the workload's windows (>) are not the expected ones (<)"; exit 1; }; \
+	  echo "windows as expected"; fi
 	@for window in busy quiet; do \
 	    from=$$(awk -v name=$${window}_start '$$1 == name { print $$2 }' $(IDLE_DIR)/windows.txt); \
 	    to=$$(awk -v name=$${window}_end '$$1 == name { print $$2 }' $(IDLE_DIR)/windows.txt); \
@@ -112,6 +126,17 @@ gl-idle-ratio:
 	  grep -E "^(busy|quiet|IDLE|Error|\[ERROR)" $(IDLE_DIR)/power.log; \
 	  if [ $$status -ne 0 ] || ! grep -q "^IDLE PASS" $(IDLE_DIR)/power.log; then \
 	    grep -q "^IDLE FAIL" $(IDLE_DIR)/power.log || echo "IDLE FAIL power run exit $$status, see $(IDLE_DIR)/power.log"; exit 1; fi
+	@if [ -n "$(IDLE_BUSY_MAX_MW)$(IDLE_QUIET_MW)" ]; then \
+	  awk -v busy_max="$(IDLE_BUSY_MAX_MW)" -v quiet="$(IDLE_QUIET_MW)" ' \
+	    $$2 == "standard" && $$3 == "cells" { power[$$1] = $$4 } \
+	    END { split(quiet, range, " "); failed = 0; \
+	      if (!("busy" in power) || !("quiet" in power)) { print "IDLE FAIL no window figures to hold to the bars"; exit 1 } \
+	      if (busy_max != "") { verdict = power["busy"] <= busy_max ? "PASS" : "FAIL"; failed += verdict == "FAIL"; \
+	        printf "IDLE %s busy %.4f mW, at most %s mW\n", verdict, power["busy"], busy_max } \
+	      if (quiet != "") { verdict = power["quiet"] >= range[1] && power["quiet"] <= range[2] ? "PASS" : "FAIL"; failed += verdict == "FAIL"; \
+	        printf "IDLE %s quiet %.4f mW, %s to %s mW\n", verdict, power["quiet"], range[1], range[2] } \
+	      exit (failed > 0) }' $(IDLE_DIR)/power.log | tee $(IDLE_DIR)/bars.txt; \
+	  ! grep -q "FAIL" $(IDLE_DIR)/bars.txt; fi
 
 # IDLE POWER OF A MUTANT
 # A deliberate fault from IDLE_MUTANT goes into a copy of the RTL, which the

@@ -33,3 +33,4 @@ tool-versions:
 
 include tools/sim.mk
 include tools/eqcheck.mk
+include tools/checks.mk
