@@ -351,6 +351,7 @@ signoff: handoff
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	signoff run signoff/$(TOP)_lp.toml --out $(SIGNOFF_OUT)_lp || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1; \
+	$(MAKE) --no-print-directory lp-compare lp-compare-bad gate-activity gate-activity-bad || status=1; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo every step passed || echo some step failed)"; exit $$status
 
 # CONTINUOUS INTEGRATION

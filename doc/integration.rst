@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Coconut-INE is delivered as a hard block with its GDS, LEF, Liberty for the slow and fast corners, the routed netlist, SPEF and the constraints of both modes. It comes in two revisions: the base, and the ECO revision, which adds the impulse threshold in CTRL[31:24] by a change on the base's routed layout. For the cost-down chip the base is also laid out at a smaller outline, the compact derivative, and for the modem's 66 MS/s variant it is built again for 132 MHz, the 132 MHz grade. These notes say what the chip must provide around it.
+Coconut-INE is delivered as a hard block with its GDS, LEF, Liberty for the slow and fast corners, the routed netlist, SPEF and the constraints of both modes. It comes in two revisions: the base, and the ECO revision, which adds the impulse threshold in CTRL[31:24] by a change on the base's routed layout. For the cost-down chip the base is also laid out at a smaller outline, the compact derivative, for the modem's 66 MS/s variant it is built again for 132 MHz, the 132 MHz grade, and the chip's next tapeout takes the low-power revision in place of the base. These notes say what the chip must provide around it.
 
 Hand-off files
 --------------
 
-``make handoff`` writes one hand-off folder for each revision, for the compact derivative and its metal-only revision, and for the 132 MHz grade, ``build/handoff/base``, ``build/handoff/eco``, ``build/handoff/compact``, ``build/handoff/compact_eco`` and ``build/handoff/132mhz``, with the same files in each:
+``make handoff`` writes one hand-off folder for each revision, for the compact derivative and its metal-only revision, and for the 132 MHz grade, ``build/handoff/base``, ``build/handoff/eco``, ``build/handoff/compact``, ``build/handoff/compact_eco``, ``build/handoff/132mhz`` and ``build/handoff/lp``, with the same files in each:
 
 =========================  ================================================================
 File                       Contents
@@ -155,7 +155,7 @@ The chip can therefore make its base layers before the customer decides, and tak
 132 MHz grade
 -------------
 
-A chip for the modem's 66 MS/s variant takes the 132 MHz grade, level ``coconut_ine_132mhz``, from ``build/handoff/132mhz``. It is the base revision's function, registers and software view, synthesized and laid out again for a clk period of 7.576 ns on the base's outline, macro places, pins and supply grid (plan, section 132 MHz grade). Its LEF has the base's size, pins and straps, so a chip can place either view in the same slot. The netlist, Liberty, SPEF and SDC are its own.
+A chip for the modem's 66 MS/s variant takes the 132 MHz grade, level ``coconut_ine_132mhz``, from ``build/handoff/132mhz``. It is the base revision's function, registers and software view, synthesized and laid out again for a clk period of 7.576 ns on the base's outline, macro places and supply grid (plan, section 132 MHz grade). Its LEF has the base's size and straps, and every pin on the base's edge and layer, but the pin placer put 363 of the 381 pins at other positions along their edges, so a chip that swaps the base's view for the grade's must route the block's nets again at the boundary. The netlist, Liberty, SPEF and SDC are its own.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +198,35 @@ A chip for the modem's 66 MS/s variant takes the 132 MHz grade, level ``coconut_
      - the same lengths, from the grade's own netlist
 
 The clock ports must still be delivered within 150 ps of each other, and axi_clk must rise on every other clk edge. The port budgets are the same shares of the period, so every delay outside the block is 10% shorter in ns. The block's insertion delay stays under 2.7 ns, and the grade's Liberty gives its own. The chip feeds the grade's straps as the base's, every 151.2 um on each TopMetal1 strap. Test patterns for the grade come from its own netlist, because synthesis at 7.576 ns gives different cells and chain orders, though the chain lengths are the base's.
+
+Low-power revision
+------------------
+
+The chip's next tapeout takes the low-power revision, level ``coconut_ine_lp``, from ``build/handoff/lp``, in place of the base. Its function, ports, registers, software view, clocks, modes and port budgets are the base's, and every port behaves as the base's in functional mode, cycle for cycle. Its LEF has the base's size, straps and every pin at the base's position and layer (``make lp-handoff`` compares the two LEFs), so the chip places it in the base's slot with no change of its own. The netlist, Liberty, SPEF and SDC are its own.
+
+A chip that ships the impulse threshold (CTRL[31:24]) keeps the ECO revision, since the low-power revision does not carry it: CTRL[31:24] reads 255 and ignores writes there, as in the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - low-power revision
+   * - standard cells at full load (idle ratio's busy window, typical corner)
+     - 50.81 mW
+     - see the README
+   * - quiet line (idle ratio's quiet window)
+     - 1.54 mW
+     - within 4% of the base's
+   * - scan chains
+     - seven clk chains of 1,011 flops, one axi_clk chain of 153
+     - the same lengths, stitched again from the revision's netlist
+   * - pins, outline, macro places, power grid and feed points
+     - as built
+     - the base's
+   * - hand-off folder
+     - ``build/handoff/base``
+     - ``build/handoff/lp``
+
+The chip feeds the revision's straps as the base's. Test patterns must come from the revision's own netlist, because its chains hold other flops in another order, though their lengths are the base's.
+

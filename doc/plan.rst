@@ -680,7 +680,7 @@ The compact layout with spares passed the whole sign-off (run record r14): setup
 132 MHz grade
 -------------
 
-The modem's 66 MS/s variant samples the line 10% faster, so the block runs at 132 MHz: clk 7.576 ns and axi_clk 15.152 ns from the same divider, with scan shift still at 25 MHz. The grade, level ``coconut_ine_132mhz``, is the base's function (the frozen RTL, without the impulse threshold) on the base's outline, macro places, pins and grid. Cycle counts do not change: 896 tones at one a cycle, a pass in at most 919 cycles and four a symbol of 4,608 cycles, and at most 20 cycles from a decoder tone in to its LLRs out. Every other target is the base's, with the port budgets as the same shares of the shorter periods.
+The modem's 66 MS/s variant samples the line 10% faster, so the block runs at 132 MHz: clk 7.576 ns and axi_clk 15.152 ns from the same divider, with scan shift still at 25 MHz. The grade, level ``coconut_ine_132mhz``, is the base's function (the frozen RTL, without the impulse threshold) on the base's outline, macro places and grid, with its pins on the base's edges and layers. Cycle counts do not change: 896 tones at one a cycle, a pass in at most 919 cycles and four a symbol of 4,608 cycles, and at most 20 cycles from a decoder tone in to its LLRs out. Every other target is the base's, with the port budgets as the same shares of the shorter periods.
 
 The grade has its own synthesis at 7.576 ns and its own layout, with the settings of ``flow/derivative_132mhz.tcl``, which the make variable ``DERIVATIVE=132mhz`` selects, in build/flow/132mhz. Its settings file gives the clk period, and make hands it to synthesis, every stage and every check as ``CLK_PERIOD_NS``. The functional constraints read it and derive axi_clk as twice the clk period, so both levels are timed from the same constraint files and the period is the only difference. The reset release's maximum delay follows the clk period. The shift mode's constraints do not change.
 
@@ -874,7 +874,7 @@ The grade keeps the base's core, 2,128.80 x 1,330.56 um, so its starting utiliza
 Results
 ~~~~~~~
 
-The grade closed without an RTL change (run record r17). Its first layout, with the base's settings, passed every check of sign-off with +0.282 ns of setup and +0.020 ns of hold. Following finding G-3, hold is repaired to 0.08 ns after routing, and the second layout passed the whole sign-off: setup +0.282 ns and hold +0.039 ns, 52.09% at the floorplan and 55.8% routed, insertion delay 2.115 ns and skew 0.321 ns at the tree stage, 19.65 mW on the workload, 0.105% of static drop on VDD, idle ratio 2.98%. The worst setup path is now the rescaler's product after its reciprocal, and the reciprocal seeds that bound the base at 7.576 ns keep +0.34 ns or more. Every macro's capture flops see the edge 0.29 to 0.39 ns after its A_CLK.
+The grade closed without an RTL change (run record r17). Its pin stage ran the pin placer on the grade's own netlist, which put 363 of the 381 pins at other positions on the same edges and layers than the base's (found when the low-power revision's LEF was compared with the base's, run record r20), so the grade's LEF is not the base's in pin positions. Its DEF is released and stays as it is. Its first layout, with the base's settings, passed every check of sign-off with +0.282 ns of setup and +0.020 ns of hold. Following finding G-3, hold is repaired to 0.08 ns after routing, and the second layout passed the whole sign-off: setup +0.282 ns and hold +0.039 ns, 52.09% at the floorplan and 55.8% routed, insertion delay 2.115 ns and skew 0.321 ns at the tree stage, 19.65 mW on the workload, 0.105% of static drop on VDD, idle ratio 2.98%. The worst setup path is now the rescaler's product after its reciprocal, and the reciprocal seeds that bound the base at 7.576 ns keep +0.34 ns or more. Every macro's capture flops see the edge 0.29 to 0.39 ns after its A_CLK.
 
 Low-power revision
 ------------------
@@ -1051,7 +1051,7 @@ Each measure is priced from the breakdown above before it is made, largest first
    * - E. clock network structure: leaf clusters of 8 (the fanout limit) instead of 6
      - about a quarter of the 1,389 leaf buffers, whose internal power is most of the buffers' 6.77 mW internal, less longer leaf wires
      - about 0.8 mW
-     - no: measures A to C remove about 1,000 always-clocked flops and their leaves, and larger clusters cost skew
+     - after the third layout, for the quiet window (section Results); the six of the base kept two free slots a leaf for an ECO, which the revision does not plan
    * - F. sizing down on paths with slack
      - the power recovery of the repair step on the 8,802 repair buffers and 39,157 logic cells (11.2 mW), estimated at 3 to 5%
      - 0.3 to 0.6 mW
@@ -1068,11 +1068,11 @@ LLR queue
 
 The ten channel LLRs of a tone (60 bits) are used only by the ten products of stage 17. The base carries them from the input register behind the pins (``llr1``, stage 1) through a register in each later stage to ``llr16``, the products' input. In the revision ``llr1`` and ``llr16`` stay, and ``ine_llr_queue`` holds the values in between: 14 entries of 60 bits, each behind its own gate below the datapath gate. A tone n is written into entry n mod 14 when it moves from stage 1 to stage 2, and ``llr16`` loads entry m mod 14 when tone m moves from stage 15 to stage 16.
 
-No entry is overwritten before it is read. Each stage holds at most one tone and tones never pass each other, so when tone n + 14 is written from stage 1, tones n + 1 to n + 13 occupy thirteen of stages 2 to 15 and tone n is in stage 15 or later. Every stage moves on the same advance signal, so if tone n is in stage 15 it moves to stage 16, and is read, at the same edge as the write, which lands after the read. The entry index needs no register of its own. A decoder handshake always comes with an advance (the sequencer offers ``dec_in_ready`` only at an edge where the chain moves), so stage 1 holds the latest tone taken, whose number is the sequencer's ``in_tone`` less one, and the tone in stage 15 is ``in_tone`` less the number of tones in stages 1 to 15, counted from the stage valid flags. That count runs from 0 to 15 against a modulus of 14, so the read index is (``in_tone`` mod 14 + 28 - count) mod 14. ``in_tone`` counts 0 to 895 and wraps, and 896 is 64 times 14, so tone numbers stay consecutive modulo 14 across passes and symbols. A reset clears the flags, ``in_tone`` and the entries together.
+No entry is overwritten before it is read. Each stage holds at most one tone and tones never pass each other, so when tone n + 14 is written from stage 1, tones n + 1 to n + 13 occupy thirteen of stages 2 to 15 and tone n is in stage 15 or later. Every stage moves on the same advance signal, so if tone n is in stage 15 it moves to stage 16, and is read, at the same edge as the write, which lands after the read. The entry index needs no register of its own. The sequencer counts the decoder's input tone as ``in_block`` x 14 + ``in_slot`` (6 and 4 bits, the same 10 flops as the base's ``in_tone``, wrapping after tone 895), so ``in_slot`` is the next tone's number mod 14 without a divider. 896 is 64 times 14, so tone numbers stay consecutive modulo 14 across passes and symbols. A decoder handshake always comes with an advance (the sequencer offers ``dec_in_ready`` only at an edge where the chain moves), so stage 1 holds the latest tone taken, in entry ``in_slot`` - 1 mod 14, and the tone in stage 15 lies as many tones back as stages 1 to 15 hold, counted from the stage valid flags. That count runs from 0 to 15 against a modulus of 14, so the read index is (``in_slot`` + 28 - count) mod 14, formed by two compares. A reset clears the flags, the counter and the entries together.
 
 The queue keeps the flop count of the clk domain at the base's 7,077: its 840 entry flops replace ``llr2`` to ``llr15``, and its index is combinational. The chains therefore keep 1,011 flops each, and the axi_clk chain 153. A queue of 16 entries indexed by the low bits of ``in_tone`` would be simpler, but needs 120 more flops (chains of up to 1,029) or its read mux in front of the products, whose path from ``llr16`` keeps only 1.26 ns at the slow corner.
 
-The read mux and its index form a new path into ``llr16``: the valid flags and ``in_tone``, a count of 15 flags, a subtraction modulo 14, the select fanout and four mux levels, about 4 ns against the 8.3 ns period. The write path from ``llr1`` into the entries is a wire with a fanout of 14.
+The read mux and its index form a new path into ``llr16``: ``in_slot`` and the valid flags, a count of 15 flags, the subtraction and two compares, the select fanout and four mux levels. Synthesis left it +0.71 ns of slack (arrival 7.15 ns from ``in_slot[0]``), about 5.4 ns of it in the index. The write path from ``llr1`` into the entries is a wire with a fanout of 14.
 
 Gates of the revision
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1097,11 +1097,16 @@ Gates of the revision
 Every other gate of the base stays, with its enable. Each new gate:
 
 - sits below the datapath unit gate, one level down as the stage gates do, so the quiet window sees none of them and the tree's depth does not change. Insertion delay stays near the base's 2.06 ns against 2.7 ns, and the tree builder balances the new branches with the stage gates' (skew expected near the base's 0.30 ns, against 0.6 ns).
-- has its enable from registers through a few levels of logic: the slot gates' from a valid flag and a slot counter, the entry gates' from the advance, the stage 1 valid flag and the mod-14 index of ``in_tone``. The gate's clock arrives about 0.5 to 1 ns before its flops' clocks, and these enables still keep 4 ns or more. The entry gates' enables pass a mod-14 reduction and a 14-way decode, about 2.6 to 4.0 ns. The skid gates' enables come from ``dec_out_ready``, whose input delay is 50% of the period, through ``output_free`` and the push and pop terms. That path reaches the skid registers with 0.83 ns to spare at 7.576 ns in the 132 MHz grade, with its input delay at 50% of that period, which is about 1.2 ns at 8.333 ns. Less the gate clock's lead of 0.5 to 1.0 ns and the gate's setup, 0.1 to 0.6 ns are left. It is the revision's tightest new path. Before the tree is built the gate and its flops are clocked together, so synthesis and placement see more slack than there is. The flow times it with the propagated tree after clock tree synthesis, where the constraints are read again and timing is repaired, and sign-off times it at both corners.
+- has its enable from registers through a few levels of logic: the slot gates' from a valid flag and a slot counter, the entry gates' from the advance, the stage 1 valid flag and ``in_slot``. The gate's clock arrives about 0.5 to 1 ns before its flops' clocks, and these enables still keep 4 ns or more. The entry gates' enables pass the write index and a 14-way decode (+5.95 ns at synthesis). The skid gates' enables come from ``dec_out_ready``, whose input delay is 50% of the period, through ``output_free`` and the push and pop terms. That path reaches the skid registers with 0.83 ns to spare at 7.576 ns in the 132 MHz grade, with its input delay at 50% of that period, which is about 1.2 ns at 8.333 ns. Less the gate clock's lead of 0.5 to 1.0 ns and the gate's setup, 0.1 to 0.6 ns are left. It is the revision's tightest new path. Before the tree is built the gate and its flops are clocked together, so synthesis and placement see more slack than there is. The flow times it with the propagated tree after clock tree synthesis, where the constraints are read again and timing is repaired, and sign-off times it at both corners.
 - keeps its test enable on scan_en, so every flop behind it shifts. The new flops are scan flops like every other, and the chains are stitched again by location.
 - is reset with everything else: entries, fields and skid registers clear to 0, and the indices come from registers that reset, so the four-state check sees no unknown control output.
 
 The memory control's gates do not change, so the SRAM read registers still sit behind their output gates, and each macro's capture flops still see the edge after its A_CLK as in the base. ``make grade-timing`` and the clock report give each macro's lead on the revision's layout.
+
+Inputs under a held clock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pricing counted a flop's power by its clock edges and output changes. A gated clock rests low, and a rising-edge flop's master latch is then open, so every change at its input still switches the latch. In the base that did not show, because the slot fields and the skid entries loaded through enable muxes that held their inputs, and the LLR registers were written on every cycle. The revision's first layout wired the shared buses straight to the gated flops, and the queue entries read 1.51 mW, the slot fields 3.12 mW (0.62 mW estimated) and the idle skid entries 0.17 mW. Each gated input is therefore held at zero unless its register is written, by an AND gate on each bit. Hold muxes, the base's form, cut the same power but took the starting utilization from 51.20% to 52.85%, outside the floorplan check's half point on the base's fixed outline, where the AND gates give 52.03%.
 
 What zero-delay activity leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
