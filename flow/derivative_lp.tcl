@@ -17,6 +17,7 @@ set routed_hold_margin 0.08
 # Leaves take the eight sinks that the fanout limit allows, since no ECO is
 # planned on the revision. With six, its third layout put 38 buffers on the
 # clk tree above the unit gates, against the base's 26, and the quiet window
-# read 7% over the base's; with eight the tree above the gates has 26 and
-# the leaves 1,117 against 1,466 (run record r20).
+# read 7% over the base's. With eight the same netlist gave 26 there and 1,117
+# leaves against 1,466, and the quiet window 1% under the base's (run record
+# r20).
 set cts_cluster_size 8

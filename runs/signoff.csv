@@ -100,3 +100,23 @@ coconut_ine_eco,setup_slack_ns,0.819574
 coconut_ine_eco,synth_cells,49816
 coconut_ine_eco,timed_endpoints,45052
 coconut_ine_eco,wire_length_um,2.94972e+06
+coconut_ine_lp,bench_busy_end_ns,103225
+coconut_ine_lp,bench_busy_start_ns,42527.5
+coconut_ine_lp,bench_latency_cycles,17
+coconut_ine_lp,bench_pass_cycles,913
+coconut_ine_lp,bench_quiet_end_ns,174047
+coconut_ine_lp,bench_quiet_start_ns,134049
+coconut_ine_lp,bench_symbol_cycles,3642
+coconut_ine_lp,cell_area_um2,934512
+coconut_ine_lp,core_area_um2,2.8325e+06
+coconut_ine_lp,die_area_um2,2.99572e+06
+coconut_ine_lp,excepted_endpoints,8
+coconut_ine_lp,exceptions,6
+coconut_ine_lp,hold_slack_ns,0.056392
+coconut_ine_lp,max_delays_ns,8.333
+coconut_ine_lp,period_ns,8.333
+coconut_ine_lp,power_mw,14.6142
+coconut_ine_lp,setup_slack_ns,0.719209
+coconut_ine_lp,synth_cells,49503
+coconut_ine_lp,timed_endpoints,45126
+coconut_ine_lp,wire_length_um,2.97616e+06
