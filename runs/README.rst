@@ -215,3 +215,36 @@ One row for each run of the flow that decided something, newest last. Slack is a
      - 0
      - 946,219 / 947,926 / 956,856 / 956,856 / 942,067
      - r18_release_1_3.rst
+   * - r19
+     - 373b647
+     - frozen (base)
+     - idle ratio and power breakdown on the released base layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 946,219
+     - r19_power_breakdown.rst
+   * - r20
+     - earlier patches, not committed (layouts 1 and 2); 447b0d7's patches with clusters of 6 (3); 8365687 (4); 9cafcce (5); 13105a0 (record)
+     - low-power patches
+     - five layouts to GDS; whole sign-off on layouts 4 and 5, PASS on 5
+     - +0.67 / +1.01 / +1.05 / +0.99 / +0.74; sign-off +0.844 (4), +0.719 (5)
+     - 0
+     - +0.09 / +0.08 / +0.08 / +0.08 / +0.08; sign-off +0.061 (4), +0.056 (5)
+     - 3 tracks in global route (5), 0 after detailed route
+     - 0
+     - 934,512 (5)
+     - r20_low_power.rst
+   * - r21
+     - 13105a0 (working tree)
+     - frozen, synthesized at 7.576 ns
+     - the kit's extra DRC rules on the grade's GDS, 0 markers
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - r21_grade_extra_drc.rst
