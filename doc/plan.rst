@@ -1124,6 +1124,11 @@ Checks
 - The floorplan check fails the revision on a chain longer than 1,011 flops or a count other than eight. The clk domain keeps exactly 7,077 flops, so no measure may add one.
 - The revision's run record sets sign-off's power on the whole workload beside the base's 18.29 mW.
 
+Results
+~~~~~~~
+
+The revision's fifth layout passed the whole sign-off and every project check (run record r20). Its busy window reads 39.77 mW of standard cells, 11.03 mW or 21.7% under the base's 50.81 mW, against the bar of 45.72 mW: flops 19.06 mW (25.92 in the base), clock buffers 8.76 mW (13.19), gates 0.51 mW (0.41), logic and buffers 11.44 mW (11.29). Its quiet window reads 1.496 mW, 2.7% under the base's, the idle ratio 3.76%, and sign-off's power on the whole workload 14.61 mW against 18.29 mW. Setup keeps +0.719 ns and hold +0.056 ns at sign-off, skew is 0.358 ns and insertion delay 2.090 ns at the tree stage, and the starting utilization is 52.02%. The first layout wired the shared buses straight to the gated flops and saved only 7.5 mW (section Inputs under a held clock), and the third, with the base's leaf clusters of six, read 7.3% over the base's quiet window, which clusters of eight brought back (measure E).
+
 Known weaknesses
 ----------------
 
