@@ -618,6 +618,14 @@ lp-checks: lp
 	$(LP_MAKE) equiv
 	$(LP_MAKE) equiv-eco EQUIV_DIR=build/ci/equiv_lp_routed
 
+# The revision's final database timed by path class and unit at its own clk
+# period, with each macro's clock lead over its capture flops.
+.PHONY: lp-timing
+lp-timing: lp
+	CLK_PERIOD_NS=8.333 FLOW_DIR=$(LP_FLOW_DIR) FLOW_DERIVATIVE=lp FLOW_CHECK_STAGE=6_1_final \
+	  $(call run_stage,scripts/grade_timing.tcl,$(LP_FLOW_DIR)/lp_timing.log)
+	@sed -n '/^SRAM READS BY MACRO/,/^$$/p' $(LP_FLOW_DIR)/grade_timing_8p333.txt
+
 # The revision's idle ratio must read the base's windows from the workload
 # run, and the windows must meet bars of their own: busy at least 10% under
 # the base's 50.81 mW, quiet within 4% of the base's 1.5371 mW.
