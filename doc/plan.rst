@@ -1101,7 +1101,7 @@ Every other gate of the base stays, with its enable. Each new gate:
 - keeps its test enable on scan_en, so every flop behind it shifts. The new flops are scan flops like every other, and the chains are stitched again by location.
 - is reset with everything else: entries, fields and skid registers clear to 0, and the indices come from registers that reset, so the four-state check sees no unknown control output.
 
-The memory control's gates do not change, so the SRAM read registers still sit behind their output gates, and each macro's capture flops still see the edge after its A_CLK as in the base. ``make grade-timing`` and the clock report give each macro's lead on the revision's layout.
+The memory control's gates do not change, so the SRAM read registers still sit behind their output gates, and each macro's capture flops still see the edge after its A_CLK as in the base. ``make lp-timing`` gives each macro's lead on the revision's layout: 0.31 to 0.41 ns on the fifth, with every read at +1.245 ns or more (run record r20).
 
 Inputs under a held clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~

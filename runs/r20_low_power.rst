@@ -127,6 +127,11 @@ The worst setup path at the slow corner is the parameter update's reciprocal see
 
 The project's checks on the fifth layout (``make lp-checks``, ``make lp-handoff``, ``make lp-compare``, ``make gate-activity``): floorplan 52.02%, placed 54.16%, seven clk chains of 1,011 flops and one axi_clk chain of 153, each bad case refused; clock report at the tree stage 0.358 ns of skew and 2.090 ns of insertion delay; scan shift through every chain (2,086 cycles) and the cut chain found; four-state check on the patched RTL and the routed netlist; idle ratio 3.76% with both bars met; placed and routed netlists EQUIVALENT to the patched RTL; hand-off read back within 0.5 ps of the flow, and its LEF equal to the base's in size and all 381 pins (a pin moved by 0.48 um refused); the ten bench runs with the revision's ports equal to the base's on every clock edge (a copy with ``irq`` one cycle late refused); every gate's activity within the specification's table at the base, ECO and revision RTL, and the three power mutants refused.
 
+SRAM reads
+----------
+
+The memory control's gates are the base's, and ``make lp-timing`` (scripts/grade_timing.tcl on the fifth layout's final database, with the flow's extraction) puts each macro's capture flops 0.311 to 0.412 ns after its A_CLK, against 0.23 to 0.30 ns in the base (run record r17), and every read at +1.245 ns or more at 8.333 ns. The paths from ``dec_out_ready`` into the skid entries keep +1.270 ns there, and the queue's read mux into ``llr16`` keeps at least the rescaler's worst register path, +0.768 ns into ``upper17``.
+
 Power by group
 --------------
 
