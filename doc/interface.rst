@@ -334,3 +334,8 @@ A threshold below 255 can hold a whole group's background after the noise floor 
      - The threshold keeps its value. The write-back pipeline is cleared with the rest of the clk domain, so a tone in flight is neither held nor written.
    * - threshold write while the clk domain is in reset
      - accepted. It applies to the first final pass after the reset.
+
+Low-power revision
+------------------
+
+The low-power revision behaves as the base at every port in functional mode, cycle for cycle, and has the base's registers, memory window, request ordering and resets. CTRL[31:24] stays reserved and reads 255, as in the base. Only scan differs: its chains hold the revision's own flops, in another order, with the base's chain lengths.
