@@ -240,7 +240,7 @@ One row for each run of the flow that decided something, newest last. Slack is a
    * - r21
      - 13105a0 (working tree)
      - frozen, synthesized at 7.576 ns
-     - the kit's extra DRC rules on the grade's GDS, 0 markers
+     - the kit's extra DRC rules on the grade's and the low-power revision's GDS, 0 markers
      - 
      - 
      - 
