@@ -248,3 +248,14 @@ One row for each run of the flow that decided something, newest last. Slack is a
      - 0
      - 
      - r21_grade_extra_drc.rst
+   * - r22
+     - 13105a0 (clean checkout)
+     - every level
+     - make signoff and release runs, PASS at every level
+     - +0.819 / +0.820 / +0.732 / +0.732 / +0.282 / +0.719 (sign-off)
+     - 0
+     - +0.021 / +0.021 / +0.067 / +0.067 / +0.039 / +0.056 (sign-off)
+     - 0
+     - 0
+     - 946,219 / 947,926 / 956,856 / 956,856 / 942,067 / 934,512
+     - r22_release_1_4.rst
