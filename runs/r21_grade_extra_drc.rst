@@ -1,5 +1,5 @@
 r21: the kit's extra DRC rules on the 132 MHz grade and the low-power revision
-============================================================================
+==============================================================================
 
 The 132 MHz grade's final GDS (DEF 0b73fb53, release 1.3's layout, in the working tree) went through the kit's extra rule deck as the other levels did in run r15: ``make grade-drc-extra``, the deck flat in 15 tiles of about 438 x 456 um with a 40 um halo, eight side by side.
 
