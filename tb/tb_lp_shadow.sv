@@ -168,8 +168,48 @@ module tb_lp_shadow #(
     end
   end
 
+  // QUEUE CONTRACT
+  // The proof that the revision's mutant 16 is equivalent (tests/proofs,
+  // rho_reset) assumes that the mixture takes a tone's terms from the
+  // prefetch queue only on an edge after the one that wrote its bm. Checked
+  // here on every bench run: the count of bm writes less the count of takes
+  // must be at least one at each take.
+  longint  queue_pending = 0;
+  longint  queue_takes = 0;
+  longint  queue_early = 0;
+  longint  queue_least = -1;                           // least count seen at a take
+
+  always @(posedge clk or negedge u_revision.u_prefetch.reset_n) begin
+    if (u_revision.u_prefetch.reset_n !== 1'b1)
+      queue_pending = 0;
+    else begin
+      if (u_revision.u_prefetch.terms_take === 1'b1) begin
+        queue_takes++;
+        if (queue_least < 0 || queue_pending < queue_least)
+          queue_least = queue_pending;
+        if (queue_pending < 1) begin
+          if (queue_early == 0)
+            $display("LP-QUEUE FAIL cycle %0d (%0.3f ns): terms taken with %0d entries written and not taken",
+                     cycle, $realtime, queue_pending);
+          queue_early++;
+        end
+        queue_pending--;
+      end
+      if (u_revision.u_prefetch.valid[11] === 1'b1)
+        queue_pending++;
+    end
+  end
+
   // VERDICT
   final begin
+    if (queue_early != 0) begin
+      $display("lp-queue: %0d of %0d takes came before their entry's bm write", queue_early, queue_takes);
+      $error("the revision's chain took terms before they were written");
+    end else if (queue_takes == 0)
+      $display("LP-QUEUE PASS no take in this run");
+    else
+      $display("LP-QUEUE PASS %0d takes, each after its entry's bm write (fewest entries ready at a take: %0d)",
+               queue_takes, queue_least);
     if (edges_differing != 0) begin
       $display("lp-compare: the outputs differ on %0d of %0d clk and %0d axi_clk edges", edges_differing,
                clk_compared, axi_compared);
