@@ -1,8 +1,8 @@
 CHECKS_DIR ?= build/checks
 CHECK_TIMEOUT ?= 300
 
-.PHONY: lp-compare lp-compare-bad gate-activity gate-activity-bad
-lp-compare lp-compare-bad gate-activity gate-activity-bad: SIM_TIMEOUT = $(CHECK_TIMEOUT)
+.PHONY: lp-compare lp-compare-bad lp-queue-bad gate-activity gate-activity-bad
+lp-compare lp-compare-bad lp-queue-bad gate-activity gate-activity-bad: SIM_TIMEOUT = $(CHECK_TIMEOUT)
 
 # The revision's RTL, patched in LP_SRC, in the order of its design file.
 LP_SOURCES ?= $(call design_files,lp/design.json)
@@ -23,6 +23,7 @@ bench_runs = python3 -c 'import json; print("\n".join(json.load(open("design.jso
 # PORT COMPARISON
 # Every bench run of design.json drives the base as the device, with the
 # renamed revision bound beside it on the same inputs (tb/tb_lp_shadow.sv).
+# The same file checks the revision's prefetch queue contract (LP-QUEUE).
 LP_COMPARE_DIR = $(CHECKS_DIR)/lp_compare
 LP_COMPARE_FILES = $(addprefix $(LP_COMPARE_DIR)/revision/,$(notdir $(LP_SOURCES)))
 
@@ -34,9 +35,10 @@ lp-compare: lp-sources
 	  run=$$((run + 1)); log=$(LP_COMPARE_DIR)/run$$run.log; status=0; \
 	  $(call simulate,$$log,tb_coconut_ine,$(SOURCES) $(LP_COMPARE_FILES) $(BENCH_FILES) tb/tb_lp_shadow.sv,$$args) \
 	    < /dev/null || status=$$?; \
-	  result=$$(grep -hE '^(BENCH|LP-COMPARE) (PASS|FAIL)' $$log | paste -sd ';' - | sed 's/;/; /g'); \
+	  result=$$(grep -hE '^(BENCH|LP-COMPARE|LP-QUEUE) (PASS|FAIL)' $$log | paste -sd ';' - | sed 's/;/; /g'); \
 	  echo "run $$run ($$args): $${result:-no verdict}; exit $$status"; \
-	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^LP-COMPARE PASS' $$log; then \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^LP-COMPARE PASS' $$log \
+	    || ! grep -q '^LP-QUEUE PASS' $$log; then \
 	    failed=$$((failed + 1)); fi; \
 	done < $(LP_COMPARE_DIR)/runs.txt; \
 	if [ $$failed -eq 0 ]; then echo "LP-COMPARE PASS all $$run runs"; \
@@ -63,6 +65,24 @@ lp-compare-bad: lp-sources
 	  if [ $$status -ne 0 ] && grep -qE '^LP-COMPARE FAIL cycle [0-9]+ .*: $(LP_BAD_PORT) base ' $(LP_BAD_DIR)/run.log; then \
 	    echo "LP-COMPARE-BAD PASS the late $(LP_BAD_PORT) was found"; \
 	  else echo "LP-COMPARE-BAD FAIL the late $(LP_BAD_PORT) was not reported (exit $$status)"; exit 1; fi
+
+# The revision with its prefetch reads returning a clk cycle late must fail
+# the queue contract, whatever the bench and the port comparison make of it.
+LP_QUEUE_BAD_DIR = $(CHECKS_DIR)/lp_queue_bad
+LP_QUEUE_BAD_CASE = tests/cases/lp_late_read.patch
+
+lp-queue-bad: lp-sources
+	rm -rf $(LP_QUEUE_BAD_DIR) && mkdir -p $(LP_QUEUE_BAD_DIR)/src
+	cp -r $(LP_SRC)/rtl $(LP_QUEUE_BAD_DIR)/src/
+	patch -s -p1 -d $(LP_QUEUE_BAD_DIR)/src < $(LP_QUEUE_BAD_CASE)
+	$(call rename_revision,$(LP_QUEUE_BAD_DIR)/revision,$(patsubst $(LP_SRC)/%,$(LP_QUEUE_BAD_DIR)/src/%,$(LP_SOURCES)))
+	@status=0; \
+	  $(call simulate,$(LP_QUEUE_BAD_DIR)/run.log,tb_coconut_ine,$(SOURCES) \
+	    $(addprefix $(LP_QUEUE_BAD_DIR)/revision/,$(notdir $(LP_SOURCES))) $(BENCH_FILES) tb/tb_lp_shadow.sv,$(LP_BAD_ARGS)) \
+	  || status=$$?; grep -hE '^(BENCH|LP-QUEUE) |^lp-queue' $(LP_QUEUE_BAD_DIR)/run.log; \
+	  if [ $$status -ne 0 ] && grep -qE '^LP-QUEUE FAIL cycle [0-9]+ ' $(LP_QUEUE_BAD_DIR)/run.log; then \
+	    echo "LP-QUEUE-BAD PASS the early take was found"; \
+	  else echo "LP-QUEUE-BAD FAIL the early take was not reported (exit $$status)"; exit 1; fi
 
 # GATE ACTIVITY
 # The workload on each level's RTL with a counter bound to every clock gate
