@@ -351,7 +351,8 @@ signoff: handoff
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	signoff run signoff/$(TOP)_lp.toml --out $(SIGNOFF_OUT)_lp || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1; \
-	$(MAKE) --no-print-directory lp-compare lp-compare-bad gate-activity gate-activity-bad || status=1; \
+	$(MAKE) --no-print-directory lp-compare lp-compare-bad lp-queue-bad gate-activity gate-activity-bad || status=1; \
+	$(MAKE) --no-print-directory proofs || status=1; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo every step passed || echo some step failed)"; exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -437,18 +438,22 @@ eco-checks: eco
 	@cat $(ECO_FLOW_DIR)/clock_report.txt
 
 # MUTANT PROOFS
-# Two surviving mutants proved harmless by induction with the open model
-# checker, beside tasks that must fail. sby takes its [files] relative to the
-# working folder, so it runs from tests/proofs, and the mutated writers are
-# made in the build folder from the patches there.
+# Surviving mutants proved harmless by induction with the open model checker,
+# beside tasks that must fail. sby takes its [files] relative to the working
+# folder, so it runs from tests/proofs, and the mutated writers and the
+# low-power revision's prefetch unit are put in the build folder.
 PROOFS_DIR = build/proofs
 PROOFS_TIMEOUT ?= 600
 PROOFS_TASKS = vb_clamp:product:PASS vb_clamp:invariant:PASS vb_clamp:tight:FAIL \
-  writer_wait:mutant:PASS writer_wait:frozen:PASS writer_wait:control:FAIL
+  writer_wait:mutant:PASS writer_wait:frozen:PASS writer_wait:control:FAIL \
+  rho_reset:mutant:PASS rho_reset:reach:PASS rho_reset:control:FAIL
 
 .PHONY: proofs
-proofs:
+proofs: lp-sources
 	@rm -rf $(PROOFS_DIR) && mkdir -p $(PROOFS_DIR)
+	@grep -q '^module ine_prefetch ' $(LP_SRC)/rtl/ine_prefetch.sv && grep -q 'u_rho_gate' $(LP_SRC)/rtl/ine_prefetch.sv \
+	  || { echo "proofs: $(LP_SRC)/rtl/ine_prefetch.sv is not the revision's prefetch unit"; exit 1; }
+	@cp $(LP_SRC)/rtl/ine_prefetch.sv $(PROOFS_DIR)/lp_ine_prefetch.sv
 	@sed 's/^module ine_sample_writer (/module ine_sample_writer_mutant (/' rtl/ine_sample_writer.sv \
 	  > $(PROOFS_DIR)/ine_sample_writer_frozen.sv
 	@grep -q '^module ine_sample_writer_mutant (' $(PROOFS_DIR)/ine_sample_writer_frozen.sv
@@ -464,6 +469,8 @@ proofs:
 	  [ $$rc -eq 124 ] && result=TIMEOUT; [ -n "$$result" ] || result=NONE; \
 	  verdict=ok; [ "$$result" = "$$3" ] || verdict=WRONG; \
 	  if [ $$2 = tight ] && ! grep -q 'failed assertion .*stage3_sum' $$work.log; then verdict=WRONG; fi; \
+	  if [ $$1 = rho_reset ] && [ $$2 = control ] && ! grep -q 'failed assertion .*same_rho' $$work.log; then verdict=WRONG; fi; \
+	  if [ $$2 = reach ] && ! grep -q 'reached cover statement .*slot7_taken' $$work.log; then verdict=WRONG; fi; \
 	  [ $$verdict = ok ] || status=1; \
 	  printf '%-12s %-10s %-8s expected %-5s %5d s  %s\n' $$1 $$2 $$result $$3 $$(( $$(date +%s) - start )) $$verdict; \
 	done; exit $$status
