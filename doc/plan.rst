@@ -8,7 +8,7 @@ The block runs at 120 MHz and takes one tone per cycle. A symbol with its guard 
 Data flow
 ---------
 
-We handle a symbol as follows:
+A symbol is handled as follows:
 
 - The equalizer delivers the symbol's 896 samples in tone order on the west port. The sample writer stores them in the sample bank that is not being read.
 - Once the bank is full and the previous symbol's final pass and parameter update are done, the banks swap. The prefetch unit then reads, for each tone, the sample, the background variance and the previous posterior, and forms the terms that do not depend on the decoder.
@@ -49,7 +49,7 @@ Units
    * - ``ine_sram_512x32``, ``ine_clock_gate``, ``ine_reset_sync``
      - wrappers for the macro, ``sg13g2_slgcp_1`` and the reset synchronizer
 
-The parameter ``NUM_GROUPS`` (range 16 to 32) sets the number of tone groups. Each group is a contiguous range of ``GROUP_SIZE = ceil(896 / NUM_GROUPS)`` tones, the last one shorter where the division is not exact. We set it to 16, so every group holds 56 tones. The requirements plan about 32,000 cells, and the first full synthesis gave about 51,000 cells at 28 groups, mostly in the datapath (its prefetch queue, three reciprocals and the LLRs riding the chain), so we took the end of the range that comes nearest. At 16 groups synthesis gives 49,600 cells and 752,000 um2 of standard cells, close to the plan's area estimate of 742,000 um2 but far above its cell count: the count stays off, and the area does not.
+The parameter ``NUM_GROUPS`` (range 16 to 32) sets the number of tone groups. Each group is a contiguous range of ``GROUP_SIZE = ceil(896 / NUM_GROUPS)`` tones, the last one shorter where the division is not exact. It is set to 16, so every group holds 56 tones. The requirements plan about 32,000 cells, and the first full synthesis gave about 51,000 cells at 28 groups, mostly in the datapath (its prefetch queue, three reciprocals and the LLRs riding the chain), so the end of the range that comes nearest was taken. At 16 groups synthesis gives 49,600 cells and 752,000 um2 of standard cells, close to the plan's area estimate of 742,000 um2 but far above its cell count: the count stays off, and the area does not.
 
 Numerics
 --------
@@ -687,7 +687,7 @@ The grade has its own synthesis at 7.576 ns and its own layout, with the setting
 Timing the base at 7.576 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We timed the base's routed database with the grade's constraints before any layout of the grade (``make grade-timing``, scripts/grade_timing.tcl, on the flow's extracted wires; and ``signoff run --only timing`` on the same database, run record r17). No endpoint fails at either corner. Sign-off gives +0.062 ns of setup and +0.021 ns of hold, against +0.819 ns and +0.021 ns at 8.333 ns. The setup slack of a path within clk moves by the 0.757 ns that the period loses, and hold does not move, so the worst setup path is still the base's: ``u_mem.pf_macro[0]`` (which parameter macro the prefetch reads) through vb's leading-one detect into ``u_prefetch.u_vb_recip.seed_a``. An early estimate of a miss of about 0.7 ns on that path took the whole 0.757 ns from it but left out its 0.819 ns at 8.333 ns.
+The base's routed database was timed with the grade's constraints before any layout of the grade (``make grade-timing``, scripts/grade_timing.tcl, on the flow's extracted wires; and ``signoff run --only timing`` on the same database, run record r17). No endpoint fails at either corner. Sign-off gives +0.062 ns of setup and +0.021 ns of hold, against +0.819 ns and +0.021 ns at 8.333 ns. The setup slack of a path within clk moves by the 0.757 ns that the period loses, and hold does not move, so the worst setup path is still the base's: ``u_mem.pf_macro[0]`` (which parameter macro the prefetch reads) through vb's leading-one detect into ``u_prefetch.u_vb_recip.seed_a``. An early estimate of a miss of about 0.7 ns on that path took the whole 0.757 ns from it but left out its 0.819 ns at 8.333 ns.
 
 The worst path of each class at the slow corner, with the flow's extraction, is:
 
@@ -812,7 +812,7 @@ Clock latency at the macros would trade these two paths. A clock pin that is mov
 Fixes by class
 ~~~~~~~~~~~~~~
 
-Every class meets 7.576 ns on the base's own database, so the grade needs no register stage and no clock latency of its own. Its synthesis and every repair step are timed at 7.576 ns, which gives the repair the whole period to work towards, and we expect the setup of every class to rise from the base database's figures above, as the base's did against its first trial. The layout's means, in the order we would use them:
+Every class meets 7.576 ns on the base's own database, so the grade needs no register stage and no clock latency of its own. Its synthesis and every repair step are timed at 7.576 ns, which gives the repair the whole period to work towards, and the setup of every class is expected to rise from the base database's figures above, as the base's did against its first trial. The layout's means, in the order in which they would be used:
 
 - Synthesis and repair at 7.576 ns for the arithmetic paths (reciprocal seeds, products, the multipliers of the update, the excess ceiling), with the base's setup margin of 0.05 ns. Sizing and buffering only. Sign-off reads the worst of these 0.09 to 0.13 ns lower than the flow on the base's database, more than that margin, so the grade's first layout is judged by sign-off's own timing, endpoint by endpoint against the flow's, before the margin is settled.
 - For the SRAM reads, the capture flops beside the pins behind their output clock gates, which give each macro its lead, as in the base. No latency at macro clock pins.
@@ -1111,7 +1111,7 @@ The pricing counted a flop's power by its clock edges and output changes. A gate
 What zero-delay activity leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The power figures come from zero-delay simulation, which sees a net change at most once a cycle. The queue's read mux changes its select on every cycle, and its nodes can glitch while the select bits settle at different times. We charge measure A with the mux's zero-delay power a second time as its glitch cost (0.5 mW), and credit it no further than that. The bars are read from zero-delay activity, so this charge never shows in the measured figure, and it is no bound on silicon either: bit 0 of the select toggles every cycle into about 420 select pins (about 2.5 pF), and each spurious transition there costs about 0.4 mW. The charge stands against the margin of 4.6 mW. The slot and skid gates add no logic in front of registers: the fields lose their load muxes instead.
+The power figures come from zero-delay simulation, which sees a net change at most once a cycle. The queue's read mux changes its select on every cycle, and its nodes can glitch while the select bits settle at different times. Measure A is charged with the mux's zero-delay power a second time as its glitch cost (0.5 mW), and credited no further than that. The bars are read from zero-delay activity, so this charge never shows in the measured figure, and it is no bound on silicon either: bit 0 of the select toggles every cycle into about 420 select pins (about 2.5 pF), and each spurious transition there costs about 0.4 mW. The charge stands against the margin of 4.6 mW. The slot and skid gates add no logic in front of registers: the fields lose their load muxes instead.
 
 Checks
 ~~~~~~

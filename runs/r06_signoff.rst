@@ -31,7 +31,7 @@ Setup of clk, func mode, slow corner: +0.819 ns.
       8.776  u_prefetch.u_vb_recip.seed_a[8]/D  seed table
       9.595  data required time (0.25 uncertainty, 0.358 setup)
 
-The path starts at the register that tells which parameter macro's word the prefetch reads, selects vb from the two macros' outputs, finds its leading one over 24 bits and looks up the reciprocal's seed, all in one cycle. The macro access itself is in the cycle before. If more margin were needed, we would first register the selected vb ahead of the reciprocal: the prefetch runs 16 tones ahead of the decoder, so one more stage there does not touch the 20-cycle bound.
+The path starts at the register that tells which parameter macro's word the prefetch reads, selects vb from the two macros' outputs, finds its leading one over 24 bits and looks up the reciprocal's seed, all in one cycle. The macro access itself is in the cycle before. If more margin were needed, the first step would be to register the selected vb ahead of the reciprocal: the prefetch runs 16 tones ahead of the decoder, so one more stage there does not touch the 20-cycle bound.
 
 Setup of axi_clk, func mode, slow corner: +3.704 ns.
 
@@ -43,7 +43,7 @@ Setup of axi_clk, func mode, slow corner: +3.704 ns.
      14.078  u_regs.s_axi_rdata[5]/D            read-data mux
      17.782  data required time (0.40 inter-clock uncertainty, 0.341 setup)
 
-The worst path into axi_clk is a crossing from clk, whose window is one clk period, 8.333 ns. The capture clock at the axi_clk root passes three alignment delay cells (``axi_clk_delay*``), which the clock tree stage places to match the insertion delay of clk, and the read-data gate. The pure axi_clk paths have more slack. If more margin were needed, we would first take the group read acknowledge into a register of the axi_clk domain before the read mux.
+The worst path into axi_clk is a crossing from clk, whose window is one clk period, 8.333 ns. The capture clock at the axi_clk root passes three alignment delay cells (``axi_clk_delay*``), which the clock tree stage places to match the insertion delay of clk, and the read-data gate. The pure axi_clk paths have more slack. If more margin were needed, the first step would be to take the group read acknowledge into a register of the axi_clk domain before the read mux.
 
 Hold, func mode, fast corner: +0.021 ns. Hold, shift mode, fast corner: +0.021 ns. Both modes report the same path.
 
@@ -56,7 +56,7 @@ Hold, func mode, fast corner: +0.021 ns. Hold, shift mode, fast corner: +0.021 n
       0.812  u_mem.u_sram_sa1.u_macro/A_CLK
       1.138  data required time (0.05 uncertainty, -0.054 pessimism removed, 0.331 macro hold)
 
-The SRAM asks for 0.33 ns of hold on its address at the fast corner, and its clock pin sits on the same branch of the memory-control tree as the address register. The flow repairs hold with a margin of 0.1 ns before routing and 0.03 ns after it, and the routed result keeps 21 ps. The shift mode times this functional path too, with the same clocks at the fast corner, so its worst hold is the same path. If more margin were needed, we would first raise the post-route hold margin on the macro inputs alone, which costs one more delay cell on a few address and data pins.
+The SRAM asks for 0.33 ns of hold on its address at the fast corner, and its clock pin sits on the same branch of the memory-control tree as the address register. The flow repairs hold with a margin of 0.1 ns before routing and 0.03 ns after it, and the routed result keeps 21 ps. The shift mode times this functional path too, with the same clocks at the fast corner, so its worst hold is the same path. If more margin were needed, the first step would be to raise the post-route hold margin on the macro inputs alone, which costs one more delay cell on a few address and data pins.
 
 No binding path runs through the reset synchronizers: recovery is +4.83 ns and removal +0.43 ns at the fast corner, both from ``u_rst_core.stage2``. Nor does the scan path: the worst setup in shift mode is +17.04 ns at the slow corner.
 

@@ -3,7 +3,7 @@ r10: clock report of release 1.0
 
 A new user's ``make signoff`` from a clean checkout of release 1.0 (8ab8c92) printed skew 0.302 ns and insertion delay 2.059 ns for the base's clock tree stage, where the README and run record r09 gave 0.349 ns and 1.978 ns for that stage.
 
-We rebuilt the base from the sources of commit fa786b1, whose flow changes leave the base's DEF byte for byte that of release 1.0 (sha256 71183db2...), and ran the report both ways. The tree stage sources scripts/clock_report.tcl after its repair, before it saves the database, and ``make clock-report`` runs the same script alone on the saved database:
+The base was rebuilt from the sources of commit fa786b1, whose flow changes leave the base's DEF byte for byte that of release 1.0 (sha256 71183db2...), and the report ran both ways. The tree stage sources scripts/clock_report.tcl after its repair, before it saves the database, and ``make clock-report`` runs the same script alone on the saved database:
 
 ::
 

@@ -1,7 +1,7 @@
 r17: the base timed at 7.576 ns, and the 132 MHz grade to GDS and its whole sign-off, SIGNOFF PASS
 ===================================================================================================
 
-We timed the base's routed database with the grade's constraints, laid out the 132 MHz grade twice, and ran the whole sign-off on each layout. The first layout passed every check but the run record, which a new level lacks, with +0.020 ns of hold. The review of the grade's plan (finding G-3) and the flow's hold at the SRAM inputs led to a hold margin of 0.08 ns after routing, and the second layout passed the whole run with ``--record``. No RTL change was needed.
+The base's routed database was timed with the grade's constraints, the 132 MHz grade was laid out twice, and the whole sign-off ran on each layout. The first layout passed every check but the run record, which a new level lacks, with +0.020 ns of hold. The review of the grade's plan (finding G-3) and the flow's hold at the SRAM inputs led to a hold margin of 0.08 ns after routing, and the second layout passed the whole run with ``--record``. No RTL change was needed.
 
 The first layout and the first timing runs were made from the working tree before the plan's section on the grade was written and reviewed. Their sources equal commit 78679aa for everything that builds the layout. The second layout was built from commit 5b8e671, after the review, and commit ec7511b holds its sign-off record.
 

@@ -1,7 +1,7 @@
 r18: release 1.3, make signoff from a clean checkout of ec7511b and release runs, SIGNOFF PASS at all five levels
 ===================================================================================================================
 
-We cloned commit ec7511b beside the locked limits, with an empty build folder (a link to an empty cache folder) and an empty home, and ran ``make signoff``. It rebuilt every level from the sources, wrote every hand-off folder and read it back, ran the whole sign-off at each level and the project's checks on each, and ended by itself:
+Commit ec7511b was cloned beside the locked limits, with an empty build folder (a link to an empty cache folder) and an empty home, and ``make signoff`` ran there. It rebuilt every level from the sources, wrote every hand-off folder and read it back, ran the whole sign-off at each level and the project's checks on each, and ended by itself:
 
 ::
 

@@ -1,7 +1,7 @@
 r22: release 1.4, make signoff from a clean checkout of 13105a0 and release runs, SIGNOFF PASS at all six levels
 ================================================================================================================
 
-We cloned commit 13105a0 beside the locked limits, with an empty build folder and an empty home, and ran ``make signoff``. It rebuilt every level from the sources, the low-power revision from its patches with its own synthesis, wrote every hand-off folder and read it back, compared the revision's hand-off LEF with the base's, ran the whole sign-off at each level and the project's checks on each, the port comparison and the gate activity check among them, and ended by itself:
+Commit 13105a0 was cloned beside the locked limits, with an empty build folder and an empty home, and ``make signoff`` ran there. It rebuilt every level from the sources, the low-power revision from its patches with its own synthesis, wrote every hand-off folder and read it back, compared the revision's hand-off LEF with the base's, ran the whole sign-off at each level and the project's checks on each, the port comparison and the gate activity check among them, and ended by itself:
 
 ::
 
