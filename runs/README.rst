@@ -259,3 +259,14 @@ One row for each run of the flow that decided something, newest last. Slack is a
      - 0
      - 946,219 / 947,926 / 956,856 / 956,856 / 942,067 / 934,512
      - r22_release_1_4.rst
+   * - r23
+     - fc964fc (clean checkout)
+     - every level; the revision's mutant 16 proved under the queue contract
+     - make signoff, PASS at every level; layouts unchanged
+     - +0.819 / +0.820 / +0.732 / +0.732 / +0.282 / +0.719 (sign-off)
+     - 0
+     - +0.021 / +0.021 / +0.067 / +0.067 / +0.039 / +0.056 (sign-off)
+     - 0
+     - 0
+     - unchanged
+     - r23_queue_contract.rst
