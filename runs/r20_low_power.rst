@@ -172,5 +172,5 @@ Not run or left open
 
 - No timed (glitch) simulation: the read mux's glitch power is the plan's estimate only.
 - The workload never drops ``dec_out_ready`` in its windows, so the gate activity check tested the skid gates' rule only where they stay closed. The stall runs of the bench exercise their function.
-- Mutant 16 (``u_prefetch.g_slot[7].rho_term`` never reset) survives. A slot's field is always written before a tone reads it, from reset on, so a lost reset shows at no port and in no bench; it was not proved. Mutant 30 is the base's mutant 28 (the vb' clamp), whose proof (``make proofs``) covers this revision's unchanged parameter update. Mutants 93, 103 and 105 are the base's three power mutants, which the gate activity check refuses.
+- Mutant 16 (``u_prefetch.g_slot[7].rho_term`` never reset) survives. A slot's field is always written before a tone reads it, from reset on, so a lost reset shows at no port and in no bench; it was not proved in this run (run record r23 proves it under the queue contract). Mutant 30 is the base's mutant 28 (the vb' clamp), whose proof (``make proofs``) covers this revision's unchanged parameter update. Mutants 93, 103 and 105 are the base's three power mutants, which the gate activity check refuses.
 - The quiet window's margin to its bar rests on the root tree of one layout (2.7% under the base's, against 4%).
