@@ -641,3 +641,40 @@ IDLE_WINDOWS = busy_start 42527465 busy_end 103225037 quiet_start 134048804 quie
 IDLE_BUSY_MAX_MW = 45.72
 IDLE_QUIET_MW = 1.4756 1.5986
 endif
+
+# MEMORY DERIVATIVE
+# The low-power revision's function in four 512x64 macros (plan, section
+# Memory derivative). The patches in lp/ and then those in sram64/ go onto a
+# copy of the sources, which has its own synthesis and layout with the
+# settings of flow/derivative_sram64.tcl, built in build/flow/sram64.
+# sram64/design.json lists the copy's files.
+SRAM64_SRC ?= build/sram64/src
+SRAM64_FLOW_DIR ?= build/flow/sram64
+SRAM64_PATCHES = $(sort $(wildcard sram64/*.patch))
+SRAM64_MAKE = $(MAKE) --no-print-directory DERIVATIVE=sram64 FLOW_DIR=$(SRAM64_FLOW_DIR) \
+  BENCH_FILES="$(addprefix $(SRAM64_SRC)/,$(BENCH_FILES))" GL_CASES=$(SRAM64_SRC)/tests/cases XCHECK_RTL=$(SRAM64_SRC)/rtl
+
+.PHONY: sram64 sram64-sources sram64-place
+$(SRAM64_FLOW_DIR)/sources.inputs: $(LP_COPIED) $(LP_PATCHES) $(SRAM64_PATCHES) FORCE
+	@mkdir -p $(SRAM64_FLOW_DIR)
+	@sha256sum $(LP_COPIED) $(LP_PATCHES) $(SRAM64_PATCHES) > $@.new
+	@if cmp -s $@.new $@ && [ -d $(SRAM64_SRC) ]; then rm $@.new; else mv $@.new $@; echo "inputs of the memory derivative's sources changed"; fi
+
+$(SRAM64_SRC)/patched: $(SRAM64_FLOW_DIR)/sources.inputs
+	rm -rf $(SRAM64_SRC) && mkdir -p $(SRAM64_SRC)
+	tar cf - $(LP_COPIED) tests/cases | tar xf - -C $(SRAM64_SRC)
+	for patch in $(LP_PATCHES) $(SRAM64_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(SRAM64_SRC) < $$patch || exit 1; done
+	@files="$(call design_files,sram64/design.json)"; test -n "$$files" || { echo "sram64/design.json lists no files"; exit 1; }; \
+	for file in $$files; do test -f $$file || { echo "$$file of sram64/design.json is missing after the patches"; exit 1; }; done
+	cd $(SRAM64_SRC) && python3 model/gen_cases.py
+	touch $@
+
+sram64-sources: $(SRAM64_SRC)/patched
+
+$(filter $(SRAM64_SRC)/%,$(SOURCES)): $(SRAM64_SRC)/patched ;
+
+sram64: sram64-sources
+	$(SRAM64_MAKE) gds
+
+sram64-place: sram64-sources
+	$(SRAM64_MAKE) place

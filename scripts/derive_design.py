@@ -1,4 +1,4 @@
-# grade/design.json and lp/design.json from design.json. --check compares the
+# grade/design.json, lp/design.json and sram64/design.json from design.json. --check compares the
 # files with what would be written and exits 1 on a difference.
 import argparse
 import copy
@@ -12,6 +12,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 NOTE = "written by scripts/derive_design.py from design.json; change design.json and run the script"
 LP_SOURCES = "build/lp/src/"
+SRAM64_SOURCES = "build/sram64/src/"
 
 
 def grade(base):
@@ -30,22 +31,34 @@ def grade(base):
 
 # The copy's sources, with the revision's LLR queue after the reciprocal,
 # and the bench, cases and model of the copy.
-def low_power(base):
+def low_power(base, sources=LP_SOURCES):
     design = copy.deepcopy(base)
     files = []
     for name in base["files"]:
-        files.append(LP_SOURCES + name)
+        files.append(sources + name)
         if name == "rtl/ine_recip.sv":
-            files.append(LP_SOURCES + "rtl/ine_llr_queue.sv")
+            files.append(sources + "rtl/ine_llr_queue.sv")
     if len(files) != len(base["files"]) + 1:
         sys.exit("design.json: no rtl/ine_recip.sv to place the LLR queue after")
     design["files"] = files
 
     bench = design["bench"]
-    bench["files"] = [LP_SOURCES + name for name in bench["files"]]
-    bench["data"] = [LP_SOURCES + name for name in bench["data"]]
-    bench["plusargs"] = [f"{entry} +cases={LP_SOURCES}tests/cases" for entry in bench["plusargs"]]
-    design["model"] = LP_SOURCES + design["model"]
+    bench["files"] = [sources + name for name in bench["files"]]
+    bench["data"] = [sources + name for name in bench["data"]]
+    bench["plusargs"] = [f"{entry} +cases={sources}tests/cases" for entry in bench["plusargs"]]
+    design["model"] = sources + design["model"]
+    return design
+
+
+# The low-power revision's design in its own copy, with the 512x64 macro and
+# its wrapper in place of the 512x32.
+def memory_derivative(base):
+    design = low_power(base, SRAM64_SOURCES)
+    old = SRAM64_SOURCES + "rtl/ine_sram_512x32.sv"
+    if old not in design["files"] or base["macros"] != ["RM_IHPSG13_1P_512x32_c2_bm_bist"]:
+        sys.exit("design.json: no 512x32 wrapper or macro to replace")
+    design["files"][design["files"].index(old)] = SRAM64_SOURCES + "rtl/ine_sram_512x64.sv"
+    design["macros"] = ["RM_IHPSG13_1P_512x64_c2_bm_bist"]
     return design
 
 
@@ -56,11 +69,12 @@ def text_of(design):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true", help="compare the files with what would be written, and fail on a difference")
-    parser.add_argument("--dir", default=str(ROOT), help="folder that holds grade/ and lp/ (default: the repository)")
+    parser.add_argument("--dir", default=str(ROOT), help="folder that holds grade/, lp/ and sram64/ (default: the repository)")
     args = parser.parse_args()
 
     base = json.loads((ROOT / "design.json").read_text())
-    outputs = {"grade/design.json": text_of(grade(base)), "lp/design.json": text_of(low_power(base))}
+    outputs = {"grade/design.json": text_of(grade(base)), "lp/design.json": text_of(low_power(base)),
+               "sram64/design.json": text_of(memory_derivative(base))}
 
     folder = pathlib.Path(args.dir)
     differing = 0

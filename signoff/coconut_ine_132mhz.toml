@@ -1,4 +1,4 @@
-include = ["signoff/coconut_ine_132mhz.limits.toml", "signoff/coconut_ine_common.toml", "signoff/coconut_ine_power.toml"]
+include = ["signoff/coconut_ine_132mhz.limits.toml", "signoff/coconut_ine_common.toml", "signoff/coconut_ine_sram32.toml", "signoff/coconut_ine_power.toml"]
 design = "grade/design.json"
 
 # Both clocks come from one divider, with axi_clk rising on every other clk edge.

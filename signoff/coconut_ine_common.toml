@@ -1,8 +1,5 @@
 # Settings that every level and the speed grade share.
 
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

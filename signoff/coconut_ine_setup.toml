@@ -1,5 +1,5 @@
 # Modes of the levels at 120 MHz, and the settings that every level shares.
-include = ["signoff/coconut_ine_common.toml"]
+include = ["signoff/coconut_ine_common.toml", "signoff/coconut_ine_sram32.toml"]
 
 # MODES
 [[mode]]
