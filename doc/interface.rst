@@ -339,3 +339,30 @@ Low-power revision
 ------------------
 
 The low-power revision behaves as the base at every port in functional mode, cycle for cycle, and has the base's registers, memory window, request ordering and resets. CTRL[31:24] stays reserved and reads 255, as in the base. Only scan differs: its chains hold the revision's own flops, in another order, with the base's chain lengths.
+
+Memory derivative
+-----------------
+
+The memory derivative has the low-power revision's ports, registers, window offsets, resets and functional behaviour, with four 512x64 macros in place of the eight 512x32. Every handshake at the equalizer and decoder ports comes on the low-power revision's cycle, and its output data is the same except in the first case below. Window replies may come on other cycles than the low-power revision's, within the same longest wait of one final pass.
+
+The window keeps its eight slots. Slots 0 and 1 are the low and high halves of one word of ``u_sram_sa`` (even tone n in the low half, tone n + 1 in the high half, word n / 2), and so on for slots 2 and 3 (``u_sram_sb``), 4 and 5 (``u_sram_r``), 6 and 7 (``u_sram_p``). A window access reads or writes its half alone.
+
+The datapath reads a word of a sample bank and of the parameter macro on the even tone of each pair, and uses the odd tone's half later from a register. It writes a residual word and, in the final pass, a parameter word whole, when the odd tone of the pair is written. An even sample is written with its odd partner if that follows on the next cycle, and alone otherwise. Where these meet a window access on one word, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome in the memory derivative
+   * - window write to an odd tone's parameter or sample word after the datapath read the pair's word on the even tone and before the odd tone's terms were formed
+     - the datapath uses the value read with the even tone in that pass, and the written value from the tone's next read on. This can happen only while the prefetch stands between the two tones, which it does while the decoder holds ``dec_out_ready`` low
+   * - window write to an even tone's residual word, or in the final pass its parameter word, after that tone's result and before its odd partner's
+     - overwritten by the datapath's write of the pair, which counts as the later write. The odd partner follows the even tone by one cycle without back-pressure
+   * - window read of an even tone's residual word after that tone's result and before its odd partner's
+     - returns the value of the tone's previous pass
+   * - window access to an even tone's sample word in the cycle after the equalizer's transfer of that tone
+     - the equalizer's write lands one cycle later than in the low-power revision, so a read may return the earlier value and a write is overwritten
+   * - ``rst_n`` while an even tone's residual waits for its odd partner
+     - the residual word keeps its earlier value for both tones until their next pass. Sample banks and parameter words are emptied and initialised by ``rst_n`` as in the base, so nothing else is seen
+
+Every other case of section Requests that meet holds unchanged.

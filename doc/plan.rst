@@ -1129,6 +1129,192 @@ Results
 
 The revision's fifth layout passed the whole sign-off and every project check (run record r20). Its busy window reads 39.77 mW of standard cells, 11.03 mW or 21.7% under the base's 50.81 mW, against the bar of 45.72 mW: flops 19.06 mW (25.92 in the base), clock buffers 8.76 mW (13.19), gates 0.51 mW (0.41), logic and buffers 11.44 mW (11.29). Its quiet window reads 1.496 mW, 2.7% under the base's, the idle ratio 3.76%, and sign-off's power on the whole workload 14.61 mW against 18.29 mW. Setup keeps +0.719 ns and hold +0.056 ns at sign-off, skew is 0.358 ns and insertion delay 2.090 ns at the tree stage, and the starting utilization is 52.02%. The first layout wired the shared buses straight to the gated flops and saved only 7.5 mW (section Inputs under a held clock), and the third, with the base's leaf clusters of six, read 7.3% over the base's quiet window, which clusters of eight brought back (measure E).
 
+Memory derivative
+-----------------
+
+The memory derivative (level ``coconut_ine_sram64``) is the low-power revision's function at 120 MHz with every target of the base, built from the low-power patches and then its own patches in sram64/ on a copy of the sources. It holds the block's state in four of the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` in place of the eight 512x32, which halves the macros that the chip must test and place (600,410 um2 of macros against 637,759 um2, and 1,392 macro signal pins against 1,504). A chip that ships the impulse threshold keeps the ECO revision.
+
+Memory map
+~~~~~~~~~~
+
+Each pair of 512x32 macros becomes one 512x64 macro at the same address, n / 2 (0 to 447). The even tone of the pair is in bits 31:0 and the odd tone in bits 63:32, each half in the word format of section Memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - replaces
+     - window slots (offset 0x8000 + 0x800 x slot)
+   * - ``u_sram_sa``
+     - ``u_sram_sa0`` (bits 31:0), ``u_sram_sa1`` (bits 63:32)
+     - 0, 1
+   * - ``u_sram_sb``
+     - ``u_sram_sb0``, ``u_sram_sb1``
+     - 2, 3
+   * - ``u_sram_r``
+     - ``u_sram_r0``, ``u_sram_r1``
+     - 4, 5
+   * - ``u_sram_p``
+     - ``u_sram_p0``, ``u_sram_p1``
+     - 6, 7
+
+The memory window keeps its eight slots. In the window address, bits [11:10] select the macro and bit 9 the half, so software sees the base's map. A window write reaches its half through the bit mask with WSTRB's bytes, and a window read returns its half.
+
+A stream in tone order now reaches one macro on every cycle, where the base's interleave gave each macro every other cycle. The streams therefore work in pairs of tones:
+
+- The prefetch reads the word on the even tone. The odd tone's half of the sample and parameter words is kept in registers of its own (``held_sample``, ``held_param``), loaded on the cycle on which the even tone's data is returned, and the odd tone takes it from there. A read of the sample and parameter macros therefore comes at most one cycle in two, and the registers at the macro pins stay free for a window read on the cycle after a prefetch read.
+- The residual write and the final-pass write-back keep the even tone's data (``resid_even``, ``param_even``) and write the whole word on the odd tone, one cycle in two.
+- The equalizer's even sample waits one cycle. The whole word is written with the odd sample if that follows on the next cycle, and each half is written alone through the bit mask otherwise, so a fill at full rate also leaves every other cycle of the sample macro free.
+- The parameter macro keeps its one-entry write buffer, and the sample macros share one: a write that meets a prefetch read of its macro waits one cycle. The next cycle is always free, because the prefetch reads a macro only on even tones, and the paired writes come only on odd ones.
+
+Each macro output still goes straight into a register at its pins, and each macro input comes from a register. A_DLY is tied to 1 and the BIST inputs to 0, in the wrapper ``ine_sram_512x64``.
+
+Cycles on one macro
+~~~~~~~~~~~~~~~~~~~
+
+Cycle k lies between clock edges k and k + 1. A request made in cycle k is registered at the macro inputs at edge k + 1 and performed by the macro at edge k + 2, and read data stands in the macro's output register in cycle k + 3. The tables count from the handshake or request of tone 2w, the even tone of word w, at full rate.
+
+Sample fill (``u_sram_sa`` or ``u_sram_sb``, the fill bank):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - sample writer
+     - request to the macro
+     - macro
+   * - E (tone 2w taken at edge E)
+     - ``sample_write`` of tone 2w
+     - none, tone 2w waits in ``even_sample``
+     - free for the window
+   * - E + 1
+     - ``sample_write`` of tone 2w + 1
+     - word w, both halves
+     - 
+   * - E + 3
+     - 
+     - 
+     - word w written
+
+If tone 2w + 1 is not taken at edge E + 1, tone 2w is written alone in cycle E + 1 (bit mask 31:0) and tone 2w + 1 alone in the cycle after its own handshake (bit mask 63:32). The macro is busy on at most two cycles in a row.
+
+Prefetch reads (the read bank and ``u_sram_p``, passes 1 to 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - prefetch
+     - macro
+     - data to the prefetch
+   * - t
+     - ``pf_read`` of tone 2w
+     - read of word w requested
+     - 
+   * - t + 1
+     - ``pf_read`` of tone 2w + 1
+     - free for the window
+     - 
+   * - t + 2
+     - ``pf_read`` of tone 2w + 2
+     - word w read; read of word w + 1 requested
+     - 
+   * - t + 3
+     - 
+     - 
+     - tone 2w from bits 31:0 of the output register; bits 63:32 load ``held_*`` at edge t + 4
+   * - t + 4
+     - 
+     - 
+     - tone 2w + 1 from ``held_*``
+
+``pf_read_valid`` rises three cycles after each ``pf_read``, as in the base, so every tone's terms, and from them every handshake at the decoder port, keep the low-power revision's cycles. A window read of the macro in cycle t + 1 lands in the output register at edge t + 4, and ``held_*`` takes the prefetch's word at the same edge.
+
+Residual writes (``u_sram_r``, every pass) and the final pass's write-back (``u_sram_p``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - datapath
+     - request to the macro
+   * - c
+     - ``resid_write`` (or ``param_write``) of tone 2w
+     - none, the data waits in ``resid_even`` (``param_even``)
+   * - c + 1
+     - the same for tone 2w + 1
+     - word w, both halves, written at edge c + 3
+
+In the final pass the parameter macro takes the prefetch's reads on even tones and the write-back's words on odd tones, both at full rate and about 16 tones apart. Where a word of the write-back meets a prefetch read in the same cycle, it waits one cycle in the buffer, in which the prefetch asks for its odd tone and makes no request. The parameter macro is then busy on every cycle of the final pass, as each of the base's parameter pair was, and the window's longest wait stays one final pass.
+
+Initialisation after ``rst_n`` writes ``{8'd0, VAR_BG_INIT, 8'd0, VAR_BG_INIT}`` to words 0 to 447 of ``u_sram_p`` in 448 cycles, one word of two tones a cycle, as the base wrote both of its parameter macros in parallel.
+
+Window accesses take a cycle that the datapath leaves free on their macro, as before. A read requested in cycle k answers from the output register in cycle k + 3.
+
+Special cycles:
+
+- Swap after a fill (finding M-1). With tone 895 taken at edge E, the pair of tones 894 and 895 is requested in cycle E. When the swap at E makes that bank the read bank, the prefetch's read of word 0 is requested in the same cycle. The read goes first, the pair waits in the sample buffer and is written from it in cycle E + 1, in which the prefetch asks for tone 1 and makes no request. Word 447 is next read about 900 cycles later. The swap, ``dec_in_ready`` and every later read keep the low-power revision's cycles. In the base, the two requests went to ``u_sram_sa1`` and ``u_sram_sa0``.
+- A stall in mid-pair. Where the prefetch stops between the even and the odd tone (its queue full while the decoder holds ``dec_out_ready`` low), ``held_*`` keeps the odd half until the odd tone is read, however long that is, and a window read of the macro in between does not touch it. Where the datapath stops between an even and an odd tone, the even tone's residual or write-back waits in its register until the odd tone comes. Where the equalizer stops, the even sample is written alone one cycle later.
+- A reset in mid-pair. ``rst_n`` clears ``even_sample``, ``resid_even``, ``param_even``, ``held_*`` and both buffers with the rest of the clk domain. Both banks are empty after the reset and the parameter macro is initialised again, so the dropped halves of those two are never read. A residual word whose even tone was waiting keeps its earlier value for both tones, until the tones' next pass writes them.
+
+Window accesses that meet the datapath
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pairing moves some datapath writes by a cycle, turns a write of one tone into a write of a whole word, and keeps an odd tone's data after the read of its word. Where a window access meets the datapath, the interface specification gives the derivative's outcome:
+
+- A window write to an odd tone's parameter or sample word that lands between the read of its word on the even tone and the odd tone's use reaches the datapath one read later (finding M-3). At full rate the low-power revision reads the odd tone on the cycle after the even one, from a macro that the window cannot take in that cycle, so both use the old value. Where the prefetch stops between the two tones, the low-power revision reads the odd tone later and can use the new value in that pass, where the derivative uses the held one. The value is used from the tone's next read on. Output data of that tone in that pass differs from the low-power revision's, and the port comparison allows exactly that.
+- A window write to an even tone's residual or parameter word that lands while its tone waits for the odd partner is overwritten by the pair's write, as a write that the datapath makes later.
+- A window read of an even tone's residual or sample word while its tone waits returns the earlier value.
+
+Window replies may come on other cycles than the low-power revision's, within the longest wait above. Handshakes at the decoder and equalizer ports come on the low-power revision's cycles.
+
+Outline
+~~~~~~~
+
+The outline follows from 52% starting utilization of the derivative's own scan netlist, counted as for the base (standard cells with scan flops, plus 600,410 um2 of macros, over the core), at 1.6:1 with the base's margins (30.24 um in x, 18.90 um in y) and row grid (3.78 um rows, 0.48 um sites). At the low-power revision's 835,700 um2 of standard cells the core area at 52% is 2,761,758 um2, its height at 1.6:1 is 1,313.8 um, or 347.6 rows, rounded to 348 rows: core 2,104.80 x 1,315.44 um (4,385 sites), die 2,165.28 x 1,353.24 um, 2,930,144 um2. That is 2.2% under the base's die. A row more (349 rows, about 2,946,145 um2) is the ceiling of the specification (2,947,000 um2), which leaves room for the memory control's changes within the half point that the floorplan check allows.
+
+The outline is fixed from the derivative's first synthesis (section Results of the memory derivative).
+
+Floorplan
+~~~~~~~~~
+
+The macros are 784.48 x 191.34 um with every pin on one long edge. Two fit side by side on each long edge of the core (1,569 um of 2,105 um), four in a row do not. A macro turned on its side would fit against the west or east edge of the band, but its Metal4 supply stripes would then run parallel to the Metal5 straps (section Floorplan), so the macros stand in a north and a south row of two, with their pin edges facing the logic band.
+
+- North row, R0: ``u_sram_p`` at the west end, ``u_sram_r`` at the east end. The residual macro is written at the end of the decoder chain, which sits against the east edge, and read only by the window. The parameter macro is read by the prefetch and written by the write-back, both in the middle and west of the band.
+- South row, MX: ``u_sram_sa`` at the west end, ``u_sram_sb`` at the east end, as bank A and bank B stood in the base. The sample writer sits against the west edge, and the prefetch reads both banks from the middle.
+- Each macro is flush with the core's west or east edge, because rows under 14 um beside a macro get no taps. Each row then leaves one channel of about 535 um in the middle: the north channel takes the AXI pins and the AXI registers, the south channel the clock, reset and scan pins. The logic band (about 932 um high) reaches the middle of the die through both channels, where the clock enters and the root gates sit.
+- The 20 um halo of the base stays.
+
+The pins keep the base's edges and layers at new positions: ``eq_*`` west and ``dec_*`` east on Metal3 over the band, ``s_axi_*`` and ``irq`` north and the clock, reset, test and scan pins south on Metal4 in the channels. The chip takes the derivative's own LEF. The grid, routing layers and IR-drop limit are the base's. Its supply is fed where the chip's TopMetal2 straps cross the block's TopMetal1 straps at the base's pitch, on the derivative's own die.
+
+SRAM timing
+~~~~~~~~~~~
+
+The 512x64's access time at the slow corner is 6.42 to 6.56 ns, 0.04 ns over the 512x32's. A read into the register at the macro pins keeps about 8.333 - 6.56 - 0.25 (uncertainty) - 0.15 (setup) = 1.37 ns before clock skew and OCV, against about 1.4 ns in the base. The capture registers sit behind each macro's output gate, whose clock arrives 0.3 to 0.4 ns after the macro's own in the earlier layouts, which adds to the margin. Each macro's lead is reported (``make sram64-timing``), and sign-off times every read. The registers at a macro's pins now spread along 780 um, against 417 um, so the tree builder balances a wider cluster of sinks there. The write side (address, data and mask from registers) has about 5 ns to spare, and hold at the fast corner is repaired with the derivatives' 0.08 ns margin after routing.
+
+Scan
+~~~~
+
+Eight chains keep the base's scan ports, seven on clk and one on axi_clk. The memory control's changes add flops on balance: the held odd halves (64), the even data of the residual and write-back pairs (64), the even sample (43) and the shared sample buffer (77), against 8 x 45 input and 8 x 32 output registers of the eight macro ports, now 4 x 81 and 4 x 64, and fewer enable flags. The clk chains are balanced within one flop, and the longest is stated against the base's 1,011 in the integration notes, because the chip's scan test time follows it.
+
+Power
+~~~~~
+
+The derivative must stay within the low-power revision's bars: busy window at most 45.72 mW of standard cells and quiet window 1.476 to 1.599 mW, at the base's window times, with the idle ratio under 15%. The new registers are written once in two tones behind gates of their own, below the memory control's unit gate, and are expected to add 0.5 to 1 mW to the revision's 39.77 mW in the busy window. The quiet window should not change, since the unit gate is closed there.
+
+A 512x64 access takes 68.9 pJ to read and 80.0 pJ to write at the typical corner, against 36.0 and 42.3 pJ for a 512x32. Pairing halves the number of accesses, so the macros should draw about 5% less than the low-power revision's 7.44 mW in the busy window. The macros' power and sign-off's figure for the whole workload are reported beside the revision's, since the macros differ.
+
+Checks
+~~~~~~
+
+- The locked testbench runs on the patched copy, with coverage and mutants, and its figures (latency 17, pass 913, symbol 3,642 cycles) must not move.
+- The port comparison (Testbench notes) runs every bench run with the derivative as the device and the low-power revision beside it, and compares every handshake at the decoder and equalizer ports on every clk edge, output data and ``irq`` on every clk edge except in the case of finding M-3, and the AXI responses in order. A copy that differs by one cycle must fail it.
+- Bench runs of their own cover finding M-1 (a reset, one fill at full rate, and the decoder offering tones 894, 895, 0 and 1 of pass 1 at the earliest cycles, against the model) and finding M-3.
+- The gate activity check runs at this level with the table of its gates.
+- The placed and routed netlists are proved equal to the derivative's patched RTL.
+- The floorplan check holds the utilization to 52% within half a point, the macro places and orientation, the pin sides, eight chains and the clk chains' balance.
+- The idle ratio runs with both windows at the base's times, against the low-power revision's bars.
+
 Known weaknesses
 ----------------
 
