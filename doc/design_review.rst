@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by readers who had no part in writing it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second reading of the plan followed later and gave the cases R2-1 to R2-5, a reading of the ECO revision's plan, before its patch was written, gave E-1 to E-7, and a reading of the compact derivative's floorplan (plan, section Compact derivative), before its first layout, gave C-1 to C-10, a reading of the spares and the metal-only ECO (plan, section Spares and the metal-only ECO), before the first layout with spares, gave S-1 to S-6, and a reading of the 132 MHz grade (plan, section 132 MHz grade), given the requirements, the grade's targets and the base's figures, and that section, gave G-1 to G-5. The low-power revision was read twice: once in the plan, given the requirements and the base's measured power, which gave LP-1 to LP-5, and once in the plan's section Low-power revision, given the requirements, the revision's bars and the base's busy-window breakdown, before the revision's first layout, which gave the rows from LP-6 on. Each row below gives the failing case, its severity, the fix that the plan now carries (or the reason for none) and the test or run that covers it. A test named here is a run of the top-level testbench (Testbench notes, section Runs), a test of the reference model, or a flow script.
+The plan was reviewed by readers who had no part in writing it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second reading of the plan followed later and gave the cases R2-1 to R2-5, a reading of the ECO revision's plan, before its patch was written, gave E-1 to E-7, and a reading of the compact derivative's floorplan (plan, section Compact derivative), before its first layout, gave C-1 to C-10, a reading of the spares and the metal-only ECO (plan, section Spares and the metal-only ECO), before the first layout with spares, gave S-1 to S-6, and a reading of the 132 MHz grade (plan, section 132 MHz grade), given the requirements, the grade's targets and the base's figures, and that section, gave G-1 to G-5. The low-power revision was read twice: once in the plan, given the requirements and the base's measured power, which gave LP-1 to LP-5, and once in the plan's section Low-power revision, given the requirements, the revision's bars and the base's busy-window breakdown, before the revision's first layout, which gave the rows from LP-6 on. The memory derivative was read twice as well: in the plan, given the requirements and the plan, which gave M-1 to M-5, and in the plan's section Memory derivative, given the requirements and the plan, before the derivative's first layout, which gave the rows from M-6 on. Each row below gives the failing case, its severity, the fix that the plan now carries (or the reason for none) and the test or run that covers it. A test named here is a run of the top-level testbench (Testbench notes, section Runs), a test of the reference model, or a flow script.
 
 .. list-table::
    :header-rows: 1
@@ -297,3 +297,73 @@ The plan was reviewed by readers who had no part in writing it and were given on
      - note
      - Corrected.
      - none needed
+   * - M-1
+     - First symbol after ``rst_n``: tone 895 is taken at edge E and reaches ``u_sram_sa`` as a write at E + 2, while the swap at E starts the prefetch, whose read of word 0 reaches the same macro at E + 2. The base had them on ``u_sram_sa1`` and ``u_sram_sa0``. One of the two is lost for four passes, and a later swap would move ``dec_in_ready`` by a cycle.
+     - serious
+     - A write buffer for the sample macros, drained by the reads at one cycle in two, so the swap keeps the low-power revision's cycles (plan, section Memory derivative, Cycles on one macro).
+     - bench run of its own with a reset, one fill at full rate and the decoder offering tones 894, 895, 0 and 1 of pass 1 at the earliest cycles, against the model; port comparison with the low-power revision
+   * - M-2
+     - On the base's row grid 52% gives 348 rows (die 2,930,144 um2), which holds only 0.43% more standard-cell area, and 349 rows (about 2,946,145 um2) was over the planned ceiling of 2,940,000 um2.
+     - minor
+     - Ceiling at 349 rows, at most 2,947,000 um2. The floorplan check keeps 52% within half a point.
+     - floorplan check; sign-off goal die_area_um2
+   * - M-3
+     - The prefetch reads parameter word w at cycle t for tones 2w and 2w + 1 and stops with a full queue. A window write to tone 2w + 1 lands at t + 1. The low-power revision reads that tone at t + 50 and uses the new variance, the derivative uses the held half, so ``dec_out_data`` differs.
+     - minor
+     - Handshakes match cycle for cycle. Data matches except where a window write meets a held half, which the interface specification states and the port comparison allows exactly.
+     - port comparison with the low-power revision on every bench run; bench run of its own that writes the odd tone's word in that interval
+   * - M-4
+     - A macro turned on its side (191.34 x 784.48 um) fits against the west or east edge of the 931 um band, which the plan denied.
+     - note
+     - The plan gives the reason for two rows of two: a turned macro's Metal4 supply stripes run parallel to the Metal5 straps.
+     - floorplan check (macro orientation)
+   * - M-5
+     - 7,077 clk flops are exactly seven chains of 1,011. The held odd halves need 64 flops of their own, so that a window read can take the cycle after a prefetch read, and the net change is at least 24 flops.
+     - minor
+     - Chains balanced within one flop, the longest stated against 1,011 in the integration notes.
+     - floorplan check (chain count and balance); scan shift through every chain
+   * - M-6
+     - The section put the macro select at bits [11:10] and the half at bit 9 of "the window address". Of the AXI offset those are word bits, so offset 0x8800 (slot 1, word 0) would read the residual macro.
+     - serious
+     - The bits are those of the memory control's word address. The plan now gives both: offset bits [13:12] macro, bit 11 half, bits [10:2] word. The RTL decoded the word address as intended.
+     - bench run ``axi`` and the window checks of the locked bench, which reach every slot by offset
+   * - M-7
+     - The interface specification had no section on the derivative, although the plan said it gave the derivative's outcomes.
+     - serious
+     - Interface specification, section Memory derivative.
+     - port comparison and the derivative's bench runs, written from it
+   * - M-8
+     - Tone 2w is taken at edge E and waits for its odd partner, so the fill bank's macro is free in cycle E. A window write to tone 2w's half lands in E and is performed at E + 2, and the pair at E + 3 overwrites it. In the low-power revision the window lands one cycle later and its value stays, so all four passes and later window reads differ.
+     - minor
+     - A window access to an even tone's half while its data waits (sample, residual or write-back) merges its bytes into the waiting data, or reads it, so the low-power revision's order holds.
+     - port comparison with the low-power revision on every bench run
+   * - M-9
+     - A window read of an even tone's residual offered in the cycle of that tone's result is served in that cycle and returns the previous pass's value, where the low-power revision serves it a cycle later with the new value. The comparison of AXI responses would fail, as for M-8 and the even write-back half.
+     - minor
+     - As M-8. Only M-3 remains as an allowed difference.
+     - port comparison with the low-power revision on every bench run
+   * - M-10
+     - M-3 also happens at full rate. A window write to an odd parameter half offered in the cycle of the even tone's read lands in the low-power revision at once, before its odd read, but in the derivative one cycle later, after the word's read, so the held half is old.
+     - minor
+     - The plan and the interface specification state it, and the comparison recognizes M-3 by the derivative's landing cycle, not by a stall.
+     - port comparison; bench run for M-3 with a full-rate case
+   * - M-11
+     - The M-1 run fills at full rate only. A fill with a gap before tone 895 writes that sample alone, and its single-half write meets the swap's read; a buffer that lost its mask would write stale data over tone 894.
+     - minor
+     - The M-1 run adds fills with a gap between tones 894 and 895 and just before 894.
+     - bench run for M-1
+   * - M-12
+     - The read budget took 0.15 ns of setup, where the scan flop at the macro pins needs 0.335 ns at the slow corner. The margin is 1.19 ns before skew and OCV, not 1.37 ns.
+     - note
+     - Corrected, with the derate worked in (about 0.62 ns). The read still closes with no lead.
+     - sign-off setup at the slow corner; ``make sram64-timing`` by macro
+   * - M-13
+     - The macro power estimate assumed paired sample writes, while a fill with gaps writes every sample alone (+2.5% against the low-power revision instead of -5%). The engine's busy-window macro power is also under half of what the kit's access energies give, so a ratio of those energies does not carry over.
+     - note
+     - The plan gives both fill patterns and reports the macros' power as measured.
+     - idle ratio's busy window and sign-off power of the derivative
+   * - M-14
+     - The chain length was not stated. About 7,280 clk flops give chains of about 1,040, 2.9% over 1,011, and the low-power revision's floorplan check fails any chain over 1,011.
+     - note
+     - The plan states the flop count and chain length. The derivative has no chain bound of 1,011, its floorplan check holds the balance, and the integration notes give the test time.
+     - floorplan check of the derivative; integration notes

@@ -347,22 +347,14 @@ The memory derivative has the low-power revision's ports, registers, window offs
 
 The window keeps its eight slots. Slots 0 and 1 are the low and high halves of one word of ``u_sram_sa`` (even tone n in the low half, tone n + 1 in the high half, word n / 2), and so on for slots 2 and 3 (``u_sram_sb``), 4 and 5 (``u_sram_r``), 6 and 7 (``u_sram_p``). A window access reads or writes its half alone.
 
-The datapath reads a word of a sample bank and of the parameter macro on the even tone of each pair, and uses the odd tone's half later from a register. It writes a residual word and, in the final pass, a parameter word whole, when the odd tone of the pair is written. An even sample is written with its odd partner if that follows on the next cycle, and alone otherwise. Where these meet a window access on one word, the outcome is:
+The datapath reads a word of a sample bank and of the parameter macro on the even tone of each pair, and uses the odd tone's half later from a register. It writes a residual word and, in the final pass, a parameter word whole, when the odd tone of the pair is written, and an even sample with its odd partner if that follows on the next cycle. A window access to an even tone's half whose data is waiting for its partner merges into it or reads it, so the outcomes of section Requests that meet hold, with these exceptions:
 
 .. list-table::
    :header-rows: 1
 
    * - requests
      - outcome in the memory derivative
-   * - window write to an odd tone's parameter or sample word after the datapath read the pair's word on the even tone and before the odd tone's terms were formed
-     - the datapath uses the value read with the even tone in that pass, and the written value from the tone's next read on. This can happen only while the prefetch stands between the two tones, which it does while the decoder holds ``dec_out_ready`` low
-   * - window write to an even tone's residual word, or in the final pass its parameter word, after that tone's result and before its odd partner's
-     - overwritten by the datapath's write of the pair, which counts as the later write. The odd partner follows the even tone by one cycle without back-pressure
-   * - window read of an even tone's residual word after that tone's result and before its odd partner's
-     - returns the value of the tone's previous pass
-   * - window access to an even tone's sample word in the cycle after the equalizer's transfer of that tone
-     - the equalizer's write lands one cycle later than in the low-power revision, so a read may return the earlier value and a write is overwritten
+   * - window write to an odd tone's parameter or sample word that lands after the datapath read the pair's word on the even tone and before the odd tone is used
+     - the datapath uses the value read with the even tone in that pass, and the written value from the tone's next read on. Without back-pressure this happens to a write offered in the cycle of the even tone's read. While the decoder holds ``dec_out_ready`` low the prefetch can stand between the two tones, and then a write at any time until the prefetch goes on
    * - ``rst_n`` while an even tone's residual waits for its odd partner
      - the residual word keeps its earlier value for both tones until their next pass. Sample banks and parameter words are emptied and initialised by ``rst_n`` as in the base, so nothing else is seen
-
-Every other case of section Requests that meet holds unchanged.

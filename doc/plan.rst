@@ -1158,7 +1158,7 @@ Each pair of 512x32 macros becomes one 512x64 macro at the same address, n / 2 (
      - ``u_sram_p0``, ``u_sram_p1``
      - 6, 7
 
-The memory window keeps its eight slots. In the window address, bits [11:10] select the macro and bit 9 the half, so software sees the base's map. A window write reaches its half through the bit mask with WSTRB's bytes, and a window read returns its half.
+The memory window keeps its eight slots, so software sees the base's map. Of the window offset, bits [13:12] select the macro, bit 11 the half and bits [10:2] the word (in the memory control's word address, bits [11:10], 9 and [8:0]). A window write reaches its half through the bit mask with WSTRB's bytes, and a window read returns its half.
 
 A stream in tone order now reaches one macro on every cycle, where the base's interleave gave each macro every other cycle. The streams therefore work in pairs of tones:
 
@@ -1166,6 +1166,7 @@ A stream in tone order now reaches one macro on every cycle, where the base's in
 - The residual write and the final-pass write-back keep the even tone's data (``resid_even``, ``param_even``) and write the whole word on the odd tone, one cycle in two.
 - The equalizer's even sample waits one cycle. The whole word is written with the odd sample if that follows on the next cycle, and each half is written alone through the bit mask otherwise, so a fill at full rate also leaves every other cycle of the sample macro free.
 - The parameter macro keeps its one-entry write buffer, and the sample macros share one: a write that meets a prefetch read of its macro waits one cycle. The next cycle is always free, because the prefetch reads a macro only on even tones, and the paired writes come only on odd ones.
+- While an even tone's data waits for its odd partner (from the cycle in which it arrives to the one in which the pair is requested), a window write to its half merges its bytes into the waiting data, and a window read of that half returns the waiting data. The window then sees the order of the low-power revision, in which the even tone was written in the cycle in which it arrived and the window took a later cycle.
 
 Each macro output still goes straight into a register at its pins, and each macro input comes from a register. A_DLY is tied to 1 and the BIST inputs to 0, in the wrapper ``ine_sram_512x64``.
 
@@ -1262,9 +1263,8 @@ Window accesses that meet the datapath
 
 The pairing moves some datapath writes by a cycle, turns a write of one tone into a write of a whole word, and keeps an odd tone's data after the read of its word. Where a window access meets the datapath, the interface specification gives the derivative's outcome:
 
-- A window write to an odd tone's parameter or sample word that lands between the read of its word on the even tone and the odd tone's use reaches the datapath one read later (finding M-3). At full rate the low-power revision reads the odd tone on the cycle after the even one, from a macro that the window cannot take in that cycle, so both use the old value. Where the prefetch stops between the two tones, the low-power revision reads the odd tone later and can use the new value in that pass, where the derivative uses the held one. The value is used from the tone's next read on. Output data of that tone in that pass differs from the low-power revision's, and the port comparison allows exactly that.
-- A window write to an even tone's residual or parameter word that lands while its tone waits for the odd partner is overwritten by the pair's write, as a write that the datapath makes later.
-- A window read of an even tone's residual or sample word while its tone waits returns the earlier value.
+- A window write to an odd tone's parameter or sample word that lands after the read of its word on the even tone and before the odd tone's use reaches the datapath one read later (finding M-3). The value is used from the tone's next read on. The low-power revision can use it in that pass: at full rate where the write is offered in the cycle of the even tone's read (the low-power revision's odd macro is free in that cycle, the derivative's macro is not, so the write lands one cycle later, after the word's read), and after a stall of the prefetch between the two tones, where the low-power revision reads the odd tone later. Output data of that tone in that pass differs from the low-power revision's, and the port comparison allows exactly that case, recognized by the derivative's landing cycle.
+- A window access to an even tone's half while the tone waits for its odd partner merges into, or reads, the waiting data, as above, so it sees the low-power revision's outcome.
 
 Window replies may come on other cycles than the low-power revision's, within the longest wait above. Handshakes at the decoder and equalizer ports come on the low-power revision's cycles.
 
@@ -1290,19 +1290,19 @@ The pins keep the base's edges and layers at new positions: ``eq_*`` west and ``
 SRAM timing
 ~~~~~~~~~~~
 
-The 512x64's access time at the slow corner is 6.42 to 6.56 ns, 0.04 ns over the 512x32's. A read into the register at the macro pins keeps about 8.333 - 6.56 - 0.25 (uncertainty) - 0.15 (setup) = 1.37 ns before clock skew and OCV, against about 1.4 ns in the base. The capture registers sit behind each macro's output gate, whose clock arrives 0.3 to 0.4 ns after the macro's own in the earlier layouts, which adds to the margin. Each macro's lead is reported (``make sram64-timing``), and sign-off times every read. The registers at a macro's pins now spread along 780 um, against 417 um, so the tree builder balances a wider cluster of sinks there. The write side (address, data and mask from registers) has about 5 ns to spare, and hold at the fast corner is repaired with the derivatives' 0.08 ns margin after routing.
+The 512x64's access time at the slow corner is 6.42 to 6.56 ns, 0.01 to 0.04 ns over the 512x32's. A read into the scan flop at the macro pins keeps 8.333 - 6.56 - 0.25 (uncertainty) - 0.335 (setup of ``sg13g2_sdfrbpq_1``) = 1.19 ns before clock skew and OCV, against 1.20 ns in the base. With the 5% late derate on the access (6.89 ns) and about 0.18 ns of wire it is 0.68 ns, and about 0.62 ns after the derate on the clock paths that the macro and its flop do not share. The capture registers sit behind each macro's output gate, whose clock arrives 0.3 to 0.4 ns after the macro's own in the earlier layouts, which adds to the margin. Each macro's lead is reported (``make sram64-timing``), and sign-off times every read. The registers at a macro's pins now spread along 780 um, against 417 um, so the tree builder balances a wider cluster of sinks there. The write side (address, data and mask from registers) has about 5 ns to spare, and hold at the fast corner is repaired with the derivatives' 0.08 ns margin after routing.
 
 Scan
 ~~~~
 
-Eight chains keep the base's scan ports, seven on clk and one on axi_clk. The memory control's changes add flops on balance: the held odd halves (64), the even data of the residual and write-back pairs (64), the even sample (43) and the shared sample buffer (77), against 8 x 45 input and 8 x 32 output registers of the eight macro ports, now 4 x 81 and 4 x 64, and fewer enable flags. The clk chains are balanced within one flop, and the longest is stated against the base's 1,011 in the integration notes, because the chip's scan test time follows it.
+Eight chains keep the base's scan ports, seven on clk and one on axi_clk. The memory control's changes add flops on balance: the held odd halves (64), the even data of the residual and write-back pairs with their addresses and flags (84), the even sample (43), the shared sample buffer (77) and the read bypass (33), 301 in all, against 8 x 45 input registers of the eight macro ports, now 4 x 81 (36 fewer), 12 fewer enable, write and read flags, and a parameter buffer of 74 flops in place of two of 42 (10 fewer). That is 243 flops more, 7,077 + 243 = 7,320 clk flops in seven chains of 1,045 or 1,046, 3.4% over the base's 1,011 (41.8 us a load at 25 MHz against 40.4 us). The low-power revision's chain bound of 1,011 does not apply to the derivative. Its clk chains are balanced within one flop, the floorplan check holds that balance, and the longest is stated against the base's 1,011 in the integration notes, because the chip's scan test time follows it.
 
 Power
 ~~~~~
 
 The derivative must stay within the low-power revision's bars: busy window at most 45.72 mW of standard cells and quiet window 1.476 to 1.599 mW, at the base's window times, with the idle ratio under 15%. The new registers are written once in two tones behind gates of their own, below the memory control's unit gate, and are expected to add 0.5 to 1 mW to the revision's 39.77 mW in the busy window. The quiet window should not change, since the unit gate is closed there.
 
-A 512x64 access takes 68.9 pJ to read and 80.0 pJ to write at the typical corner, against 36.0 and 42.3 pJ for a 512x32. Pairing halves the number of accesses, so the macros should draw about 5% less than the low-power revision's 7.44 mW in the busy window. The macros' power and sign-off's figure for the whole workload are reported beside the revision's, since the macros differ.
+The kit's Liberty gives a 512x64 access 68.9 pJ to read and 80.0 pJ to write at the typical corner, against 36.0 and 42.3 pJ for a 512x32. Pairing halves the number of accesses, so on those figures the macros draw about 5% less than the eight 512x32 where the samples come in pairs, and about 2.5% more where every sample is written alone (a fill with gaps). The power engine does not charge those energies in full (the busy window's 7.44 mW of the eight macros is under half of what 12,544 accesses a symbol would give), so the macros' power is reported as measured, beside the revision's, together with sign-off's figure for the whole workload.
 
 Checks
 ~~~~~~
