@@ -87,41 +87,72 @@ lp-queue-bad: lp-sources
 # GATE ACTIVITY
 # The workload on each level's RTL with a counter bound to every clock gate
 # (tb/tb_gate_activity.sv). The windows that the bench prints must be the
-# ones that the counters used.
+# ones that the counters used. At the levels with skid gates both stalls runs
+# of the bench follow, judged on those gates alone (+gate_stalls) in the same
+# windows, where they print none.
 GATES_DIR = $(CHECKS_DIR)/gates
 
-# gates_verdict LOG STATUS
+.PHONY: gate-activity-skid-bad sram64-gate-activity
+gate-activity-skid-bad sram64-gate-activity: SIM_TIMEOUT = $(CHECK_TIMEOUT)
+
+# gates_verdict LOG STATUS ARGS
 gates_verdict = grep -hE '^(ok|FAIL) |^gate |^GATES |^BENCH ' $(1); \
-  printed=$$(awk '$$1 == "FIGURE" && $$2 ~ /^(busy|quiet)_/ { printf "%s ", $$3 }' $(1)); \
-  counted=$$(awk '$$2 == "window" && $$4 == "to" { printf "%s %s ", $$3, $$5 }' $(1)); \
-  if [ "$$printed" != "$$counted" ]; then echo "GATES FAIL the bench's windows ($$printed) are not the counted ones ($$counted)"; exit 1; fi; \
+  case "$(3)" in *+gate_stalls*) ;; *) \
+    printed=$$(awk '$$1 == "FIGURE" && $$2 ~ /^(busy|quiet)_/ { printf "%s ", $$3 }' $(1)); \
+    counted=$$(awk '$$2 == "window" && $$4 == "to" { printf "%s %s ", $$3, $$5 }' $(1)); \
+    if [ "$$printed" != "$$counted" ]; then echo "GATES FAIL the bench's windows ($$printed) are not the counted ones ($$counted)"; exit 1; fi ;; \
+  esac; \
   if [ $(2) -ne 0 ] || ! grep -q '^BENCH PASS' $(1) || ! grep -q '^GATES PASS' $(1); then \
     grep -q '^GATES FAIL' $(1) || echo "GATES FAIL simulator exit $(2), see $(1)"; exit 1; fi
 
 # gate_run NAME FILES BENCH ARGS
-gate_run = status=0; $(call simulate,$(GATES_DIR)/$(1).log,tb_coconut_ine,$(2) $(3) tb/tb_gate_activity.sv,+test=workload $(4)) \
-  || status=$$?; echo "$(1):"; $(call gates_verdict,$(GATES_DIR)/$(1).log,$$status)
+gate_run = status=0; $(call simulate,$(GATES_DIR)/$(1).log,tb_coconut_ine,$(2) $(3) tb/tb_gate_activity.sv,$(4)) \
+  || status=$$?; echo "$(1):"; $(call gates_verdict,$(GATES_DIR)/$(1).log,$$status,$(4))
+
+# gate_runs NAME FILES BENCH ARGS: the workload and both stalls runs, each
+# failed run counted in the shell variable failed.
+gate_runs = ( $(call gate_run,$(1),$(2),$(3),+test=workload $(4)) ) || failed=$$((failed + 1)); \
+  for seed in 1 2; do \
+    ( $(call gate_run,$(1)_stalls$$seed,$(2),$(3),+test=stalls +seed=$$seed +gate_stalls $(4)) ) || failed=$$((failed + 1)); \
+  done
+
+# rtl_value FILE NAMES: the value of the integer localparam NAMES (an
+# alternation) in FILE, as a shell word list.
+rtl_value = $$(sed -nE 's/^\s*localparam\s+int\s+($(2))\s*=\s*([0-9]+)\s*;.*/\2/p' $(1) 2>/dev/null)
 
 # The compact derivative and the 132 MHz grade share the base's RTL.
 gate-activity: eco-sources lp-sources
 	@mkdir -p $(GATES_DIR)
 	@failed=0; \
-	  ( $(call gate_run,base,$(SOURCES),$(BENCH_FILES)) ) || failed=$$((failed + 1)); \
-	  ( $(call gate_run,eco,$(addprefix $(ECO_SRC)/,$(SOURCES)),$(addprefix $(ECO_SRC)/,$(BENCH_FILES)),+cases=$(ECO_SRC)/tests/cases) ) \
+	  ( $(call gate_run,base,$(SOURCES),$(BENCH_FILES),+test=workload) ) || failed=$$((failed + 1)); \
+	  ( $(call gate_run,eco,$(addprefix $(ECO_SRC)/,$(SOURCES)),$(addprefix $(ECO_SRC)/,$(BENCH_FILES)),+test=workload +cases=$(ECO_SRC)/tests/cases) ) \
 	    || failed=$$((failed + 1)); \
-	  entries=0; queue=$(LP_SRC)/rtl/ine_llr_queue.sv; \
-	  if [ -f $$queue ]; then entries=$$(sed -nE 's/^\s*localparam\s+int\s+(DEPTH|ENTRIES)\s*=\s*([0-9]+)\s*;.*/\2/p' $$queue); fi; \
-	  if [ $$(echo $$entries | wc -w) -ne 1 ]; then echo "GATES FAIL no entry count in $$queue"; failed=$$((failed + 1)); \
-	  else ( $(call gate_run,lp,$(LP_SOURCES),$(addprefix $(LP_SRC)/,$(BENCH_FILES)),+cases=$(LP_SRC)/tests/cases +llr_entries=$$entries) ) \
-	    || failed=$$((failed + 1)); fi; \
-	  if [ $$failed -eq 0 ]; then echo "GATES PASS base, eco and lp"; else echo "GATES FAIL at $$failed of 3 levels"; exit 1; fi
+	  entries=$(call rtl_value,$(LP_SRC)/rtl/ine_llr_queue.sv,DEPTH|ENTRIES); \
+	  if [ $$(echo $$entries | wc -w) -ne 1 ]; then echo "GATES FAIL no entry count in $(LP_SRC)/rtl/ine_llr_queue.sv"; failed=$$((failed + 3)); \
+	  else $(call gate_runs,lp,$(LP_SOURCES),$(addprefix $(LP_SRC)/,$(BENCH_FILES)),+cases=$(LP_SRC)/tests/cases +llr_entries=$$entries); fi; \
+	  if [ $$failed -eq 0 ]; then echo "GATES PASS base, eco and lp, and lp's stalls runs"; else echo "GATES FAIL $$failed of 5 runs"; exit 1; fi
+
+# The memory derivative's four macros, from its own copy and macro model.
+SRAM64_SOURCES ?= $(call design_files,sram64/design.json)
+SRAM64_MACRO_MODEL = $(filter-out $(SIM_MODELS),$(SRAM_DIR)/verilog/$(shell python3 -c 'import json; print(json.load(open("sram64/design.json"))["macros"][0])' 2>/dev/null).v)
+
+sram64-gate-activity: sram64-sources
+	@mkdir -p $(GATES_DIR)
+	@failed=0; \
+	  entries=$(call rtl_value,$(SRAM64_SRC)/rtl/ine_llr_queue.sv,DEPTH|ENTRIES); \
+	  macros=$(call rtl_value,$(SRAM64_SRC)/rtl/ine_mem_ctrl.sv,MACROS); \
+	  if [ $$(echo $$entries | wc -w) -ne 1 ] || [ $$(echo $$macros | wc -w) -ne 1 ]; then \
+	    echo "GATES FAIL no entry or macro count in $(SRAM64_SRC)/rtl"; failed=3; \
+	  else $(call gate_runs,sram64,$(SRAM64_MACRO_MODEL) $(SRAM64_SOURCES),$(addprefix $(SRAM64_SRC)/,$(BENCH_FILES)),+cases=$(SRAM64_SRC)/tests/cases +llr_entries=$$entries +memory_macros=$$macros); fi; \
+	  if [ $$failed -eq 0 ]; then echo "GATES PASS sram64 and its stalls runs"; else echo "GATES FAIL $$failed of 3 runs"; exit 1; fi
 
 # Three surviving mutants, each holding a clock gate open: the bench must
-# pass them and the gate counts must refuse them.
+# pass them and the gate counts must refuse them. The skid gate's case on the
+# revision follows.
 GATES_MUTANTS = tests/cases/datapath_gate_on.patch tests/cases/rescaler_busy_inverted.patch \
   tests/cases/memory_gate_on.patch
 
-gate-activity-bad:
+gate-activity-bad: lp-sources
 	@failed=0; for mutant in $(GATES_MUTANTS); do \
 	  dir=$(GATES_DIR)/$$(basename $$mutant .patch); log=$$dir/workload.log; status=0; \
 	  rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/ && patch -s -p1 -d $$dir < $$mutant || exit 1; \
@@ -132,4 +163,148 @@ gate-activity-bad:
 	    echo "GATES-BAD PASS $$mutant refused on its gate counts"; \
 	  else echo "GATES-BAD FAIL $$mutant not refused on its gate counts with the bench passing (exit $$status)"; \
 	    failed=$$((failed + 1)); fi; \
+	done; \
+	$(MAKE) --no-print-directory gate-activity-skid-bad || failed=$$((failed + 1)); \
+	[ $$failed -eq 0 ]
+
+# The revision with skid entry 0's gate also open while dec_out_ready is low.
+# The bench passes it, and the first stalls run must report that gate.
+GATES_SKID_DIR = $(GATES_DIR)/lp_skid_gate_open
+GATES_SKID_CASE = tests/cases/lp_skid_gate_open.patch
+GATES_SKID_GATE = u_rescaler.g_skid[0].u_gate
+
+gate-activity-skid-bad: lp-sources
+	rm -rf $(GATES_SKID_DIR) && mkdir -p $(GATES_SKID_DIR)
+	cp -r $(LP_SRC)/rtl $(GATES_SKID_DIR)/
+	patch -s -p1 -d $(GATES_SKID_DIR) < $(GATES_SKID_CASE)
+	@for file in $(LP_SOURCES); do case $$file in \
+	  $(LP_SRC)/rtl/*) ;; *) echo "GATES-BAD FAIL $$file is not in $(LP_SRC)/rtl"; exit 1 ;; esac; done
+	@log=$(GATES_SKID_DIR)/stalls.log; status=0; \
+	  entries=$(call rtl_value,$(GATES_SKID_DIR)/rtl/ine_llr_queue.sv,DEPTH|ENTRIES); \
+	  $(call simulate,$$log,tb_coconut_ine,$(patsubst $(LP_SRC)/%,$(GATES_SKID_DIR)/%,$(LP_SOURCES)) \
+	    $(addprefix $(LP_SRC)/,$(BENCH_FILES)) tb/tb_gate_activity.sv,+test=stalls +seed=1 +gate_stalls \
+	    +cases=$(LP_SRC)/tests/cases +llr_entries=$$entries) || status=$$?; \
+	  echo "$(GATES_SKID_CASE):"; grep -hE '^(ok|FAIL) |^gate |^GATES |^BENCH ' $$log; \
+	  if grep -q '^BENCH PASS' $$log && awk '$$1 == "FAIL" && $$2 == "$(GATES_SKID_GATE)" { found = 1 } END { exit !found }' $$log; then \
+	    echo "GATES-BAD PASS $(GATES_SKID_CASE) refused on $(GATES_SKID_GATE)"; \
+	  else echo "GATES-BAD FAIL $(GATES_SKID_CASE) not refused on $(GATES_SKID_GATE) with the bench passing (exit $$status)"; exit 1; fi
+
+# MEMORY DERIVATIVE AGAINST THE LOW-POWER REVISION
+# Every bench run of sram64/design.json drives the derivative as the device,
+# with the low-power revision renamed and bound beside it
+# (tb/tb_sram64_shadow.sv). Handshakes at the stream ports and irq must match
+# on every clk edge, AXI responses in order.
+SRAM64_COMPARE_DIR = $(CHECKS_DIR)/sram64_compare
+SRAM64_PREFIX = lpr_
+SRAM64_SHADOW = tb/tb_sram64_shadow.sv
+
+# Both levels' macro models, whichever one SIM_MODELS already holds.
+SRAM64_MODELS = $(filter-out $(SIM_MODELS),$(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v)
+
+# rename_level OUT_DIR PREFIX FILES: copies of FILES with every module and
+# package name prefixed, so that a second level loads beside the device.
+define rename_level
+	@test -n "$(strip $(3))" || { echo "SRAM64-COMPARE FAIL no sources to rename"; exit 1; }
+	rm -rf $(1) && mkdir -p $(1)
+	@for file in $(3); do \
+	  sed -E 's/\b(ine_[a-z0-9_]+|coconut_ine)\b/$(2)\1/g' $$file > $(1)/$$(basename $$file) || exit 1; done
+	@if grep -hE '^\s*(module|package)\s' $(1)/*.sv | grep -vE '^\s*(module|package)\s+$(2)'; then \
+	  echo "SRAM64-COMPARE FAIL the names above were not prefixed"; exit 1; fi
+endef
+
+# sram64_run LOG REVISION_DIR DEVICE_FILES TOP BENCH_FILES ARGS: one run with
+# the renamed revision beside the device.
+sram64_run = $(call simulate,$(1),$(4),$(SRAM64_MODELS) $(3) $(addprefix $(2)/,$(notdir $(LP_SOURCES))) \
+  $(SRAM64_SHADOW) $(5),$(6))
+
+SRAM64_RUNS = python3 -c 'import json; print("\n".join(json.load(open("sram64/design.json"))["bench"]["plusargs"]))'
+
+.PHONY: sram64-compare sram64-compare-bad sram64-bench sram64-bench-bad sram64-bench-cases
+sram64-compare sram64-compare-bad sram64-bench sram64-bench-bad: SIM_TIMEOUT = $(CHECK_TIMEOUT)
+
+sram64-compare: sram64-sources lp-sources
+	$(call rename_level,$(SRAM64_COMPARE_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	@$(SRAM64_RUNS) > $(SRAM64_COMPARE_DIR)/runs.txt && test -s $(SRAM64_COMPARE_DIR)/runs.txt \
+	  || { echo "SRAM64-COMPARE FAIL no bench runs in sram64/design.json"; exit 1; }
+	@failed=0; run=0; while read -r args; do \
+	  run=$$((run + 1)); log=$(SRAM64_COMPARE_DIR)/run$$run.log; status=0; \
+	  $(call sram64_run,$$log,$(SRAM64_COMPARE_DIR)/revision,$(SRAM64_SOURCES),tb_coconut_ine,$(BENCH_FILES),$$args) \
+	    < /dev/null || status=$$?; \
+	  result=$$(grep -hE '^(BENCH|SRAM64-COMPARE) (PASS|FAIL)' $$log | paste -sd ';' - | sed 's/;/; /g'); \
+	  echo "run $$run ($$args): $${result:-no verdict}; exit $$status"; \
+	  grep -h '^sram64-compare:' $$log | sed 's/^/  /'; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^SRAM64-COMPARE PASS' $$log; then \
+	    failed=$$((failed + 1)); fi; \
+	done < $(SRAM64_COMPARE_DIR)/runs.txt; \
+	if [ $$failed -eq 0 ]; then echo "SRAM64-COMPARE PASS all $$run runs"; \
+	else echo "SRAM64-COMPARE FAIL $$failed of $$run runs"; exit 1; fi
+
+# Three copies of the derivative must fail the comparison on what is named
+# beside their patch, in the bench run named last, whatever the bench makes
+# of them: dec_in_ready late at each symbol's first tone, the odd tones'
+# samples taken from the even half, and prefetch reads of the fill bank,
+# which meet the sample writes that have no buffer.
+SRAM64_BAD_DIR = $(CHECKS_DIR)/sram64_compare_bad
+SRAM64_BAD_CASES = sram64_late_ready:dec_in_ready:short sram64_even_half:dec_out_data:short sram64_fill_read:sample_meeting:workload
+SRAM64_BAD_ARGS = +cases=$(SRAM64_SRC)/tests/cases
+
+sram64-compare-bad: sram64-sources lp-sources
+	$(call rename_level,$(SRAM64_BAD_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	@failed=0; for bad in $(SRAM64_BAD_CASES); do \
+	  name=$$(echo $$bad | cut -d: -f1); port=$$(echo $$bad | cut -d: -f2); test=$$(echo $$bad | cut -d: -f3); \
+  dir=$(SRAM64_BAD_DIR)/$$name; log=$$dir/run.log; status=0; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r $(SRAM64_SRC)/rtl $$dir/ && patch -s -p1 -d $$dir < tests/cases/$$name.patch \
+	    || exit 1; \
+	  $(call sram64_run,$$log,$(SRAM64_BAD_DIR)/revision,$(patsubst $(SRAM64_SRC)/%,$$dir/%,$(SRAM64_SOURCES)),tb_coconut_ine,$(BENCH_FILES),+test=$$test $(SRAM64_BAD_ARGS)) \
+	    < /dev/null || status=$$?; \
+	  echo "tests/cases/$$name.patch:"; grep -hE '^(BENCH|SRAM64-COMPARE) ' $$log | sed 's/^/  /'; \
+	  if [ $$status -ne 0 ] && grep -qE "^SRAM64-COMPARE FAIL cycle [0-9]+ .*: $$port derivative " $$log; then \
+	    echo "SRAM64-COMPARE-BAD PASS $$name refused on $$port"; \
+	  else echo "SRAM64-COMPARE-BAD FAIL $$name not refused on $$port (exit $$status)"; failed=$$((failed + 1)); fi; \
 	done; [ $$failed -eq 0 ]
+
+# NEW BENCH RUNS OF THE MEMORY DERIVATIVE
+# tb/tb_sram64_cases.sv runs two cases that tests/cases/sram64_cases.py
+# derives from the model's cases, with the revision bound beside the device:
+# m1, fills that end into a swap, and m3, window writes that meet a held
+# half. m3 must report each of its window writes as such a meeting.
+SRAM64_BENCH_DIR = $(CHECKS_DIR)/sram64_bench
+SRAM64_BENCH_FILES = tb/tb_stream_checker.sv tb/tb_axi_checker.sv tb/tb_sram64_cases.sv
+SRAM64_BENCH_CASES = $(SRAM64_BENCH_DIR)/cases
+SRAM64_M3_MEETINGS = 3
+
+sram64-bench-cases: sram64-sources
+	@mkdir -p $(SRAM64_BENCH_DIR)
+	python3 tests/cases/sram64_cases.py --model $(SRAM64_SRC)/model --cases $(SRAM64_SRC)/tests/cases \
+	  --out $(SRAM64_BENCH_CASES)
+
+sram64-bench: sram64-bench-cases lp-sources
+	$(call rename_level,$(SRAM64_BENCH_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	@failed=0; for test in m1 m3; do \
+	  log=$(SRAM64_BENCH_DIR)/$$test.log; status=0; \
+	  $(call sram64_run,$$log,$(SRAM64_BENCH_DIR)/revision,$(SRAM64_SOURCES),tb_sram64_cases,$(SRAM64_BENCH_FILES),+test=$$test +cases=$(SRAM64_BENCH_CASES)) \
+	    < /dev/null || status=$$?; \
+	  echo "$$test:"; grep -hE '^(ERROR|M-3|symbol [0-9]+:|pause|[0-9]+ outputs exact|sram64-compare:)' $$log | head -n 30 | sed 's/^/  /'; \
+	  meetings=$$(grep -c '^M-3 cycle' $$log); \
+	  result=$$(grep -hE '^(BENCH|SRAM64-COMPARE) (PASS|FAIL)' $$log | paste -sd ';' - | sed 's/;/; /g'); \
+	  echo "  $${result:-no verdict}; exit $$status; $$meetings M-3 meetings"; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^SRAM64-COMPARE PASS' $$log; then \
+	    failed=$$((failed + 1)); \
+	  elif [ $$test = m3 ] && [ $$meetings -ne $(SRAM64_M3_MEETINGS) ]; then \
+	    echo "  SRAM64-BENCH FAIL m3 found $$meetings meetings, expected $(SRAM64_M3_MEETINGS)"; failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "SRAM64-BENCH PASS m1 and m3"; else echo "SRAM64-BENCH FAIL $$failed of 2 runs"; exit 1; fi
+
+# The low-power revision takes a window write at once where the derivative
+# holds the half it read, so as the device of m3 it must fail at the first
+# odd tone whose word was written in a pause.
+SRAM64_BENCH_BAD_OUTPUT = symbol 0 pass 2 tone 117
+
+sram64-bench-bad: sram64-bench-cases lp-sources
+	@log=$(SRAM64_BENCH_DIR)/m3_revision.log; status=0; \
+	  $(call simulate,$$log,tb_sram64_cases,$(SRAM64_MODELS) $(LP_SOURCES) $(SRAM64_BENCH_FILES),+test=m3 +cases=$(SRAM64_BENCH_CASES)) \
+	  || status=$$?; grep -hE '^(ERROR|BENCH) ' $$log | head -n 8; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH FAIL' $$log && grep -q '^ERROR .*: $(SRAM64_BENCH_BAD_OUTPUT): dec_out_data' $$log; then \
+	    echo "SRAM64-BENCH-BAD PASS the revision's outcome at $(SRAM64_BENCH_BAD_OUTPUT) was refused"; \
+	  else echo "SRAM64-BENCH-BAD FAIL m3 did not refuse the revision at $(SRAM64_BENCH_BAD_OUTPUT) (exit $$status)"; exit 1; fi
