@@ -1,0 +1,606 @@
+`timescale 1ns/1ps
+
+// A request channel of the revision's AXI port. The revision sees the
+// bench's request whenever it is in step with the derivative. A request that
+// the derivative took first is held for the revision until it takes it, and
+// one that the revision took first is hidden until the derivative takes it.
+module tb_sram64_request #(
+  parameter int WIDTH = 16
+) (
+  input  logic             axi_clk,
+  input  logic             reset_n,
+  input  logic             bench_valid,
+  input  logic [WIDTH-1:0] bench_payload,
+  input  logic             derivative_ready,
+  input  logic             revision_ready,
+  output logic             revision_valid,
+  output logic [WIDTH-1:0] revision_payload,
+  output int               held,                     // requests held for the revision
+  output int               hidden                    // requests the revision took first
+);
+
+  logic [WIDTH-1:0] queue [$];
+  int               lead = 0;
+  logic             from_queue = 1'b0;
+  logic             masked = 1'b0;
+  logic [WIDTH-1:0] head = '0;
+
+  assign revision_valid   = from_queue | (~masked & bench_valid);
+  assign revision_payload = from_queue ? head : bench_payload;
+
+  initial begin
+    held = 0;
+    hidden = 0;
+  end
+
+  // Drive state changes in the region after the edge, so the revision
+  // samples what it was offered over the cycle that the edge ends.
+  always @(posedge axi_clk or negedge reset_n) begin
+    bit derivative_take;
+    bit revision_take;
+    if (reset_n !== 1'b1) begin
+      queue.delete();
+      lead = 0;
+    end else begin
+      derivative_take = bench_valid === 1'b1 && derivative_ready === 1'b1;
+      revision_take = revision_valid === 1'b1 && revision_ready === 1'b1;
+      if (queue.size() > 0) begin
+        if (revision_take)
+          void'(queue.pop_front());
+        if (derivative_take) begin
+          queue.push_back(bench_payload);
+          held++;
+        end
+      end else if (lead > 0) begin
+        if (derivative_take)
+          lead--;
+      end else if (derivative_take && !revision_take) begin
+        queue.push_back(bench_payload);
+        held++;
+      end else if (revision_take && !derivative_take) begin
+        lead++;
+        hidden++;
+      end
+    end
+    from_queue <= queue.size() > 0;
+    masked <= lead > 0;
+    head <= queue.size() > 0 ? queue[0] : '0;
+  end
+
+endmodule
+
+module tb_sram64_shadow #(
+  parameter int NUM_GROUPS = 16
+) (
+  input logic         clk,
+  input logic         axi_clk,
+  input logic         rst_n,
+  input logic         axi_rst_n,
+  input logic         test_mode,
+  input logic         scan_en,
+  input logic [7:0]   scan_in,
+  input logic [7:0]   scan_out,
+  input logic         eq_valid,
+  input logic [31:0]  eq_data,
+  input logic         eq_ready,
+  input logic         dec_in_valid,
+  input logic [139:0] dec_in_data,
+  input logic         dec_in_ready,
+  input logic         dec_out_valid,
+  input logic [63:0]  dec_out_data,
+  input logic         dec_out_ready,
+  input logic         s_axi_awvalid,
+  input logic         s_axi_awready,
+  input logic [15:0]  s_axi_awaddr,
+  input logic         s_axi_wvalid,
+  input logic         s_axi_wready,
+  input logic [31:0]  s_axi_wdata,
+  input logic [3:0]   s_axi_wstrb,
+  input logic         s_axi_bvalid,
+  input logic         s_axi_bready,
+  input logic [1:0]   s_axi_bresp,
+  input logic         s_axi_arvalid,
+  input logic         s_axi_arready,
+  input logic [15:0]  s_axi_araddr,
+  input logic         s_axi_rvalid,
+  input logic         s_axi_rready,
+  input logic [31:0]  s_axi_rdata,
+  input logic [1:0]   s_axi_rresp,
+  input logic         irq,
+
+  // derivative's own resets and memory control
+  input logic         core_reset_n,
+  input logic         bus_reset_n,
+  input logic         mem_pf_read,
+  input logic         mem_pf_bank,
+  input logic [9:0]   mem_pf_tone,
+  input logic         mem_pf_read_valid,
+  input logic [1:0]   mem_pf_macro,
+  input logic         mem_write_go,
+  input logic [1:0]   mem_write_macro,
+  input logic         mem_write_half,
+  input logic [11:0]  mem_write_address,
+  input logic [3:0]   mem_write_strobe,
+  input logic         mem_resid_write,
+  input logic [9:0]   mem_resid_tone,
+  input logic [1:0]   mem_sample_read,
+  input logic [1:0]   mem_sample_write,
+  input logic         mem_param_buffer_full
+);
+
+  localparam int TONES = 896;
+  localparam int TRANSFERS = 4 * TONES;
+  localparam int GROUP_SIZE = (TONES + NUM_GROUPS - 1) / NUM_GROUPS;
+  localparam int PARAM = 3;                            // macro index in the derivative's memory control
+
+  // REVISION
+  logic [7:0]  rev_scan_out;
+  logic        rev_eq_ready;
+  logic        rev_dec_in_ready;
+  logic        rev_dec_out_valid;
+  logic [63:0] rev_dec_out_data;
+  logic        rev_awvalid;
+  logic        rev_awready;
+  logic [15:0] rev_awaddr;
+  logic        rev_wvalid;
+  logic        rev_wready;
+  logic [31:0] rev_wdata;
+  logic [3:0]  rev_wstrb;
+  logic        rev_bvalid;
+  logic        rev_bready;
+  logic [1:0]  rev_bresp;
+  logic        rev_arvalid;
+  logic        rev_arready;
+  logic [15:0] rev_araddr;
+  logic        rev_rvalid;
+  logic        rev_rready;
+  logic [31:0] rev_rdata;
+  logic [1:0]  rev_rresp;
+  logic        rev_irq;
+
+  lpr_coconut_ine #(
+    .NUM_GROUPS (NUM_GROUPS)
+  ) u_revision (
+    .clk           (clk),
+    .axi_clk       (axi_clk),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (rev_scan_out),
+    .eq_valid      (eq_valid),
+    .eq_data       (eq_data),
+    .eq_ready      (rev_eq_ready),
+    .dec_in_valid  (dec_in_valid),
+    .dec_in_data   (dec_in_data),
+    .dec_in_ready  (rev_dec_in_ready),
+    .dec_out_valid (rev_dec_out_valid),
+    .dec_out_data  (rev_dec_out_data),
+    .dec_out_ready (dec_out_ready),
+    .s_axi_awvalid (rev_awvalid),
+    .s_axi_awready (rev_awready),
+    .s_axi_awaddr  (rev_awaddr),
+    .s_axi_wvalid  (rev_wvalid),
+    .s_axi_wready  (rev_wready),
+    .s_axi_wdata   (rev_wdata),
+    .s_axi_wstrb   (rev_wstrb),
+    .s_axi_bvalid  (rev_bvalid),
+    .s_axi_bready  (rev_bready),
+    .s_axi_bresp   (rev_bresp),
+    .s_axi_arvalid (rev_arvalid),
+    .s_axi_arready (rev_arready),
+    .s_axi_araddr  (rev_araddr),
+    .s_axi_rvalid  (rev_rvalid),
+    .s_axi_rready  (rev_rready),
+    .s_axi_rdata   (rev_rdata),
+    .s_axi_rresp   (rev_rresp),
+    .irq           (rev_irq)
+  );
+
+  // REVISION'S AXI REQUESTS
+  int aw_held;
+  int aw_hidden;
+  int w_held;
+  int w_hidden;
+  int ar_held;
+  int ar_hidden;
+
+  tb_sram64_request #(.WIDTH(16)) u_aw (
+    .axi_clk (axi_clk), .reset_n (bus_reset_n),
+    .bench_valid (s_axi_awvalid), .bench_payload (s_axi_awaddr),
+    .derivative_ready (s_axi_awready), .revision_ready (rev_awready),
+    .revision_valid (rev_awvalid), .revision_payload (rev_awaddr),
+    .held (aw_held), .hidden (aw_hidden));
+
+  tb_sram64_request #(.WIDTH(36)) u_w (
+    .axi_clk (axi_clk), .reset_n (bus_reset_n),
+    .bench_valid (s_axi_wvalid), .bench_payload ({s_axi_wstrb, s_axi_wdata}),
+    .derivative_ready (s_axi_wready), .revision_ready (rev_wready),
+    .revision_valid (rev_wvalid), .revision_payload ({rev_wstrb, rev_wdata}),
+    .held (w_held), .hidden (w_hidden));
+
+  tb_sram64_request #(.WIDTH(16)) u_ar (
+    .axi_clk (axi_clk), .reset_n (bus_reset_n),
+    .bench_valid (s_axi_arvalid), .bench_payload (s_axi_araddr),
+    .derivative_ready (s_axi_arready), .revision_ready (rev_arready),
+    .revision_valid (rev_arvalid), .revision_payload (rev_araddr),
+    .held (ar_held), .hidden (ar_hidden));
+
+  // A response that the revision owes once the derivative has given its own
+  // is taken at once, and otherwise when the bench takes the derivative's.
+  logic b_behind = 1'b0;
+  logic r_behind = 1'b0;
+
+  assign rev_bready = b_behind | s_axi_bready;
+  assign rev_rready = r_behind | s_axi_rready;
+
+  // STATE
+  bit      core_reset_seen = 1'b0;
+  bit      axi_reset_seen = 1'b0;
+  bit      comparing = 1'b0;
+  longint  cycle = 0;                                   // clk edges so far
+  longint  clk_compared = 0;
+  longint  edges_differing = 0;
+  longint  responses_differing = 0;
+  bit      reported = 1'b0;
+
+  function automatic void report(string message);
+    if (!reported)
+      $display("SRAM64-COMPARE FAIL %s", message);
+    reported = 1'b1;
+  endfunction
+
+  // M-3: WINDOW WRITES THAT MEET A HELD HALF
+  // A pair is open from the even tone's read of the word until the odd tone
+  // takes its held half. A window write to the odd half of that word in
+  // between changes the odd tone's outcome in that pass.
+  typedef struct {
+    logic        bank;
+    logic [8:0]  word;
+    longint      index;                                 // stream position of the odd tone
+  } pair_t;
+
+  pair_t   open_pairs [$];
+  longint  pf_count = 0;                                // prefetch reads since the clk domain's reset
+  longint  out_count = 0;                               // output transfers since the clk domain's reset
+  bit      output_allowed [longint];                    // outputs that may differ, by stream position
+  longint  group_from [int];                            // symbol from which a group's outputs may differ
+  int      resid_writes_left [int];                     // residual words that may differ, by tone
+  int      meetings = 0;
+  int      allowed_outputs = 0;
+  int      allowed_differing = 0;
+  int      allowed_responses = 0;
+
+  function automatic void note_meeting(pair_t pair, bit param);
+    int tone;
+    int pass;
+    longint symbol;
+    tone = int'(pair.index % TONES);
+    pass = int'((pair.index % TRANSFERS) / TONES) + 1;
+    symbol = pair.index / TRANSFERS;
+    meetings++;
+    $display("M-3 cycle %0d: window write to the %s word of tone %0d between its pair's read and its use, symbol %0d pass %0d",
+             cycle, param ? "parameter" : "sample", tone, symbol, pass);
+    if (!output_allowed.exists(pair.index)) begin
+      output_allowed[pair.index] = 1'b1;
+      allowed_outputs++;
+    end
+    // A final pass carries the difference into the write-back and the
+    // group's update, and so into every tone of the group from then on.
+    if (pass == 4) begin
+      if (!group_from.exists(tone / GROUP_SIZE) || group_from[tone / GROUP_SIZE] > symbol + 1)
+        group_from[tone / GROUP_SIZE] = symbol + 1;
+    end else begin
+      resid_writes_left[tone] = 2;
+    end
+  endfunction
+
+  function automatic bit output_may_differ(longint index);
+    int group;
+    if (index < 0)
+      return 1'b0;
+    if (output_allowed.exists(index))
+      return 1'b1;
+    group = int'(index % TONES) / GROUP_SIZE;
+    return group_from.exists(group) && index / TRANSFERS >= group_from[group];
+  endfunction
+
+  // Replies that an allowed difference can reach: residual and parameter
+  // words of a tone and the registers of a group.
+  function automatic bit reply_may_differ(logic [15:0] address);
+    int macro;
+    int tone;
+    int group;
+    if (address[15:14] == 2'b10) begin
+      macro = int'(address[13:11]);
+      tone = 2 * int'(address[10:2]) + macro % 2;
+      if (macro < 4 || tone >= TONES)
+        return 1'b0;
+      if (macro < 6 && resid_writes_left.exists(tone))
+        return 1'b1;
+      return group_from.exists(tone / GROUP_SIZE);
+    end
+    if (address[15:8] == 8'h01) begin
+      group = int'(address[7:3]);
+      return group_from.exists(group);
+    end
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk) begin
+    pair_t pair;
+    if (core_reset_n !== 1'b1) begin
+      open_pairs.delete();
+      pf_count = 0;
+      out_count = 0;
+      output_allowed.delete();
+      group_from.delete();
+      resid_writes_left.delete();
+    end else begin
+      // the odd tone takes its held half in this cycle
+      if (mem_pf_read_valid === 1'b1 && mem_pf_macro[0] === 1'b1 && open_pairs.size() > 0)
+        void'(open_pairs.pop_front());
+
+      // window write granted in this cycle, landing after the pair's read
+      if (mem_write_go === 1'b1 && mem_write_half === 1'b1 && mem_write_strobe !== 4'h0) begin
+        foreach (open_pairs[i]) begin
+          if (open_pairs[i].word == mem_write_address[8:0]
+              && (mem_write_macro == 2'(PARAM) || mem_write_macro == {1'b0, open_pairs[i].bank}))
+            note_meeting(open_pairs[i], mem_write_macro == 2'(PARAM));
+        end
+      end
+
+      // residual words rewritten by the next pass
+      if (mem_resid_write === 1'b1 && resid_writes_left.exists(int'(mem_resid_tone))) begin
+        resid_writes_left[int'(mem_resid_tone)]--;
+        if (resid_writes_left[int'(mem_resid_tone)] == 0)
+          resid_writes_left.delete(int'(mem_resid_tone));
+      end
+
+      // the even tone's read opens a pair
+      if (mem_pf_read === 1'b1) begin
+        if (mem_pf_tone[0] === 1'b0) begin
+          pair.bank = mem_pf_bank;
+          pair.word = mem_pf_tone[9:1];
+          pair.index = pf_count + 1;
+          open_pairs.push_back(pair);
+        end
+        pf_count++;
+      end
+    end
+  end
+
+  // The derivative has no sample write buffer: a prefetch read and a sample
+  // write on one macro in one cycle would lose the write.
+  int sample_meetings = 0;
+  int param_buffer_uses = 0;
+
+  always @(posedge clk)
+    if (core_reset_n === 1'b1) begin
+      if ((mem_sample_read & mem_sample_write) !== 2'b00) begin
+        // reported on its own, whatever difference at the ports came first
+        if (sample_meetings == 0)
+          $display("SRAM64-COMPARE FAIL cycle %0d (%0.3f ns): sample_meeting derivative %b revision 00, a prefetch read and a sample write on one macro",
+                   cycle, $realtime, mem_sample_read & mem_sample_write);
+        sample_meetings++;
+        reported = 1'b1;
+        edges_differing++;
+      end
+      if (mem_param_buffer_full === 1'b1)
+        param_buffer_uses++;
+    end
+
+  // PORTS ON EVERY CLK EDGE
+  // Both designs update their outputs in the region after this one, so
+  // each edge compares the values held over the cycle that it ends.
+  function automatic void compare_bit(string port, logic derivative, logic revision);
+    if (derivative !== revision) begin
+      report($sformatf("cycle %0d (%0.3f ns): %s derivative %b revision %b", cycle, $realtime, port, derivative,
+                       revision));
+      edges_differing++;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    longint index;
+    cycle++;
+    if (rst_n === 1'b0)
+      core_reset_seen = 1'b1;
+    if (axi_rst_n === 1'b0)
+      axi_reset_seen = 1'b1;
+    if (core_reset_seen && axi_reset_seen && rst_n === 1'b1 && axi_rst_n === 1'b1)
+      comparing = 1'b1;
+    if (comparing) begin
+      clk_compared++;
+      compare_bit("eq_ready", eq_ready, rev_eq_ready);
+      compare_bit("dec_in_ready", dec_in_ready, rev_dec_in_ready);
+      compare_bit("dec_out_valid", dec_out_valid, rev_dec_out_valid);
+      compare_bit("irq", irq, rev_irq);
+      index = dec_out_valid === 1'b1 ? out_count : out_count - 1;
+      if (dec_out_data !== rev_dec_out_data) begin
+        if (core_reset_n === 1'b1 && output_may_differ(index)) begin
+          if (dec_out_valid === 1'b1 && dec_out_ready === 1'b1)
+            allowed_differing++;
+        end else begin
+          report($sformatf("cycle %0d (%0.3f ns): dec_out_data derivative %h revision %h (symbol %0d pass %0d tone %0d)",
+                           cycle, $realtime, dec_out_data, rev_dec_out_data, index / TRANSFERS,
+                           (index % TRANSFERS) / TONES + 1, index % TONES));
+          edges_differing++;
+        end
+      end
+    end
+    if (core_reset_n !== 1'b1)
+      out_count = 0;
+    else if (dec_out_valid === 1'b1 && dec_out_ready === 1'b1)
+      out_count++;
+  end
+
+  // AXI RESPONSES IN ORDER
+  // Each channel's responses are paired in order, with the clk edge of each,
+  // so a reply may come on another cycle than the revision's.
+  typedef struct {
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [1:0]  response;
+    longint      edge_cycle;
+  } reply_t;
+
+  reply_t     b_derivative [$];
+  reply_t     b_revision [$];
+  reply_t     r_derivative [$];
+  reply_t     r_revision [$];
+  logic [15:0] write_addresses [$];
+  logic [15:0] read_addresses [$];
+  int         b_matched = 0;
+  int         r_matched = 0;
+  int         replies_dropped = 0;
+  int         replies_early = 0;                        // the revision's came first
+  int         replies_late = 0;
+  longint     most_early = 0;
+  longint     most_late = 0;
+
+  function automatic void match(ref reply_t derivative [$], ref reply_t revision [$], input string channel,
+                                ref int matched, input bit judge);
+    reply_t first;
+    reply_t second;
+    longint shift;
+    while (derivative.size() > 0 && revision.size() > 0) begin
+      first = derivative.pop_front();
+      second = revision.pop_front();
+      if (!judge)
+        continue;
+      matched++;
+      shift = second.edge_cycle - first.edge_cycle;
+      if (shift != 0 && replies_early + replies_late < 10)
+        $display("sram64-compare: %s response %0d to %h taken at cycle %0d from the derivative, %0d from the revision",
+                 channel, matched, first.address, first.edge_cycle, second.edge_cycle);
+      if (shift < 0) begin
+        replies_early++;
+        if (-shift > most_early)
+          most_early = -shift;
+      end else if (shift > 0) begin
+        replies_late++;
+        if (shift > most_late)
+          most_late = shift;
+      end
+      if (first.data !== second.data || first.response !== second.response) begin
+        if (first.response === second.response && reply_may_differ(first.address)) begin
+          allowed_responses++;
+          if (allowed_responses <= 10)
+            $display("sram64-compare: %s response %0d to %h within the allowance: derivative %h, revision %h", channel,
+                     matched, first.address, first.data, second.data);
+        end else begin
+          report($sformatf("%s response %0d to %h: derivative %h %b at cycle %0d, revision %h %b at cycle %0d",
+                           channel, matched, first.address, first.data, first.response, first.edge_cycle,
+                           second.data, second.response, second.edge_cycle));
+          responses_differing++;
+        end
+      end
+    end
+  endfunction
+
+  always @(posedge axi_clk or negedge bus_reset_n) begin
+    reply_t reply;
+    if (bus_reset_n !== 1'b1) begin
+      // both designs drop a reply whose request the reset cleared
+      replies_dropped += b_derivative.size() + b_revision.size() + r_derivative.size() + r_revision.size();
+      b_derivative.delete();
+      b_revision.delete();
+      r_derivative.delete();
+      r_revision.delete();
+      write_addresses.delete();
+      read_addresses.delete();
+    end else begin
+      if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1)
+        write_addresses.push_back(s_axi_awaddr);
+      if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1)
+        read_addresses.push_back(s_axi_araddr);
+      reply.edge_cycle = cycle;
+      if (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1) begin
+        reply.address = write_addresses.size() > 0 ? write_addresses.pop_front() : 'x;
+        reply.data = '0;
+        reply.response = s_axi_bresp;
+        b_derivative.push_back(reply);
+      end
+      if (rev_bvalid === 1'b1 && rev_bready === 1'b1) begin
+        reply.address = 'x;
+        reply.data = '0;
+        reply.response = rev_bresp;
+        b_revision.push_back(reply);
+      end
+      if (s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1) begin
+        reply.address = read_addresses.size() > 0 ? read_addresses.pop_front() : 'x;
+        reply.data = s_axi_rdata;
+        reply.response = s_axi_rresp;
+        r_derivative.push_back(reply);
+      end
+      if (rev_rvalid === 1'b1 && rev_rready === 1'b1) begin
+        reply.address = 'x;
+        reply.data = rev_rdata;
+        reply.response = rev_rresp;
+        r_revision.push_back(reply);
+      end
+      match(b_derivative, b_revision, "B", b_matched, comparing);
+      match(r_derivative, r_revision, "R", r_matched, comparing);
+    end
+    b_behind <= b_derivative.size() > 0;
+    r_behind <= r_derivative.size() > 0;
+  end
+
+  // VERDICT
+  final begin
+    int owed;
+    owed = b_derivative.size() + r_derivative.size();
+    if (b_revision.size() + r_revision.size() != 0) begin
+      report($sformatf("the revision gave %0d B and %0d R responses that the derivative did not", b_revision.size(),
+                       r_revision.size()));
+      responses_differing++;
+    end
+    if (owed != 0) begin
+      report($sformatf("the revision still owes %0d B and %0d R responses at the end", b_derivative.size(),
+                       r_derivative.size()));
+      responses_differing++;
+    end
+    $display("sram64-compare: %0d B and %0d R responses paired, %0d replies of the revision earlier (up to %0d cycles), %0d later (up to %0d), %0d dropped by an AXI reset, %0d still owed at the end",
+             b_matched, r_matched, replies_early, most_early, replies_late, most_late, replies_dropped, owed);
+    $display("sram64-compare: requests held for the revision AW %0d W %0d AR %0d, taken by it first AW %0d W %0d AR %0d",
+             aw_held, w_held, ar_held, aw_hidden, w_hidden, ar_hidden);
+    $display("sram64-compare: %0d cycles with a prefetch read and a sample write on one macro, %0d with the parameter buffer full",
+             sample_meetings, param_buffer_uses);
+    $display("sram64-compare: %0d M-3 meetings, %0d outputs allowed to differ, %0d output transfers and %0d replies differed within the allowance",
+             meetings, allowed_outputs, allowed_differing, allowed_responses);
+    if (edges_differing != 0 || responses_differing != 0) begin
+      $display("sram64-compare: %0d differences on %0d clk edges and %0d in the responses", edges_differing,
+               clk_compared, responses_differing);
+      $error("the derivative differs from the low-power revision");
+    end else if (clk_compared == 0) begin
+      $display("SRAM64-COMPARE FAIL no edge compared, the resets were never applied");
+      $error("no edge compared");
+    end else
+      $display("SRAM64-COMPARE PASS %0d clk edges, %0d B and %0d R responses compared", clk_compared, b_matched,
+               r_matched);
+  end
+
+endmodule
+
+bind coconut_ine tb_sram64_shadow #(.NUM_GROUPS(NUM_GROUPS)) u_sram64_shadow (
+  .*,
+  .core_reset_n      (reset_n),
+  .bus_reset_n       (axi_reset_n),
+  .mem_pf_read       (u_mem.pf_read),
+  .mem_pf_bank       (u_mem.pf_bank),
+  .mem_pf_tone       (u_mem.pf_tone),
+  .mem_pf_read_valid (u_mem.pf_read_valid),
+  .mem_pf_macro      (u_mem.pf_macro),
+  .mem_write_go      (u_mem.write_go),
+  .mem_write_macro   (u_mem.write_macro),
+  .mem_write_half    (u_mem.write_half),
+  .mem_write_address (u_mem.win_write_address),
+  .mem_write_strobe  (u_mem.win_write_strobe),
+  .mem_resid_write   (u_mem.resid_write),
+  .mem_resid_tone    (u_mem.resid_tone),
+  .mem_sample_read   (u_mem.pf_sample_hit),
+  .mem_sample_write  (u_mem.sample_hit),
+  .mem_param_buffer_full (u_mem.param_buffer_full)
+);
