@@ -300,8 +300,8 @@ The plan was reviewed by readers who had no part in writing it and were given on
    * - M-1
      - First symbol after ``rst_n``: tone 895 is taken at edge E and reaches ``u_sram_sa`` as a write at E + 2, while the swap at E starts the prefetch, whose read of word 0 reaches the same macro at E + 2. The base had them on ``u_sram_sa1`` and ``u_sram_sa0``. One of the two is lost for four passes, and a later swap would move ``dec_in_ready`` by a cycle.
      - serious
-     - A write buffer for the sample macros, drained by the reads at one cycle in two, so the swap keeps the low-power revision's cycles (plan, section Memory derivative, Cycles on one macro).
-     - bench run of its own with a reset, one fill at full rate and the decoder offering tones 894, 895, 0 and 1 of pass 1 at the earliest cycles, against the model; port comparison with the low-power revision
+     - A write buffer for the sample macros was planned. The RTL then showed that the case does not occur: the last request of a fill is made in the cycle of ``bank_filled``, and the first read of the filled bank comes four cycles later at the earliest, through the bank's full flag, ``prefetch_start``, the prefetch's start and ``pf_read``. The buffer was taken out, and the port comparison fails on any cycle with a prefetch read and a sample write on one macro (plan, section Memory derivative, Cycles on one macro).
+     - bench run of its own (``make sram64-bench``, case m1) with a reset, fills that end into a swap and the decoder offering tones 894, 895, 0 and 1 of pass 1 at the earliest cycles, against the model; port comparison with the low-power revision on every bench run, with its bad case ``sram64_fill_read``
    * - M-2
      - On the base's row grid 52% gives 348 rows (die 2,930,144 um2), which holds only 0.43% more standard-cell area, and 349 rows (about 2,946,145 um2) was over the planned ceiling of 2,940,000 um2.
      - minor

@@ -1092,7 +1092,7 @@ Gates of the revision
      - rho / 16 each
    * - ``u_rescaler.g_skid[k].u_gate``, k = 0, 1
      - skid entry k is written: entry 0 on a pop, or on a push into an empty buffer, entry 1 on a push into a buffer holding one result
-     - none while the decoder holds ``dec_out_ready`` high
+     - at most three cycles for entry 0 and one for entry 1 in each back-pressure run (a stretch of cycles in which ``dec_out_ready`` holds back a valid output), so none while the decoder holds ``dec_out_ready`` high
 
 Every other gate of the base stays, with its enable. Each new gate:
 
@@ -1165,7 +1165,7 @@ A stream in tone order now reaches one macro on every cycle, where the base's in
 - The prefetch reads the word on the even tone. The odd tone's half of the sample and parameter words is kept in registers of its own (``held_sample``, ``held_param``), loaded on the cycle on which the even tone's data is returned, and the odd tone takes it from there. A read of the sample and parameter macros therefore comes at most one cycle in two, and the registers at the macro pins stay free for a window read on the cycle after a prefetch read.
 - The residual write and the final-pass write-back keep the even tone's data (``resid_even``, ``param_even``) and write the whole word on the odd tone, one cycle in two.
 - The equalizer's even sample waits one cycle. The whole word is written with the odd sample if that follows on the next cycle, and each half is written alone through the bit mask otherwise, so a fill at full rate also leaves every other cycle of the sample macro free.
-- The parameter macro keeps its one-entry write buffer, and the sample macros share one: a write that meets a prefetch read of its macro waits one cycle. The next cycle is always free, because the prefetch reads a macro only on even tones, and the paired writes come only on odd ones.
+- The parameter macro keeps its one-entry write buffer: a write-back pair that meets a prefetch read waits one cycle. The next cycle is always free, because the prefetch reads the macro only on even tones, and the pairs come only on odd ones. The sample macros need no buffer, because the prefetch never reads a bank while a sample is written to it (below, Swap after a fill).
 - While an even tone's data waits for its odd partner (from the cycle in which it arrives to the one in which the pair is requested), a window write to its half merges its bytes into the waiting data, and a window read of that half returns the waiting data. The window then sees the order of the low-power revision, in which the even tone was written in the cycle in which it arrived and the window took a later cycle.
 
 Each macro output still goes straight into a register at its pins, and each macro input comes from a register. A_DLY is tied to 1 and the BIST inputs to 0, in the wrapper ``ine_sram_512x64``.
@@ -1254,9 +1254,9 @@ Window accesses take a cycle that the datapath leaves free on their macro, as be
 
 Special cycles:
 
-- Swap after a fill (finding M-1). With tone 895 taken at edge E, the pair of tones 894 and 895 is requested in cycle E. When the swap at E makes that bank the read bank, the prefetch's read of word 0 is requested in the same cycle. The read goes first, the pair waits in the sample buffer and is written from it in cycle E + 1, in which the prefetch asks for tone 1 and makes no request. Word 447 is next read about 900 cycles later. The swap, ``dec_in_ready`` and every later read keep the low-power revision's cycles. In the base, the two requests went to ``u_sram_sa1`` and ``u_sram_sa0``.
+- Swap after a fill (finding M-1). With tone 895 taken at edge E, the last request of the fill (the pair of tones 894 and 895, or tone 895 alone) is made in cycle E, the cycle in which ``bank_filled`` is high. The swap needs the bank's full flag, registered from ``bank_filled`` at edge E + 1, and then passes three more registers (``prefetch_start``, the prefetch's ``running`` and ``pf_read``), so the first read of the filled bank is requested in cycle E + 4 at the earliest. The meeting that finding M-1 worked out from the plan's first estimate does not occur, and the write buffer that it called for was taken out again: the port comparison counted 0 cycles with a prefetch read and a sample write on one macro in every bench run, and it fails on such a cycle (seen on a copy that reads the fill bank). A swap that follows the fill's end later comes later still.
 - A stall in mid-pair. Where the prefetch stops between the even and the odd tone (its queue full while the decoder holds ``dec_out_ready`` low), ``held_*`` keeps the odd half until the odd tone is read, however long that is, and a window read of the macro in between does not touch it. Where the datapath stops between an even and an odd tone, the even tone's residual or write-back waits in its register until the odd tone comes. Where the equalizer stops, the even sample is written alone one cycle later.
-- A reset in mid-pair. ``rst_n`` clears ``even_sample``, ``resid_even``, ``param_even``, ``held_*`` and both buffers with the rest of the clk domain. Both banks are empty after the reset and the parameter macro is initialised again, so the dropped halves of those two are never read. A residual word whose even tone was waiting keeps its earlier value for both tones, until the tones' next pass writes them.
+- A reset in mid-pair. ``rst_n`` clears ``even_sample``, ``resid_even``, ``param_even``, ``held_*`` and the parameter buffer with the rest of the clk domain. Both banks are empty after the reset and the parameter macro is initialised again, so the dropped halves of those two are never read. A residual word whose even tone was waiting keeps its earlier value for both tones, until the tones' next pass writes them.
 
 Window accesses that meet the datapath
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1295,7 +1295,38 @@ The 512x64's access time at the slow corner is 6.42 to 6.56 ns, 0.01 to 0.04 ns 
 Scan
 ~~~~
 
-Eight chains keep the base's scan ports, seven on clk and one on axi_clk. The memory control's changes add flops on balance: the held odd halves (64), the even data of the residual and write-back pairs with their addresses and flags (84), the even sample (43), the shared sample buffer (77) and the read bypass (33), 301 in all, against 8 x 45 input registers of the eight macro ports, now 4 x 81 (36 fewer), 12 fewer enable, write and read flags, and a parameter buffer of 74 flops in place of two of 42 (10 fewer). That is 243 flops more, 7,077 + 243 = 7,320 clk flops in seven chains of 1,045 or 1,046, 3.4% over the base's 1,011 (41.8 us a load at 25 MHz against 40.4 us). The low-power revision's chain bound of 1,011 does not apply to the derivative. Its clk chains are balanced within one flop, the floorplan check holds that balance, and the longest is stated against the base's 1,011 in the integration notes, because the chip's scan test time follows it.
+Eight chains keep the base's scan ports, seven on clk and one on axi_clk. The memory control's changes add flops on balance: the held odd halves (64), the even data of the residual and write-back pairs with their addresses and flags (84), the even sample (43) and the read bypass (33), 224 in all, against 8 x 45 input registers of the eight macro ports, now 4 x 81 (36 fewer), 12 fewer enable, write and read flags, and a parameter buffer of 74 flops in place of two of 42 (10 fewer). That is 166 flops more, 7,077 + 166 = 7,243 clk flops in seven chains of 1,034 or 1,035, 2.4% over the base's 1,011 (41.4 us a load at 25 MHz against 40.4 us). The low-power revision's chain bound of 1,011 does not apply to the derivative. Its clk chains are balanced within one flop, the floorplan check holds that balance, and the longest is stated against the base's 1,011 in the integration notes, because the chip's scan test time follows it.
+
+Clock gates
+~~~~~~~~~~~
+
+The memory control's gates change with the macros. Every other gate of the low-power revision keeps its row and enable. The new gates sit below the memory control's unit gate, so the quiet window sees none of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - gate
+     - opens on a cycle on which
+     - busy window
+   * - ``u_mem.u_unit_gate``
+     - any macro access, window request or reply, parameter buffer or waiting even sample is pending, or initialisation runs
+     - at least rho
+   * - ``u_mem.g_port[m].u_input_gate``, m = 0 to 3
+     - macro m is read or written
+     - sample macros about rho / 4 plus one for each sample word written; residual macro rho / 2; parameter macro rho / 2 plus the final pass's word writes
+   * - ``u_mem.g_port[m].u_output_gate``
+     - macro m was read in the cycle before
+     - sample rho / 4, residual only on window reads, parameter rho / 2
+   * - ``u_mem.u_resid_hold_gate``
+     - an even tone's residual arrives, or a window write merges into the waiting one
+     - rho / 2
+   * - ``u_mem.u_param_hold_gate``
+     - an even tone's final-pass write-back arrives, or a window write merges into it
+     - rho / 8
+   * - ``u_mem.u_held_gate``
+     - the prefetch's word for an even tone returns
+     - rho / 2
 
 Power
 ~~~~~
