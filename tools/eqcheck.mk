@@ -7,7 +7,7 @@ EQUIV_DIR ?= build/ci/equiv
 EQUIV_NETLIST = $(FLOW_DIR)/3_3_place.v
 EQUIV_HINTS ?= $(FLOW_DIR)/stages
 EQUIV_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+  $(SRAM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
 
 # equivalence_inputs DIR NETLIST: reference, netlist copy, hints and job in DIR
 # The scan outputs are tied low in the RTL and driven by the chains in the

@@ -15,7 +15,7 @@ IDLE_LIMIT ?= 0.15
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SIM_MODELS = $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
              $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-             $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+             $(SRAM_DIR)/verilog/$(SRAM_MASTER).v
 BENCH_FILES = tb/tb_stream_checker.sv tb/tb_axi_checker.sv tb/tb_coconut_ine.sv
 
 # simulate LOG TOP FILES ARGS: a four-state run from unknown state. The SRAM

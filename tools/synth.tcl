@@ -3,15 +3,16 @@ lassign $argv out_dir top sdc
 set sources [lrange $argv 3 end]
 set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
+set sram_master $::env(SRAM_MASTER)
 
 set_thread_count $::env(SYNTH_THREADS)
 
 # LIBRARIES
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $sram/lib/${sram_master}_slow_1p08V_125C.lib
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef -library $platform/lef/sg13g2_stdcell.lef
-read_lef -library $sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+read_lef -library $sram/lef/$sram_master.lef
 
 # Scan flops come from the swap after the floorplan, and clock gates only
 # from the RTL's own instances.
