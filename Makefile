@@ -30,6 +30,15 @@ endif
 export FLOW_DERIVATIVE = $(DERIVATIVE)
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))' 2>/dev/null)
 BASE_SOURCES := $(call design_files,design.json)
+
+# The level's SRAM macro is the one that its design file names, so every
+# script reads the memory derivative's 512x64 and every other level the
+# 512x32.
+SRAM_MASTER := $(shell python3 -c 'import json; print(json.load(open("$(or $(DERIVATIVE_DESIGN),design.json)"))["macros"][0])' 2>/dev/null)
+ifeq ($(SRAM_MASTER),)
+$(error no SRAM macro in $(or $(DERIVATIVE_DESIGN),design.json))
+endif
+export SRAM_MASTER
 SOURCES ?= $(if $(DERIVATIVE_DESIGN),$(call design_files,$(DERIVATIVE_DESIGN)),$(BASE_SOURCES))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -154,7 +163,7 @@ route: $(FLOW_DIR)/5_2_detail_route.odb
 $(eval $(call stamp,gds,$(FLOW_DIR)/6_1_final.odb flow/merge_gds.py))
 $(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/gds.inputs
 	klayout -zz -r flow/merge_gds.py -rd def=$(FLOW_DIR)/$(TOP).def -rd out=$@ \
-	  -rd platform=$(PLATFORM_DIR) -rd sram=$(SRAM_DIR) > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	  -rd platform=$(PLATFORM_DIR) -rd sram=$(SRAM_DIR) -rd macro=$(SRAM_MASTER) > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 
 gds: $(FLOW_DIR)/$(TOP).gds
 
@@ -208,7 +217,10 @@ check-floorplan-bad: $(FLOW_DIR)/3_3_place.odb
 	@if FLOW_CHECK_DB=$(FLOW_DIR)/3_3_place.odb FLOW_CHECK_CASE=tests/cases/floorplan_bad.tcl \
 	    $(call run_check,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan_bad.log); then \
 	  echo "the floorplan check passed the bad case"; exit 1; \
-	else grep -E "^FAIL" $(FLOW_DIR)/check_floorplan_bad.log; echo "bad case refused"; fi
+	elif grep -qE "^FAIL macro rows and orientation: .* is MX, not R0" $(FLOW_DIR)/check_floorplan_bad.log \
+	    && grep -qE "^FAIL routing layers .*TopMetal1" $(FLOW_DIR)/check_floorplan_bad.log; then \
+	  grep -E "^FAIL" $(FLOW_DIR)/check_floorplan_bad.log; echo "bad case refused"; \
+	else tail -5 $(FLOW_DIR)/check_floorplan_bad.log; echo "the bad case failed for another reason"; exit 1; fi
 
 # The same check must refuse spares that are missing, misplaced or on the
 # wrong clock gate (a derivative with spares only).
@@ -320,19 +332,19 @@ handoff-revision: $(HANDOFF_DIR)/handoff_timing.txt
 	@cat $<
 	@ls $(HANDOFF_DIR)
 
-# Both revisions, the ECO script beside the ECO's views, the derivatives and
-# the low-power revision.
+# Both revisions, the ECO script beside the ECO's views, the derivatives, the
+# low-power revision and the memory derivative.
 ifneq ($(REVISION)$(DERIVATIVE),base)
 handoff: handoff-revision
 else
-handoff: handoff-revision eco-handoff compact-handoff compact-eco-handoff grade-handoff lp-handoff
+handoff: handoff-revision eco-handoff compact-handoff compact-eco-handoff grade-handoff lp-handoff sram64-handoff
 endif
 
 # SIGN-OFF
 # Everything from the sources to GDS for every level (base, ECO revision,
 # compact derivative, its metal-only ECO revision, 132 MHz grade, low-power
-# revision), the sign-off command on each, and the project's own checks on
-# each. Run from a clean checkout.
+# revision, memory derivative), the sign-off command on each, and the
+# project's own checks on each. Run from a clean checkout.
 # Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 signoff: handoff
@@ -352,6 +364,9 @@ signoff: handoff
 	signoff run signoff/$(TOP)_lp.toml --out $(SIGNOFF_OUT)_lp || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1; \
 	$(MAKE) --no-print-directory lp-compare lp-compare-bad lp-queue-bad gate-activity gate-activity-bad || status=1; \
+	signoff run signoff/$(TOP)_sram64.toml --out $(SIGNOFF_OUT)_sram64 || status=1; \
+	$(MAKE) --no-print-directory sram64-checks sram64-timing || status=1; \
+	$(MAKE) --no-print-directory sram64-compare sram64-compare-bad sram64-bench sram64-bench-bad sram64-gate-activity || status=1; \
 	$(MAKE) --no-print-directory proofs || status=1; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo every step passed || echo some step failed)"; exit $$status
 
@@ -678,3 +693,40 @@ sram64: sram64-sources
 
 sram64-place: sram64-sources
 	$(SRAM64_MAKE) place
+
+.PHONY: sram64-handoff sram64-checks sram64-timing sram64-drc-extra macro-timing
+sram64-drc-extra: sram64
+	$(SRAM64_MAKE) drc-extra
+
+# Views and hand-off folder. The derivative has an outline and pins of its
+# own, so its LEF is not compared with the base's.
+sram64-handoff: sram64
+	$(SRAM64_MAKE) handoff-revision
+
+# The project's own checks on the derivative's layout, on its patched RTL
+# where they read RTL. Equivalence is proved for the placed and the routed
+# netlist.
+sram64-checks: sram64
+	$(SRAM64_MAKE) check-floorplan check-floorplan-bad check-scan-bad clock-report
+	$(SRAM64_MAKE) scan-sim scan-sim-bad xcheck xcheck-bad idle-ratio
+	$(SRAM64_MAKE) equiv
+	$(SRAM64_MAKE) equiv-eco EQUIV_DIR=build/ci/equiv_sram64_routed
+
+# The derivative's final database by path class and unit, with each macro's
+# clock lead over its capture flops. The report runs in the derivative's own
+# make, which names its macro.
+sram64-timing: sram64
+	$(SRAM64_MAKE) macro-timing
+
+macro-timing: $(FLOW_DIR)/6_1_final.odb
+	CLK_PERIOD_NS=$(or $(CLK_PERIOD_NS),8.333) FLOW_CHECK_STAGE=6_1_final \
+	  $(call run_stage,scripts/grade_timing.tcl,$(FLOW_DIR)/macro_timing.log)
+	@sed -n '/^SRAM READS BY MACRO/,/^$$/p' $(FLOW_DIR)/grade_timing_$(subst .,p,$(or $(CLK_PERIOD_NS),8.333)).txt
+
+# The idle ratio reads the base's windows from the workload run and holds the
+# windows to the low-power revision's bars.
+ifeq ($(DERIVATIVE),sram64)
+IDLE_WINDOWS = busy_start 42527465 busy_end 103225037 quiet_start 134048804 quiet_end 174047204
+IDLE_BUSY_MAX_MW = 45.72
+IDLE_QUIET_MW = 1.4756 1.5986
+endif

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Coconut-INE is delivered as a hard block with its GDS, LEF, Liberty for the slow and fast corners, the routed netlist, SPEF and the constraints of both modes. It comes in two revisions: the base, and the ECO revision, which adds the impulse threshold in CTRL[31:24] by a change on the base's routed layout. For the cost-down chip the base is also laid out at a smaller outline, the compact derivative, for the modem's 66 MS/s variant it is built again for 132 MHz, the 132 MHz grade, and the chip's next tapeout takes the low-power revision in place of the base. These notes say what the chip must provide around it.
+Coconut-INE is delivered as a hard block with its GDS, LEF, Liberty for the slow and fast corners, the routed netlist, SPEF and the constraints of both modes. It comes in two revisions: the base, and the ECO revision, which adds the impulse threshold in CTRL[31:24] by a change on the base's routed layout. For the cost-down chip the base is also laid out at a smaller outline, the compact derivative, for the modem's 66 MS/s variant it is built again for 132 MHz, the 132 MHz grade, and the chip's next tapeout takes the low-power revision in place of the base. The memory derivative holds the low-power revision's function in four larger SRAM macros. These notes say what the chip must provide around it.
 
 Hand-off files
 --------------
@@ -230,3 +230,34 @@ A chip that ships the impulse threshold (CTRL[31:24]) keeps the ECO revision, si
 
 The chip feeds the revision's straps as the base's. Test patterns must come from the revision's own netlist, because its chains hold other flops in another order, though their lengths are the base's.
 
+
+Memory derivative
+-----------------
+
+The memory derivative, level ``coconut_ine_sram64``, holds the low-power revision's function in four 512x64 macros in place of the eight 512x32, so the chip tests and places half as many macro instances. Its ports, registers, software view, clocks, modes and port budgets are the low-power revision's, with the window outcomes that the interface specification gives for the derivative. It comes from ``build/handoff/sram64``. A chip that ships the impulse threshold keeps the ECO revision.
+
+The outline and the pin positions are the derivative's own, so the chip places it from its own LEF. The pins keep the base's edges and layers: ``eq_*`` west and ``dec_*`` east on Metal3 along the logic band, ``s_axi_*`` and ``irq`` north and the clock, reset, test and scan pins south on Metal4, each group in the middle channel of its macro row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - memory derivative
+   * - die
+     - 2,189.28 x 1,368.36 um
+     - 2,171.04 x 1,357.02 um
+   * - macros
+     - eight ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - four ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+   * - scan chains
+     - seven clk chains of 1,011 flops, one axi_clk chain of 153
+     - seven clk chains of 1,045 or 1,046 flops, one axi_clk chain of 153
+   * - feed points
+     - every 151.2 um on each TopMetal1 strap
+     - the same pitch on the derivative's own straps
+   * - hand-off folder
+     - ``build/handoff/base``
+     - ``build/handoff/sram64``
+
+The longest clk chain is 1,046 flops against the base's 1,011, so a scan test of the derivative shifts 3.5% longer. Test patterns must come from the derivative's own netlist.

@@ -52,13 +52,14 @@ puts [format "FLOOR cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.
     $cell_area $macro_area $core_width $core_height $die_width $die_height]
 puts [format "FLOOR %.0f%% rule on this netlist: %d rows, core %.2f um high" [expr {100 * $utilization}] $sized_rows [expr {$sized_rows * $row_height}]]
 
-# Eight macros at the planned gaps need this much core width in the north row.
+# The north row's macros at the planned gaps need this much core width.
 # A narrower core means the floorplan itself has to change.
 if {$core_width < $north_row_min_width} {
     error "core width [format %.1f $core_width] um is under the $north_row_min_width um that the north macro row needs"
 }
-if {[llength $macros] != 8} {
-    error "expected 8 $sram_master macros, found [llength $macros]"
+set planned [llength [lsearch -all -not [concat $north_row $south_row] -]]
+if {[llength $macros] != $planned} {
+    error "expected $planned $sram_master macros, found [llength $macros]"
 }
 
 initialize_floorplan -site $site \
@@ -77,7 +78,8 @@ set_wire_values
 
 # MACROS
 # North row faces down (R0) and south row faces up (MX), so every macro's
-# pin edge looks into the logic band. Each row is centred on the core.
+# pin edge looks into the logic band. Each row is centred on the core, with
+# one channel ("-") that takes the place of a gap.
 proc find_macro {suffix} {
     global macros
     set found {}
@@ -92,7 +94,8 @@ proc place_row {names channel orient y} {
     global macro_gap margin_x core_width site_width dbu
     set master [[find_macro [lindex [lsearch -all -inline -not $names -] 0]] getMaster]
     set width [expr {[$master getWidth] / double($dbu)}]
-    set row_width [expr {4 * $width + 2 * $macro_gap + $channel}]
+    set count [llength [lsearch -all -not $names -]]
+    set row_width [expr {$count * $width + ($count - 2) * $macro_gap + $channel}]
     set x [expr {$margin_x + round(($core_width - $row_width) / 2 / $site_width) * $site_width}]
     foreach name $names {
         if {$name eq "-"} {

@@ -1,11 +1,11 @@
-# Run as: klayout -zz -r flow/merge_gds.py -rd def=DEF -rd out=GDS -rd platform=DIR -rd sram=DIR
+# Run as: klayout -zz -r flow/merge_gds.py -rd def=DEF -rd out=GDS -rd platform=DIR -rd sram=DIR -rd macro=NAME
 import re
 import sys
 
 import pya
 
 TOP = "coconut_ine"
-SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+SRAM = macro
 # The SRAM library holds a few placeholder cells with no shapes of their own.
 EMPTY_ALLOWED = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
 

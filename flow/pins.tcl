@@ -28,17 +28,25 @@ proc macro_box {suffix} {
 
 proc microns {value} { expr {$value / double($::dbu)} }
 
+# The macros either side of a row's channel ("-")
+proc channel_sides {row} {
+    set at [lsearch $row -]
+    list [lindex $row [expr {$at - 1}]] [lindex $row [expr {$at + 1}]]
+}
+
 # SIDES
 # The equalizer enters from the west and the decoder link from the east,
 # both along the logic band between the macro rows. AXI pins come down the
-# channel between the parameter macros, and clocks, resets and scan come up
-# the channel between the sample banks.
-set band_bottom [microns [[macro_box sa0] yMax]]
-set band_top [microns [[macro_box r0] yMin]]
-set north_left [expr {[microns [[macro_box p0] xMax]] + 10}]
-set north_right [expr {[microns [[macro_box p1] xMin]] - 10}]
-set south_left [expr {[microns [[macro_box sa1] xMax]] + 10}]
-set south_right [expr {[microns [[macro_box sb0] xMin]] - 10}]
+# channel of the north row, and clocks, resets and scan come up the channel
+# of the south row.
+set band_bottom [microns [[macro_box [lindex $south_row 0]] yMax]]
+set band_top [microns [[macro_box [lindex $north_row 0]] yMin]]
+lassign [channel_sides $north_row] north_west north_east
+lassign [channel_sides $south_row] south_west south_east
+set north_left [expr {[microns [[macro_box $north_west] xMax]] + 10}]
+set north_right [expr {[microns [[macro_box $north_east] xMin]] - 10}]
+set south_left [expr {[microns [[macro_box $south_west] xMax]] + 10}]
+set south_right [expr {[microns [[macro_box $south_east] xMin]] - 10}]
 
 set west [ports eq_*]
 set east [ports dec_*]

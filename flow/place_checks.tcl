@@ -100,7 +100,8 @@ foreach first $macros {
         }
     }
 }
-if {[llength $macros] != 8} { lappend problems "[llength $macros] macros where 8 are planned" }
+set planned [llength [lsearch -all -not [concat $north_row $south_row] -]]
+if {[llength $macros] != $planned} { lappend problems "[llength $macros] macros where $planned are planned" }
 verdict "macros placed legally" $problems
 
 # CELLS

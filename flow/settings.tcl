@@ -1,7 +1,10 @@
 # KIT
 set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
+# The Makefile names the level's macro, which is the 512x32 on every level
+# but the memory derivative.
 set sram_master RM_IHPSG13_1P_512x32_c2_bm_bist
+if {[info exists ::env(SRAM_MASTER)]} { set sram_master $::env(SRAM_MASTER) }
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_lef $sram_dir/lef/$sram_master.lef

@@ -270,3 +270,14 @@ One row for each run of the flow that decided something, newest last. Slack is a
      - 0
      - unchanged
      - r23_queue_contract.rst
+   * - r24
+     - f337353 (layout 1), 59e9227 (layout 2), working tree settings
+     - memory derivative, four 512x64 macros
+     - two layouts to GDS; whole sign-off FAIL on rtl (sources changed during the run) and record, then PASS with --record on layout 2
+     - +0.925 / +0.798 (sign-off)
+     - 0
+     - +0.061 / +0.042 (sign-off)
+     - 2 / 1 tracks in global route, 0 after detailed route
+     - 0
+     - 954,580 / 966,206
+     - r24_memory_derivative.rst

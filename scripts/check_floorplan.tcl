@@ -54,10 +54,22 @@ verdict "utilization" $problems [format "(%.2f%%, target %.0f%% at the floorplan
 
 # MACROS
 # North row R0 flush with the top of the core, south row MX flush with the
-# bottom, in the planned order, at least the planned gap apart.
+# bottom, in the planned order, at least the planned gap apart. A level whose
+# settings set macro_rows_flush also has each row's end macros flush with the
+# west and east edges of the core.
 set problems {}
+set flush [expr {[info exists macro_rows_flush] && $macro_rows_flush}]
 foreach {row orient edge} [list $north_row R0 top $south_row MX bottom] {
     set previous ""
+    set macro_names [lsearch -all -inline -not $row -]
+    foreach {end side} [list [lindex $macro_names 0] west [lindex $macro_names end] east] {
+        set inst [find_macro $end]
+        if {!$flush || $inst eq ""} continue
+        set box [$inst getBBox]
+        if {($side eq "west" && [$box xMin] != [$core xMin]) || ($side eq "east" && [$box xMax] != [$core xMax])} {
+            lappend problems "u_sram_$end is not flush with the $side edge of the core"
+        }
+    }
     foreach name $row {
         if {$name eq "-"} continue
         set inst [find_macro $name]
@@ -132,8 +144,14 @@ proc side_of {bterm} {
     }
     return {none none 0}
 }
-set north_gap [list [[[find_macro p0] getBBox] xMax] [[[find_macro p1] getBBox] xMin]]
-set south_gap [list [[[find_macro sa1] getBBox] xMax] [[[find_macro sb0] getBBox] xMin]]
+# The channel of a row lies between the macros either side of its "-".
+proc channel_gap {row} {
+    set at [lsearch $row -]
+    list [[[find_macro [lindex $row [expr {$at - 1}]]] getBBox] xMax] \
+        [[[find_macro [lindex $row [expr {$at + 1}]]] getBBox] xMin]
+}
+set north_gap [channel_gap $north_row]
+set south_gap [channel_gap $south_row]
 set problems {}
 foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue

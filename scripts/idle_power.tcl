@@ -3,9 +3,9 @@ set_thread_count $::env(GL_THREADS)
 # DESIGN AT THE TYPICAL CORNER
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-read_lef $::env(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+read_lef $::env(SRAM_DIR)/lef/$::env(SRAM_MASTER).lef
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+read_liberty $::env(SRAM_DIR)/lib/$::env(SRAM_MASTER)_typ_1p20V_25C.lib
 read_verilog $::env(GL_NETLIST)
 link_design $::env(FLOW_TOP)
 read_sdc $::env(FLOW_SDC)

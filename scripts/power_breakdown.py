@@ -3,12 +3,13 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
 
 FLOP = re.compile(r"sg13g2_s?dfrbpq?_\d")
 GATE = re.compile(r"sg13g2_s?lgcp_\d")
-MACRO = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+MACRO = os.environ.get("SRAM_MASTER", "RM_IHPSG13_1P_512x32_c2_bm_bist")
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO", "A_DOUT", "COUT", "SUM"}
 
 

@@ -1,4 +1,4 @@
-include = ["signoff/coconut_ine_sram64.limits.toml", "signoff/coconut_ine_common.toml"]
+include = ["signoff/coconut_ine_sram64.limits.toml", "signoff/coconut_ine_common.toml", "signoff/coconut_ine_sram64_power.toml"]
 design = "sram64/design.json"
 
 # Both clocks come from one divider, with axi_clk rising on every other clk edge.
