@@ -252,7 +252,7 @@ The outline and the pin positions are the derivative's own, so the chip places i
      - four ``RM_IHPSG13_1P_512x64_c2_bm_bist``
    * - scan chains
      - seven clk chains of 1,011 flops, one axi_clk chain of 153
-     - seven clk chains of 1,045 or 1,046 flops, one axi_clk chain of 153
+     - seven clk chains of 1,034 or 1,035 flops, one axi_clk chain of 153
    * - feed points
      - every 151.2 um on each TopMetal1 strap
      - the same pitch on the derivative's own straps
@@ -260,4 +260,29 @@ The outline and the pin positions are the derivative's own, so the chip places i
      - ``build/handoff/base``
      - ``build/handoff/sram64``
 
-The longest clk chain is 1,046 flops against the base's 1,011, so a scan test of the derivative shifts 3.5% longer. Test patterns must come from the derivative's own netlist.
+The longest clk chain is 1,035 flops against the base's 1,011, so a scan test of the derivative shifts 2.4% longer (41.4 us a load at 25 MHz against 40.4 us). Test patterns must come from the derivative's own netlist.
+
+The chip's memory test sees four macros, ``u_mem.u_sram_sa.u_macro``, ``u_mem.u_sram_sb.u_macro``, ``u_mem.u_sram_r.u_macro`` and ``u_mem.u_sram_p.u_macro``, each an ``RM_IHPSG13_1P_512x64_c2_bm_bist`` with its BIST port tied off inside the block as in the base, in place of eight 512x32. Words 0 to 511 of each are reached through the memory window, the low half of a word at the even slot of the pair and the high half at the odd one.
+
+Power, from run record r25 at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - low-power revision
+     - memory derivative
+   * - standard cells in the busy window (at most 45.72 mW)
+     - 39.77 mW
+     - 40.04 mW
+   * - macros in the busy window
+     - 7.44 mW
+     - 7.36 mW
+   * - standard cells in the quiet window
+     - 1.496 mW
+     - 1.543 mW
+   * - whole workload, sign-off, macros included
+     - 14.61 mW
+     - 14.91 mW
+
+The impulse threshold stays with the ECO revision: CTRL[31:24] of the derivative reads 255 and ignores writes, as in the low-power revision.

@@ -1273,7 +1273,7 @@ Outline
 
 The outline follows from 52% starting utilization of the derivative's own scan netlist, counted as for the base (standard cells with scan flops, plus 600,410 um2 of macros, over the core), at 1.6:1 with the base's margins (30.24 um in x, 18.90 um in y) and row grid (3.78 um rows, 0.48 um sites). At the low-power revision's 835,700 um2 of standard cells the core area at 52% is 2,761,758 um2, its height at 1.6:1 is 1,313.8 um, or 347.6 rows, rounded to 348 rows: core 2,104.80 x 1,315.44 um (4,385 sites), die 2,165.28 x 1,353.24 um, 2,930,144 um2. That is 2.2% under the base's die. A row more (349 rows, about 2,946,145 um2) is the ceiling of the specification (2,947,000 um2), which leaves room for the memory control's changes within the half point that the floorplan check allows.
 
-The outline is fixed from the derivative's first synthesis (section Results of the memory derivative).
+The outline was fixed from the derivative's first synthesis, which gave 845,402 um2 of standard cells with scan flops: 2,780,408 um2 of core at 52%, 1,318.2 um or 348.7 rows high at 1.6:1, so 349 rows by 4,397 sites, a core of 2,110.56 x 1,319.22 um and a die of 2,171.04 x 1,357.02 um (2,946,140 um2), at the specification's ceiling of 349 rows. The estimate of 348 rows had taken the low-power revision's cells, and the memory control's pairing registers added about 1%. The window merge then added 15,436 um2 and the sample buffer's removal took 9,050 um2 off again, so the released netlist (851,788 um2) reads 52.16% on the frozen outline, inside the floorplan check's half point. A netlist that grew by another 0.34 points of core would need an outline above the ceiling.
 
 Floorplan
 ~~~~~~~~~
@@ -1345,6 +1345,11 @@ Checks
 - The placed and routed netlists are proved equal to the derivative's patched RTL.
 - The floorplan check holds the utilization to 52% within half a point, the macro places and orientation, the pin sides, eight chains and the clk chains' balance.
 - The idle ratio runs with both windows at the base's times, against the low-power revision's bars.
+
+Results
+~~~~~~~
+
+The third layout, from the patches without the sample write buffer, passed the whole sign-off and every project check (run record r25): setup +0.556 ns and hold +0.045 ns at sign-off, skew 0.339 ns and insertion delay 2.068 ns at the tree stage, IR drop 0.046%, 52.16% starting utilization on the frozen outline, no global-route overflow. The busy window reads 40.04 mW of standard cells against the bar of 45.72 mW (the low-power revision 39.77 mW), the quiet window 1.543 mW, the idle ratio 3.85%, and sign-off's power on the whole workload 14.91 mW. The macros draw 7.36 mW in the busy window, 1% under the eight 512x32 of the low-power revision. Every SRAM read keeps +0.976 ns or more in the flow, with each macro's capture flops 0.25 to 0.30 ns behind its clock. The memory control's flops drew 3.60 mW in the second layout against 2.67 mW in the low-power revision, inside the 0.5 to 1 mW that this section priced. The second layout, with the buffer, had also passed (run record r24).
 
 Known weaknesses
 ----------------

@@ -281,3 +281,14 @@ One row for each run of the flow that decided something, newest last. Slack is a
      - 0
      - 954,580 / 966,206
      - r24_memory_derivative.rst
+   * - r25
+     - 77132a3
+     - memory derivative without the sample write buffer
+     - GDS; whole sign-off PASS with --record; project checks
+     - +0.556 (sign-off)
+     - 0
+     - +0.045 (sign-off)
+     - 0
+     - 0
+     - 956,332
+     - r25_sram64_layout3.rst

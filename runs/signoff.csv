@@ -127,16 +127,16 @@ coconut_ine_sram64,bench_pass_cycles,913
 coconut_ine_sram64,bench_quiet_end_ns,174047
 coconut_ine_sram64,bench_quiet_start_ns,134049
 coconut_ine_sram64,bench_symbol_cycles,3642
-coconut_ine_sram64,cell_area_um2,966206
+coconut_ine_sram64,cell_area_um2,956332
 coconut_ine_sram64,core_area_um2,2.78429e+06
 coconut_ine_sram64,die_area_um2,2.94614e+06
 coconut_ine_sram64,excepted_endpoints,8
 coconut_ine_sram64,exceptions,6
-coconut_ine_sram64,hold_slack_ns,0.042424
+coconut_ine_sram64,hold_slack_ns,0.044533
 coconut_ine_sram64,max_delays_ns,8.333
 coconut_ine_sram64,period_ns,8.333
-coconut_ine_sram64,power_mw,15.1652
-coconut_ine_sram64,setup_slack_ns,0.797797
-coconut_ine_sram64,synth_cells,50861
-coconut_ine_sram64,timed_endpoints,46478
-coconut_ine_sram64,wire_length_um,3.11956e+06
+coconut_ine_sram64,power_mw,14.9083
+coconut_ine_sram64,setup_slack_ns,0.556124
+coconut_ine_sram64,synth_cells,50289
+coconut_ine_sram64,timed_endpoints,46016
+coconut_ine_sram64,wire_length_um,3.0375e+06
