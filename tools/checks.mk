@@ -265,14 +265,20 @@ sram64-compare-bad: sram64-sources lp-sources
 	done; [ $$failed -eq 0 ]
 
 # NEW BENCH RUNS OF THE MEMORY DERIVATIVE
-# tb/tb_sram64_cases.sv runs two cases that tests/cases/sram64_cases.py
+# tb/tb_sram64_cases.sv runs four cases that tests/cases/sram64_cases.py
 # derives from the model's cases, with the revision bound beside the device:
-# m1, fills that end into a swap, and m3, window writes that meet a held
-# half. m3 must report each of its window writes as such a meeting.
+# m1 and m11, fills that end into a swap, m3, window writes that meet a held
+# half, and m8, window accesses to even halves that wait for their odd
+# partner. m3 must report each of its window writes as such a meeting, and
+# m8 must hit every merge and read of a waiting half that it aims at. The
+# other runs must have neither.
 SRAM64_BENCH_DIR = $(CHECKS_DIR)/sram64_bench
 SRAM64_BENCH_FILES = tb/tb_stream_checker.sv tb/tb_axi_checker.sv tb/tb_sram64_cases.sv
 SRAM64_BENCH_CASES = $(SRAM64_BENCH_DIR)/cases
-SRAM64_M3_MEETINGS = 3
+SRAM64_BENCH_TESTS = m1 m3 m8 m11
+SRAM64_M3_MEETINGS = 4
+SRAM64_NO_WAITING = write merges residual 0 parameter 0 sample 0, read bypasses residual 0 parameter 0 sample 0
+SRAM64_M8_WAITING = write merges residual 2 parameter 1 sample 1, read bypasses residual 4 parameter 2 sample 1
 
 sram64-bench-cases: sram64-sources
 	@mkdir -p $(SRAM64_BENCH_DIR)
@@ -281,30 +287,37 @@ sram64-bench-cases: sram64-sources
 
 sram64-bench: sram64-bench-cases lp-sources
 	$(call rename_level,$(SRAM64_BENCH_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
-	@failed=0; for test in m1 m3; do \
-	  log=$(SRAM64_BENCH_DIR)/$$test.log; status=0; \
+	@failed=0; runs=0; for test in $(SRAM64_BENCH_TESTS); do \
+	  runs=$$((runs + 1)); log=$(SRAM64_BENCH_DIR)/$$test.log; status=0; \
 	  $(call sram64_run,$$log,$(SRAM64_BENCH_DIR)/revision,$(SRAM64_SOURCES),tb_sram64_cases,$(SRAM64_BENCH_FILES),+test=$$test +cases=$(SRAM64_BENCH_CASES)) \
 	    < /dev/null || status=$$?; \
-	  echo "$$test:"; grep -hE '^(ERROR|M-3|symbol [0-9]+:|pause|[0-9]+ outputs exact|sram64-compare:)' $$log | head -n 30 | sed 's/^/  /'; \
-	  meetings=$$(grep -c '^M-3 cycle' $$log); \
+	  echo "$$test:"; grep -hE '^(ERROR|M-3|symbol [0-9]+|pause|window|residual word|[0-9]+ outputs exact|sram64-compare:)' $$log | head -n 40 | sed 's/^/  /'; \
+	  meetings=$$(grep -c '^M-3 cycle' $$log); expected_meetings=0; waiting="$(SRAM64_NO_WAITING)"; \
+	  if [ $$test = m3 ]; then expected_meetings=$(SRAM64_M3_MEETINGS); fi; \
+	  if [ $$test = m8 ]; then waiting="$(SRAM64_M8_WAITING)"; fi; \
 	  result=$$(grep -hE '^(BENCH|SRAM64-COMPARE) (PASS|FAIL)' $$log | paste -sd ';' - | sed 's/;/; /g'); \
 	  echo "  $${result:-no verdict}; exit $$status; $$meetings M-3 meetings"; \
 	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^SRAM64-COMPARE PASS' $$log; then \
 	    failed=$$((failed + 1)); \
-	  elif [ $$test = m3 ] && [ $$meetings -ne $(SRAM64_M3_MEETINGS) ]; then \
-	    echo "  SRAM64-BENCH FAIL m3 found $$meetings meetings, expected $(SRAM64_M3_MEETINGS)"; failed=$$((failed + 1)); fi; \
+	  elif [ $$meetings -ne $$expected_meetings ]; then \
+	    echo "  SRAM64-BENCH FAIL $$test found $$meetings meetings, expected $$expected_meetings"; failed=$$((failed + 1)); \
+	  elif ! grep -qxF "sram64-compare: waiting even halves: $$waiting" $$log; then \
+	    echo "  SRAM64-BENCH FAIL $$test: expected $$waiting"; failed=$$((failed + 1)); fi; \
 	done; \
-	if [ $$failed -eq 0 ]; then echo "SRAM64-BENCH PASS m1 and m3"; else echo "SRAM64-BENCH FAIL $$failed of 2 runs"; exit 1; fi
+	if [ $$failed -eq 0 ]; then echo "SRAM64-BENCH PASS all $$runs runs ($(SRAM64_BENCH_TESTS))"; \
+	else echo "SRAM64-BENCH FAIL $$failed of $$runs runs"; exit 1; fi
 
 # The low-power revision takes a window write at once where the derivative
-# holds the half it read, so as the device of m3 it must fail at the first
-# odd tone whose word was written in a pause.
+# holds the half it read, so as the device of m3 it must fail at the odd
+# tone written at full rate and at the first one written in a pause.
 SRAM64_BENCH_BAD_OUTPUT = symbol 0 pass 2 tone 117
+SRAM64_BENCH_BAD_FULL_RATE = symbol 0 pass 1 tone 301
 
 sram64-bench-bad: sram64-bench-cases lp-sources
 	@log=$(SRAM64_BENCH_DIR)/m3_revision.log; status=0; \
 	  $(call simulate,$$log,tb_sram64_cases,$(SRAM64_MODELS) $(LP_SOURCES) $(SRAM64_BENCH_FILES),+test=m3 +cases=$(SRAM64_BENCH_CASES)) \
 	  || status=$$?; grep -hE '^(ERROR|BENCH) ' $$log | head -n 8; \
-	  if [ $$status -eq 0 ] && grep -q '^BENCH FAIL' $$log && grep -q '^ERROR .*: $(SRAM64_BENCH_BAD_OUTPUT): dec_out_data' $$log; then \
-	    echo "SRAM64-BENCH-BAD PASS the revision's outcome at $(SRAM64_BENCH_BAD_OUTPUT) was refused"; \
-	  else echo "SRAM64-BENCH-BAD FAIL m3 did not refuse the revision at $(SRAM64_BENCH_BAD_OUTPUT) (exit $$status)"; exit 1; fi
+	  if [ $$status -eq 0 ] && grep -q '^BENCH FAIL' $$log && grep -q '^ERROR .*: $(SRAM64_BENCH_BAD_OUTPUT): dec_out_data' $$log \
+	    && grep -q '^ERROR .*: $(SRAM64_BENCH_BAD_FULL_RATE): dec_out_data' $$log; then \
+	    echo "SRAM64-BENCH-BAD PASS the revision's outcome at $(SRAM64_BENCH_BAD_FULL_RATE) and $(SRAM64_BENCH_BAD_OUTPUT) was refused"; \
+	  else echo "SRAM64-BENCH-BAD FAIL m3 did not refuse the revision at $(SRAM64_BENCH_BAD_FULL_RATE) and $(SRAM64_BENCH_BAD_OUTPUT) (exit $$status)"; exit 1; fi
