@@ -11,6 +11,17 @@ module tb_sram64_cases;
   localparam int PREFETCH_DEPTH = 16;
   localparam int SETTLE_CYCLES = 40;                   // a paused chain drains and the prefetch stops
   localparam int AXI_LIMIT = 3000;                     // axi_clk cycles a transfer may take
+  localparam int PRESSURE_MARGIN = 24;                 // tones this close to back-pressure skip the latency check
+  localparam int MAX_ACTIONS = 40;
+
+  // Cycle-exact window accesses rest on two delays of the RTL, not of the
+  // specification. A request offered just after an axi_clk edge first meets
+  // the memory control's arbitration WINDOW_DELAY clk cycles later, and at
+  // full rate the prefetch reads transfer n PREFETCH_LEAD cycles after the
+  // decoder's handshake of transfer n - 16. The shadow counts what each aim
+  // hit, and the target fails a run whose planned meetings did not happen.
+  localparam int WINDOW_DELAY = 5;
+  localparam int PREFETCH_LEAD = 9;
 
   // REGISTER MAP
   localparam logic [15:0] CTRL = 16'h0000;
@@ -204,7 +215,7 @@ module tb_sram64_cases;
   // CASE DATA
   string        case_root = "tests/cases";
   logic [31:0]  config_words [0:1023];
-  logic [31:0]  window_words [0:63];
+  logic [31:0]  window_words [0:4*MAX_ACTIONS];
   logic [31:0]  eq_words [0:MAX_SYMBOLS*TONES-1];
   logic [139:0] dec_in_words [0:MAX_SYMBOLS*TRANSFERS-1];
   logic [63:0]  dec_out_words [0:MAX_SYMBOLS*TRANSFERS-1];
@@ -246,25 +257,32 @@ module tb_sram64_cases;
   endtask
 
   // EQUALIZER SOURCE
-  // The last two samples of a later symbol wait for its release, so that the
-  // fill can be made to end at a chosen point.
+  // A symbol's sample at hold_tone waits for the symbol's release, so that
+  // the fill can be made to end at a chosen point, and the sample at
+  // gap_tone comes one cycle after the sample before it.
   bit eq_on = 1'b0;
   int eq_sent = 0;
   bit tail_free [MAX_SYMBOLS];
+  int hold_tone [MAX_SYMBOLS] = '{default: -1};
+  int gap_tone [MAX_SYMBOLS] = '{default: -1};
+  bit eq_idle = 1'b0;
 
   function automatic bit eq_held(int index);
-    return index % TONES == TONES - 2 && index / TONES > 0 && !tail_free[index / TONES];
+    return index / TONES < MAX_SYMBOLS && index % TONES == hold_tone[index / TONES] && !tail_free[index / TONES];
   endfunction
 
   always @(posedge clk) begin
-    if (eq_valid && eq_ready === 1'b1)
+    if (eq_valid && eq_ready === 1'b1) begin
       eq_sent++;
+      eq_idle = eq_sent / TONES < MAX_SYMBOLS && eq_sent % TONES == gap_tone[eq_sent / TONES];
+    end
     if (eq_valid && eq_ready !== 1'b1) begin
       // offered, not yet taken
-    end else if (eq_on && eq_sent < symbols * TONES && !eq_held(eq_sent)) begin
+    end else if (eq_on && eq_sent < symbols * TONES && !eq_held(eq_sent) && !eq_idle) begin
       eq_valid <= 1'b1;
       eq_data <= eq_words[eq_sent];
     end else begin
+      eq_idle = 1'b0;
       eq_valid <= 1'b0;
       eq_data <= 32'hA5A5_5A5A ^ 32'(cycle);
     end
@@ -296,15 +314,20 @@ module tb_sram64_cases;
   longint in_edge [0:MAX_SYMBOLS*TRANSFERS-1];
   longint last_sample_edge [MAX_SYMBOLS];
   longint first_transfer_edge [MAX_SYMBOLS];
+  longint eq_edge = -1;                                 // the last equalizer handshake
+  longint last_ready_low = -1000;
   bit     head_presented = 1'b0;
   int     latency_tones = 0;
   int     out_errors = 0;
 
   always @(posedge clk) begin
+    if (dec_out_ready !== 1'b1)
+      last_ready_low = cycle;
     if (clk_rules) begin
       if (eq_valid && eq_ready === 1'b1) begin
         if (eq_count % TONES == TONES - 1)
           last_sample_edge[eq_count / TONES] = cycle;
+        eq_edge = cycle;
         eq_count++;
       end
       if (dec_in_valid && dec_in_ready === 1'b1) begin
@@ -325,10 +348,12 @@ module tb_sram64_cases;
         end else begin
           if (!head_presented) begin
             head_presented = 1'b1;
-            latency_tones++;
-            if (cycle - 1 - in_edge[out_count] != LATENCY)
-              fail($sformatf("output %0d: latency %0d cycles, expected %0d", out_count,
-                             cycle - 1 - in_edge[out_count], LATENCY));
+            if (last_ready_low < in_edge[out_count] - PRESSURE_MARGIN) begin
+              latency_tones++;
+              if (cycle - 1 - in_edge[out_count] != LATENCY)
+                fail($sformatf("output %0d: latency %0d cycles, expected %0d", out_count,
+                               cycle - 1 - in_edge[out_count], LATENCY));
+            end
           end
           if (dec_out_ready === 1'b1) begin
             if (dec_out_data !== dec_out_words[out_count]) begin
@@ -350,7 +375,8 @@ module tb_sram64_cases;
   // testbench.
   bit axi_busy = 1'b0;
 
-  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, output logic [1:0] response);
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, output logic [1:0] response,
+                           input logic [3:0] strobe = 4'hF);
     bit address_done;
     bit data_done;
     int waited;
@@ -366,7 +392,7 @@ module tb_sram64_cases;
     awaddr = address;
     wvalid = 1'b1;
     wdata = data;
-    wstrb = 4'hF;
+    wstrb = strobe;
     while (!(address_done && data_done) && waited < AXI_LIMIT) begin
       @(posedge axi_clk);
       address_done |= awvalid && awready === 1'b1;
@@ -449,6 +475,7 @@ module tb_sram64_cases;
   // START AND END
   task automatic start_case(input logic [31:0] irq_enable);
     logic [31:0] status;
+    logic [1:0] response;
     int polls;
     repeat (3) @(posedge axi_clk);
     @(negedge clk);
@@ -473,8 +500,46 @@ module tb_sram64_cases;
       fail("STATUS.ready never rose after rst_n");
     for (int k = 0; k < int'(config_words[3]); k++)
       write_register(config_words[4 + 2 * k][15:0], config_words[5 + 2 * k]);
+    if (check_kept_residual) begin
+      axi_read(window_address(R0, 0), status, response);
+      if (response !== OKAY || status !== KEPT_RESIDUAL)
+        fail($sformatf("residual word of tone 0 after rst_n is %h %b, expected %h from before it", status, response,
+                       KEPT_RESIDUAL));
+      else
+        $display("residual word of tone 0 read after rst_n at cycle %0d: %h, as written before it", cycle, status);
+    end
     eq_on = 1'b1;
     dec_on = 1'b1;
+  endtask
+
+  // A residual word keeps its value through rst_n. Tone 0's word is written
+  // after a first reset, so that the reset in start_case finds it in the
+  // macro with no tone waiting.
+  localparam logic [31:0] KEPT_RESIDUAL = 32'h5A3C_96E1;
+  bit check_kept_residual = 1'b0;
+
+  task automatic residual_before_reset();
+    logic [31:0] status;
+    logic [1:0] response;
+    int polls;
+    repeat (3) @(posedge axi_clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (6) @(posedge axi_clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    repeat (4) @(posedge axi_clk);
+    polls = 0;
+    do begin
+      read_register(STATUS, status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 400);
+    axi_write(window_address(R0, 0), KEPT_RESIDUAL, response);
+    if (response !== OKAY)
+      fail($sformatf("residual write before rst_n answered %b", response));
+    check_kept_residual = 1'b1;
   endtask
 
   task automatic end_checks();
@@ -528,11 +593,134 @@ module tb_sram64_cases;
       end
     end
     if (out_errors == 0)
-      $display("%0d outputs exact, latency %0d on all %0d", out_count, LATENCY, latency_tones);
+      $display("%0d outputs exact, latency %0d on all %0d without back-pressure", out_count, LATENCY, latency_tones);
     for (int symbol = 0; symbol < symbols; symbol++)
       $display("symbol %0d: last sample at cycle %0d, first decoder transfer at cycle %0d, %0d cycles later",
                symbol, last_sample_edge[symbol], first_transfer_edge[symbol],
                first_transfer_edge[symbol] - last_sample_edge[symbol]);
+  endtask
+
+  // WINDOW ACTIONS
+  // window.hex holds the number of actions and then four words for each:
+  // when, access, write data and the expected read data. when[31:28] is the
+  // trigger and when[27:0] a stream index n. Actions in a row with the same
+  // pause share it. access[15:0] is the offset, [19:16] the strobe, [20] set
+  // for a read.
+  localparam int PAUSE = 1;                            // dec_in_valid low after decoder transfer n
+  localparam int SAMPLE = 2;                           // aimed at the sample writer's cycle of sample n
+  localparam int PREFETCH = 3;                         // aimed at the prefetch read of transfer n
+  localparam int STOP = 4;                             // dec_out_ready low after output n
+  localparam int AFTER = 5;                            // once decoder transfer n is taken
+
+  function automatic string stream_place(int kind, int index);
+    if (kind == SAMPLE)
+      return $sformatf("symbol %0d sample %0d", index / TONES, index % TONES);
+    return $sformatf("symbol %0d pass %0d tone %0d", index / TRANSFERS, (index % TRANSFERS) / TONES + 1,
+                     index % TONES);
+  endfunction
+
+  task automatic window_action(int k, string place);
+    logic [31:0] access;
+    logic [31:0] value;
+    logic [1:0] response;
+    access = window_words[2 + 4 * k];
+    if (access[20]) begin
+      axi_read(access[15:0], value, response);
+      if (response !== OKAY || value !== window_words[4 + 4 * k])
+        fail($sformatf("window read of %h %s returned %h %b, expected %h", access[15:0], place, value, response,
+                       window_words[4 + 4 * k]));
+      $display("window read of %h %s returned %h at cycle %0d", access[15:0], place, value, cycle);
+    end else begin
+      axi_write(access[15:0], window_words[3 + 4 * k], response, access[19:16]);
+      if (response !== OKAY)
+        fail($sformatf("window write to %h %s answered %b", access[15:0], place, response));
+      $display("window write %h to %h, strobe %b, %s answered at cycle %0d", window_words[3 + 4 * k], access[15:0],
+               access[19:16], place, cycle);
+    end
+  endtask
+
+  // Offers the next window request so that the memory control first sees it
+  // in cycle target, or in the cycle before an odd target, which the
+  // datapath keeps busy.
+  task automatic aim_at(longint target, string place);
+    longint start;
+    start = target - WINDOW_DELAY - target % 2;
+    if (cycle > start || axi_busy)
+      fail($sformatf("window access %s: too late to aim at cycle %0d", place, target));
+    while (cycle < start)
+      @(posedge clk);
+  endtask
+
+  task automatic run_actions();
+    int count;
+    int k;
+    int kind;
+    int index;
+    logic [31:0] when;
+    longint target;
+    string place;
+    count = int'(window_words[0]);
+    if ($isunknown(window_words[0]) || count < 1 || count > MAX_ACTIONS) begin
+      fail("the case has no window actions");
+      return;
+    end
+    k = 0;
+    while (k < count) begin
+      when = window_words[1 + 4 * k];
+      kind = int'(when[31:28]);
+      index = int'(when[27:0]);
+      case (kind)
+        PAUSE, STOP: begin
+          if (kind == PAUSE) begin
+            dec_hold_at = index + 1;
+            wait (in_count == index + 1);
+            place = {"in the pause after ", stream_place(kind, index)};
+          end else begin
+            wait (out_count == index + 1);
+            @(negedge clk);
+            dec_out_ready = 1'b0;
+            place = {"in the dec_out_ready stop after ", stream_place(kind, index)};
+          end
+          repeat (SETTLE_CYCLES) @(posedge clk);
+          do begin
+            window_action(k, place);
+            k++;
+          end while (k < count && window_words[1 + 4 * k] == when);
+          repeat (8) @(posedge clk);
+          dec_hold_at = -1;
+          @(negedge clk);
+          dec_out_ready = 1'b1;
+        end
+        SAMPLE: begin
+          wait (eq_count >= index - 7);
+          place = {"at the arrival of ", stream_place(kind, index)};
+          if (eq_count != index - 7)
+            fail($sformatf("window access %s: sample %0d already taken", place, index - 8));
+          target = eq_edge + 9;
+          aim_at(target, place);
+          window_action(k, place);
+          k++;
+        end
+        PREFETCH: begin
+          wait (in_count >= index - 15);
+          place = {"at the prefetch read of ", stream_place(kind, index)};
+          target = in_edge[index - 16] + PREFETCH_LEAD;
+          aim_at(target, place);
+          window_action(k, place);
+          k++;
+        end
+        AFTER: begin
+          wait (in_count >= index + 1);
+          place = {"after ", stream_place(kind, index)};
+          window_action(k, place);
+          k++;
+        end
+        default: begin
+          fail($sformatf("window action %0d has no trigger %0d", k, kind));
+          return;
+        end
+      endcase
+    end
   endtask
 
   // M-1
@@ -542,6 +730,8 @@ module tb_sram64_cases;
   // into a swap as well. Symbol 2's wait only for symbol 1's last output, so
   // its swap waits for the update instead.
   task automatic run_m1();
+    hold_tone[1] = TONES - 2;
+    hold_tone[2] = TONES - 2;
     start_case(32'h1);
     fork
       begin
@@ -559,34 +749,64 @@ module tb_sram64_cases;
     end_checks();
   endtask
 
-  // M-3
+  // M-11
+  // Fills that end into a swap with a gap among their last samples. Symbol 0
+  // has an idle cycle between tones 894 and 895 and swaps at once after the
+  // reset. Each later symbol stops at its hold tone until the update of the
+  // symbol before it is written, so that its last sample finds the read bank
+  // free. Symbol 1 then has an idle cycle before tone 894, symbol 2 one
+  // between tones 894 and 895, and symbol 3 gives tone 895 alone, long after
+  // tone 894 was written alone.
+  task automatic run_m11();
+    gap_tone[0] = TONES - 1;
+    hold_tone[1] = TONES - 3;
+    gap_tone[1] = TONES - 2;
+    hold_tone[2] = TONES - 2;
+    gap_tone[2] = TONES - 1;
+    hold_tone[3] = TONES - 1;
+    start_case(32'h1);
+    fork
+      for (int symbol = 1; symbol < symbols; symbol++) begin
+        wait (irq === 1'b1);
+        tail_free[symbol] = 1'b1;
+        $display("symbol %0d's update written by cycle %0d, symbol %0d released at tone %0d", symbol - 1, cycle,
+                 symbol, hold_tone[symbol]);
+        write_register(IRQ_STATUS, 32'h1);
+      end
+    join_none
+    end_checks();
+
+    // A fill that ends into a swap starts its symbol as early as symbol 0's.
+    for (int symbol = 1; symbol < symbols; symbol++)
+      if (first_transfer_edge[symbol] - last_sample_edge[symbol] != first_transfer_edge[0] - last_sample_edge[0])
+        fail($sformatf("symbol %0d: first decoder transfer %0d cycles after the last sample, symbol 0's %0d, so the fill did not end into a swap",
+                       symbol, first_transfer_edge[symbol] - last_sample_edge[symbol],
+                       first_transfer_edge[0] - last_sample_edge[0]));
+  endtask
+
+  // M-3 AND M-10
   // The decoder stops after an even tone n, so that the prefetch, 16 tones
   // ahead, has read the pair of tones n + 16 and n + 17 and holds the odd
-  // half. The window write to tone n + 17's word lands in the pause.
+  // half. The window write to tone n + 17's word lands in the pause. At full
+  // rate a write to an odd tone's parameter word offered in the cycle of the
+  // pair's read lands one cycle later, after it.
   task automatic run_m3();
-    int actions;
-    logic [1:0] response;
-    actions = int'(window_words[0]);
-    if ($isunknown(window_words[0]) || actions < 1 || actions > 20) begin
-      fail("the case has no window writes");
-      return;
-    end
     start_case(32'h0);
     fork
-      for (int k = 0; k < actions; k++) begin
-        int last;
-        last = int'(window_words[1 + 3 * k]);
-        dec_hold_at = last + 1;
-        wait (in_count == last + 1);
-        repeat (SETTLE_CYCLES) @(posedge clk);
-        axi_write(window_words[2 + 3 * k][15:0], window_words[3 + 3 * k], response);
-        if (response !== OKAY)
-          fail($sformatf("window write to %h answered %b", window_words[2 + 3 * k][15:0], response));
-        $display("pause after pass %0d tone %0d: window write %h to %h answered at cycle %0d", last / TONES + 1,
-                 last % TONES, window_words[3 + 3 * k], window_words[2 + 3 * k][15:0], cycle);
-        repeat (8) @(posedge clk);
-        dec_hold_at = -1;
-      end
+      run_actions();
+    join_none
+    end_checks();
+  endtask
+
+  // M-8 AND M-9
+  // Window accesses to an even tone's half while its data waits for the odd
+  // tone: a sample in the cycle after its transfer, and a residual and a
+  // write-back while the decoder pauses between the two tones.
+  task automatic run_m8();
+    residual_before_reset();
+    start_case(32'h0);
+    fork
+      run_actions();
     join_none
     end_checks();
   endtask
@@ -599,6 +819,8 @@ module tb_sram64_cases;
     case (test_name)
       "m1": run_m1();
       "m3": run_m3();
+      "m8": run_m8();
+      "m11": run_m11();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_bench();

@@ -125,7 +125,13 @@ module tb_sram64_shadow #(
   input logic [9:0]   mem_resid_tone,
   input logic [1:0]   mem_sample_read,
   input logic [1:0]   mem_sample_write,
-  input logic         mem_param_buffer_full
+  input logic         mem_param_buffer_full,
+  input logic         mem_resid_write_merge,
+  input logic         mem_param_write_merge,
+  input logic         mem_sample_write_merge,
+  input logic         mem_resid_read_bypass,
+  input logic         mem_param_read_bypass,
+  input logic         mem_sample_read_bypass
 );
 
   localparam int TONES = 896;
@@ -391,6 +397,25 @@ module tb_sram64_shadow #(
         param_buffer_uses++;
     end
 
+  // Window accesses that met an even tone's waiting half, so that a bench
+  // run can show that the cases it aimed at happened.
+  int resid_merges = 0;
+  int param_merges = 0;
+  int sample_merges = 0;
+  int resid_bypasses = 0;
+  int param_bypasses = 0;
+  int sample_bypasses = 0;
+
+  always @(posedge clk)
+    if (core_reset_n === 1'b1) begin
+      resid_merges += int'(mem_resid_write_merge === 1'b1);
+      param_merges += int'(mem_param_write_merge === 1'b1);
+      sample_merges += int'(mem_sample_write_merge === 1'b1);
+      resid_bypasses += int'(mem_resid_read_bypass === 1'b1);
+      param_bypasses += int'(mem_param_read_bypass === 1'b1);
+      sample_bypasses += int'(mem_sample_read_bypass === 1'b1);
+    end
+
   // PORTS ON EVERY CLK EDGE
   // Both designs update their outputs in the region after this one, so
   // each edge compares the values held over the cycle that it ends.
@@ -570,6 +595,8 @@ module tb_sram64_shadow #(
              sample_meetings, param_buffer_uses);
     $display("sram64-compare: %0d M-3 meetings, %0d outputs allowed to differ, %0d output transfers and %0d replies differed within the allowance",
              meetings, allowed_outputs, allowed_differing, allowed_responses);
+    $display("sram64-compare: waiting even halves: write merges residual %0d parameter %0d sample %0d, read bypasses residual %0d parameter %0d sample %0d",
+             resid_merges, param_merges, sample_merges, resid_bypasses, param_bypasses, sample_bypasses);
     if (edges_differing != 0 || responses_differing != 0) begin
       $display("sram64-compare: %0d differences on %0d clk edges and %0d in the responses", edges_differing,
                clk_compared, responses_differing);
@@ -602,5 +629,11 @@ bind coconut_ine tb_sram64_shadow #(.NUM_GROUPS(NUM_GROUPS)) u_sram64_shadow (
   .mem_resid_tone    (u_mem.resid_tone),
   .mem_sample_read   (u_mem.pf_sample_hit),
   .mem_sample_write  (u_mem.sample_hit),
-  .mem_param_buffer_full (u_mem.param_buffer_full)
+  .mem_param_buffer_full (u_mem.param_buffer_full),
+  .mem_resid_write_merge (u_mem.resid_write_merge),
+  .mem_param_write_merge (u_mem.param_write_merge),
+  .mem_sample_write_merge (u_mem.sample_write_merge),
+  .mem_resid_read_bypass (u_mem.resid_read_bypass),
+  .mem_param_read_bypass (u_mem.param_read_bypass),
+  .mem_sample_read_bypass (u_mem.sample_read_bypass)
 );

@@ -9,13 +9,36 @@ PASSES = 4
 TRANSFERS = TONES * PASSES
 WINDOW = 0x8000
 SAMPLE_A0 = 0
+RESID0 = 4
 PARAM0 = 6
+
+# Triggers of the bench's window actions
+PAUSE = 1
+SAMPLE = 2
+PREFETCH = 3
+STOP = 4
+AFTER = 5
 
 # Decoder pauses of the m3 case: (pass, last tone taken before the pause, kind).
 # The prefetch then stops 16 tones ahead, after the even tone n + 16 has read
 # its pair's word, and the odd tone n + 17 waits for its held half.
 M3_PAUSES = [(2, 100, "param"), (3, 400, "sample"), (4, 700, "param")]
 PREFETCH_AHEAD = 16
+
+# The full-rate case of m3: a write to tone 301's parameter word aimed at the
+# prefetch read of tone 300 in pass 1.
+M3_FULL_RATE_TONE = 300
+
+# The m8 case, in symbol 0: a read and a write of even samples in the cycle
+# after their transfer, a residual in a dec_out_ready stop in pass 2, and a
+# residual and a write-back in a decoder pause in pass 4. When dec_out_ready
+# falls after an output, the write-back stops nine tones further on, which
+# the shadow's counts confirm.
+M8_SAMPLE_READ = 200
+M8_SAMPLE_WRITE = 400
+M8_STOP_OUTPUT = 301
+M8_STOP_TONE = 310
+M8_PAUSE_TONE = 600
 
 
 def read_hex(path):
@@ -28,6 +51,15 @@ def hex_lines(words, digits):
 
 def window_offset(macro, word):
     return WINDOW | (macro << 11) | (word << 2)
+
+
+def action(trigger, index, offset, data=0, expected=0, strobe=0xF, read=False):
+    return [(trigger << 28) | index, offset | (strobe << 16) | (int(read) << 20), data, expected]
+
+
+def merge(old, data, strobe):
+    mask = sum(0xFF << (8 * k) for k in range(4) if strobe >> k & 1)
+    return (old & ~mask & 0xFFFFFFFF) | (data & mask)
 
 
 class Replay:
@@ -49,6 +81,7 @@ class Replay:
         samples = list(samples)
         terms = model.prefetch_terms()
         outputs = []
+        self.pass_resid = []
         for pass_index, tones in enumerate(passes):
             for kind, tone, word in changes.get(pass_index, []):
                 if kind == "sample":
@@ -77,13 +110,16 @@ class Replay:
                     acc[2] += term.q
                     acc[3] += (term.q * p) >> 8
                     acc[4] += ((256 - term.q) * p) >> 8
+            self.pass_resid.append(list(model.resid))
         model.params = new_params
         model.update_groups(sums)
         model.symbols += 1
         return outputs
 
 
-def build_case(model_module, source, symbols, changes_of_symbol):
+def build_case(model_module, source, symbols, changes_of_symbol, after_symbol=None):
+    """changes_of_symbol(symbol, model) gives run_symbol's changes, and
+    after_symbol(symbol, replay) sees the model after each symbol."""
     config = read_hex(source / "config.hex")
     eq_words = read_hex(source / "eq.hex")
     in_words = read_hex(source / "dec_in.hex")
@@ -96,6 +132,8 @@ def build_case(model_module, source, symbols, changes_of_symbol):
         passes = [[model_module.unpack_dec_in(w) for w in in_words[base + k * TONES:base + (k + 1) * TONES]]
                   for k in range(PASSES)]
         out_words += replay.run_symbol(samples, passes, changes_of_symbol(symbol, replay.model))
+        if after_symbol:
+            after_symbol(symbol, replay)
     files = {
         "config.hex": hex_lines([config[0], config[1], symbols] + config[3:4 + 2 * config[3]], 8),
         "eq.hex": hex_lines(eq_words[:symbols * TONES], 8),
@@ -124,11 +162,15 @@ def main():
     sys.path.insert(0, str(args.model.resolve()))
     import ine_model
 
-    # M-1: three symbols of the workload stream
-    files, out_words = build_case(ine_model, args.cases / "workload", 3, lambda symbol, model: {})
-    if out_words != read_hex(args.cases / "workload" / "dec_out.hex")[:len(out_words)]:
+    # M-1: three symbols of the workload stream, M-11: four
+    workload = args.cases / "workload"
+    files, out_words = build_case(ine_model, workload, 4, lambda symbol, model: {})
+    if out_words != read_hex(workload / "dec_out.hex")[:len(out_words)]:
         print("the replay of the workload stream differs from its case")
         return 1
+    write_case(args.out / "m11", files)
+    print(f"wrote {args.out / 'm11'}: 4 symbols of the workload case")
+    files, out_words = build_case(ine_model, workload, 3, lambda symbol, model: {})
     write_case(args.out / "m1", files)
     print(f"wrote {args.out / 'm1'}: 3 symbols of the workload case")
 
@@ -152,19 +194,93 @@ def main():
             i_sample, q_sample, gain = ine_model.unpack_eq(eq_words[tone])
             word = ine_model.pack_eq(-q_sample, i_sample, min(255, gain + 40))
             offset = window_offset(SAMPLE_A0 + 1, tone // 2)
-        actions += [(pass_number - 1) * TONES + tone_before, offset, word]
+        actions.append(action(PAUSE, (pass_number - 1) * TONES + tone_before, offset, word))
         if pass_number < PASSES:
             changes.setdefault(pass_number, []).append((kind, tone, word))
         print(f"m3: pause after pass {pass_number} tone {tone_before}, {kind} word of tone {tone} "
               f"(offset {offset:04x}) written as {word:08x}")
 
+    # M-10: at full rate in pass 1 the write lands after the pair's read, so
+    # the odd tone takes it from pass 2 on.
+    tone = M3_FULL_RATE_TONE + 1
+    q, vb = params[tone]
+    word = (q << 24) | (3 * vb)
+    offset = window_offset(PARAM0 + 1, tone // 2)
+    actions.insert(0, action(PREFETCH, M3_FULL_RATE_TONE, offset, word))
+    changes.setdefault(1, []).append(("param", tone, word))
+    print(f"m3: at full rate in pass 1, parameter word of tone {tone} (offset {offset:04x}) written as {word:08x} "
+          f"at the prefetch read of tone {M3_FULL_RATE_TONE}")
+
     files, out_words = build_case(ine_model, short, 1, lambda symbol, model: changes)
-    files["window.hex"] = hex_lines([len(M3_PAUSES)] + actions, 8)
+    files["window.hex"] = hex_lines([len(actions)] + sum(actions, []), 8)
     write_case(args.out / "m3", files)
     plain = read_hex(short / "dec_out.hex")
     moved = [index for index, (a, b) in enumerate(zip(out_words, plain)) if a != b]
     where = ", ".join(f"pass {index // TONES + 1} tone {index % TONES}" for index in moved)
     print(f"wrote {args.out / 'm3'}: {len(moved)} outputs differ from the short case ({where or 'none'})")
+
+    # M-8 and M-9: window accesses to even halves that wait for their odd
+    # partner, in two symbols of the workload stream. Each merge or read
+    # gives the low-power revision's outcome, in which the even tone was
+    # written first and the window access came after it.
+    workload_eq = read_hex(workload / "eq.hex")
+    sample_data = 0x5AC3_3CA5
+    sample_word = merge(workload_eq[M8_SAMPLE_WRITE], sample_data, 0b0110)
+    stop_tone = M8_STOP_TONE
+    stop_data = 0xA5A5_1357
+    pause_param_data = 0xC3C3_2345
+    pause_resid_data = 0x7600_BEEF
+    recorded = {}
+
+    def m8_changes(symbol, model):
+        if symbol == 0:
+            return {0: [("sample", M8_SAMPLE_WRITE, sample_word)]}
+        return {}
+
+    def m8_after(symbol, replay):
+        if symbol != 0:
+            return
+        model = replay.model
+        recorded["stop_resid"] = ine_model.pack_memory(*replay.pass_resid[1][stop_tone])
+        recorded["pause_resid"] = ine_model.pack_memory(*replay.pass_resid[3][M8_PAUSE_TONE])
+        recorded["pause_param"] = ine_model.pack_memory(*model.params[M8_PAUSE_TONE])
+        merged = merge(recorded["pause_param"], pause_param_data, 0b0011)
+        model.params[M8_PAUSE_TONE] = (merged >> 24, merged & ine_model.VAR_MAX)
+
+    files, out_words = build_case(ine_model, workload, 2, m8_changes, m8_after)
+    sample_offset = window_offset(SAMPLE_A0, M8_SAMPLE_WRITE // 2)
+    stop_offset = window_offset(RESID0, stop_tone // 2)
+    param_offset = window_offset(PARAM0, M8_PAUSE_TONE // 2)
+    resid_offset = window_offset(RESID0, M8_PAUSE_TONE // 2)
+    stop_merged = merge(recorded["stop_resid"], stop_data, 0b0011)
+    param_merged = merge(recorded["pause_param"], pause_param_data, 0b0011)
+    resid_merged = merge(recorded["pause_resid"], pause_resid_data, 0b1100)
+    stop_index = TONES + M8_STOP_OUTPUT
+    pause_index = 3 * TONES + M8_PAUSE_TONE
+    actions = [
+        action(SAMPLE, M8_SAMPLE_READ, window_offset(SAMPLE_A0, M8_SAMPLE_READ // 2),
+               expected=workload_eq[M8_SAMPLE_READ], read=True),
+        action(SAMPLE, M8_SAMPLE_WRITE, sample_offset, sample_data, strobe=0b0110),
+        action(STOP, stop_index, stop_offset, expected=recorded["stop_resid"], read=True),
+        action(STOP, stop_index, stop_offset, stop_data, strobe=0b0011),
+        action(STOP, stop_index, stop_offset, expected=stop_merged, read=True),
+        action(AFTER, stop_index + 60, stop_offset, expected=stop_merged, read=True),
+        action(PAUSE, pause_index, param_offset, expected=recorded["pause_param"], read=True),
+        action(PAUSE, pause_index, param_offset, pause_param_data, strobe=0b0011),
+        action(PAUSE, pause_index, param_offset, expected=param_merged, read=True),
+        action(PAUSE, pause_index, resid_offset, expected=recorded["pause_resid"], read=True),
+        action(PAUSE, pause_index, resid_offset, pause_resid_data, strobe=0b1100),
+        action(PAUSE, pause_index, resid_offset, expected=resid_merged, read=True),
+        action(AFTER, pause_index + 60, param_offset, expected=param_merged, read=True),
+        action(AFTER, pause_index + 60, resid_offset, expected=resid_merged, read=True),
+    ]
+    files["window.hex"] = hex_lines([len(actions)] + sum(actions, []), 8)
+    write_case(args.out / "m8", files)
+    plain = read_hex(workload / "dec_out.hex")
+    moved = [index for index, (a, b) in enumerate(zip(out_words, plain)) if a != b]
+    print(f"wrote {args.out / 'm8'}: {len(actions)} window accesses, {len(moved)} outputs differ from the workload case "
+          f"(sample {M8_SAMPLE_WRITE} merged as {sample_word:08x}, parameter of tone {M8_PAUSE_TONE} as "
+          f"{param_merged:08x})")
     return 0
 
 
