@@ -336,22 +336,22 @@ The plan was reviewed by readers who had no part in writing it and were given on
      - Tone 2w is taken at edge E and waits for its odd partner, so the fill bank's macro is free in cycle E. A window write to tone 2w's half lands in E and is performed at E + 2, and the pair at E + 3 overwrites it. In the low-power revision the window lands one cycle later and its value stays, so all four passes and later window reads differ.
      - minor
      - A window access to an even tone's half while its data waits (sample, residual or write-back) merges its bytes into the waiting data, or reads it, so the low-power revision's order holds.
-     - port comparison with the low-power revision on every bench run
+     - port comparison with the low-power revision on every bench run; case m8 of ``make sram64-bench`` (two residual, one parameter and one sample write merged, seven reads of waiting data, each counted)
    * - M-9
      - A window read of an even tone's residual offered in the cycle of that tone's result is served in that cycle and returns the previous pass's value, where the low-power revision serves it a cycle later with the new value. The comparison of AXI responses would fail, as for M-8 and the even write-back half.
      - minor
      - As M-8. Only M-3 remains as an allowed difference.
-     - port comparison with the low-power revision on every bench run
+     - port comparison with the low-power revision on every bench run; case m8 of ``make sram64-bench``
    * - M-10
      - M-3 also happens at full rate. A window write to an odd parameter half offered in the cycle of the even tone's read lands in the low-power revision at once, before its odd read, but in the derivative one cycle later, after the word's read, so the held half is old.
      - minor
      - The plan and the interface specification state it, and the comparison recognizes M-3 by the derivative's landing cycle, not by a stall.
-     - port comparison; bench run for M-3 with a full-rate case
+     - port comparison; case m3 of ``make sram64-bench`` (four meetings, one at full rate in the cycle of the even read)
    * - M-11
      - The M-1 run fills at full rate only. A fill with a gap before tone 895 writes that sample alone, and its single-half write meets the swap's read; a buffer that lost its mask would write stale data over tone 894.
      - minor
      - The M-1 run adds fills with a gap between tones 894 and 895 and just before 894.
-     - bench run for M-1
+     - case m11 of ``make sram64-bench`` (gaps between 894 and 895, before 894, before 895, and 895 alone, each fill ending into a swap)
    * - M-12
      - The read budget took 0.15 ns of setup, where the scan flop at the macro pins needs 0.335 ns at the slow corner. The margin is 1.19 ns before skew and OCV, not 1.37 ns.
      - note
