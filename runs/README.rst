@@ -292,3 +292,14 @@ One row for each run of the flow that decided something, newest last. Slack is a
      - 0
      - 956,332
      - r25_sram64_layout3.rst
+   * - r26
+     - 77132a3 (seven levels), cb2161f (memory derivative)
+     - release 1.5
+     - make signoff from clean checkouts, the last three levels side by side; release run of the memory derivative; CI trial 46 of 46 in 1,038 s
+     - +0.556 (memory derivative, sign-off)
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 956,332
+     - r26_release_1_5.rst
