@@ -4,10 +4,11 @@
 # 600,410 um2 of macros, so 2,780,408 um2 of core) at 1.6:1 on the base's
 # margins and row grid. That is 1,318.2 um or 348.7 rows, rounded to 349
 # rows of 3.78 um, and 1.6 times the height is 4,397 sites of 0.48 um. The
-# die is 2,171.04 x 1,357.02 um (2,946,140 um2), the specification's ceiling
+# die is 2,171.04 x 1,357.02 um (2,946,145 um2), the specification's ceiling
 # of 349 rows. The window merge of the memory control then added 15,436 um2,
-# which the same rule would give 351 rows. The outline stays at the ceiling,
-# at 52.48% starting utilization.
+# which the same rule would give 351 rows. The outline stays at the ceiling.
+# The released layout (the third, without the sample write buffer) starts at
+# 52.16% utilization: 851,788 um2 of cells with scan flops.
 set utilization 0.52
 set frozen_core_width 2110.56
 set frozen_core_height 1319.22
@@ -22,9 +23,12 @@ set south_channel $north_channel
 set macro_rows_flush 1
 
 # SCAN
-# The memory control's pairs add 243 flops on balance to the clk domain, whose
-# 7,320 flops make seven chains of 1,045 and 1,046.
-set scan_chain_limit 1046
+# The released layout has 7,243 clk flops, which the seven clk chains share
+# as 1,034 or 1,035. The bound is the longest chain of an even split of that
+# count, so a restitch that unbalances the chains or a netlist that gains
+# flops fails the floorplan check.
+set scan_clk_flops 7243
+set scan_chain_limit [expr {($scan_clk_flops + [llength $scan_chains(clk)] - 1) / [llength $scan_chains(clk)]}]
 
 # CLOCK TREE
 # Leaves take the eight sinks that the fanout limit allows, as in the
