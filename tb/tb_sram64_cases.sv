@@ -454,6 +454,95 @@ module tb_sram64_cases;
     axi_busy = 1'b0;
   endtask
 
+  // OVERLAPPING REQUESTS
+  // The second request of a pair is offered in the cycle after the first is
+  // taken, with the response ready held high, so that it waits on the
+  // device's ready, which returns only after the first response.
+  task automatic axi_read_pair(input logic [15:0] first, input logic [15:0] second, output logic [31:0] data [2],
+                               output logic [1:0] response [2]);
+    int waited;
+    int taken;
+    int answered;
+    while (axi_busy)
+      @(posedge axi_clk);
+    axi_busy = 1'b1;
+    waited = 0;
+    taken = 0;
+    answered = 0;
+    data = '{default: 'x};
+    response = '{default: 2'bxx};
+    @(negedge clk);
+    arvalid = 1'b1;
+    araddr = first;
+    rready = 1'b1;
+    while (answered < 2 && waited < AXI_LIMIT) begin
+      @(posedge axi_clk);
+      waited++;
+      if (arvalid && arready === 1'b1)
+        taken++;
+      if (rvalid === 1'b1) begin
+        data[answered] = rdata;
+        response[answered] = rresp;
+        answered++;
+      end
+      @(negedge clk);
+      arvalid = taken < 2;
+      araddr = taken == 0 ? first : second;
+    end
+    arvalid = 1'b0;
+    rready = 1'b0;
+    if (answered < 2)
+      fail($sformatf("AXI reads %h and %h: %0d of 2 responses", first, second, answered));
+    axi_busy = 1'b0;
+  endtask
+
+  task automatic axi_write_pair(input logic [15:0] address [2], input logic [31:0] data [2],
+                                input logic [3:0] strobe [2], output logic [1:0] response [2]);
+    int waited;
+    int address_taken;
+    int data_taken;
+    int answered;
+    while (axi_busy)
+      @(posedge axi_clk);
+    axi_busy = 1'b1;
+    waited = 0;
+    address_taken = 0;
+    data_taken = 0;
+    answered = 0;
+    response = '{default: 2'bxx};
+    @(negedge clk);
+    awvalid = 1'b1;
+    awaddr = address[0];
+    wvalid = 1'b1;
+    wdata = data[0];
+    wstrb = strobe[0];
+    bready = 1'b1;
+    while (answered < 2 && waited < AXI_LIMIT) begin
+      @(posedge axi_clk);
+      waited++;
+      if (awvalid && awready === 1'b1)
+        address_taken++;
+      if (wvalid && wready === 1'b1)
+        data_taken++;
+      if (bvalid === 1'b1) begin
+        response[answered] = bresp;
+        answered++;
+      end
+      @(negedge clk);
+      awvalid = address_taken < 2;
+      awaddr = address[address_taken > 0];
+      wvalid = data_taken < 2;
+      wdata = data[data_taken > 0];
+      wstrb = strobe[data_taken > 0];
+    end
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    bready = 1'b0;
+    if (answered < 2)
+      fail($sformatf("AXI writes to %h and %h: %0d of 2 responses", address[0], address[1], answered));
+    axi_busy = 1'b0;
+  endtask
+
   task automatic write_register(input logic [15:0] address, input logic [31:0] data);
     logic [1:0] response;
     axi_write(address, data, response);
@@ -605,12 +694,14 @@ module tb_sram64_cases;
   // when, access, write data and the expected read data. when[31:28] is the
   // trigger and when[27:0] a stream index n. Actions in a row with the same
   // pause share it. access[15:0] is the offset, [19:16] the strobe, [20] set
-  // for a read.
+  // for a read, and [21] set where the action is offered while the one
+  // before it waits for its response.
   localparam int PAUSE = 1;                            // dec_in_valid low after decoder transfer n
   localparam int SAMPLE = 2;                           // aimed at the sample writer's cycle of sample n
   localparam int PREFETCH = 3;                         // aimed at the prefetch read of transfer n
   localparam int STOP = 4;                             // dec_out_ready low after output n
   localparam int AFTER = 5;                            // once decoder transfer n is taken
+  localparam int OVERLAP = 21;
 
   function automatic string stream_place(int kind, int index);
     if (kind == SAMPLE)
@@ -636,6 +727,50 @@ module tb_sram64_cases;
         fail($sformatf("window write to %h %s answered %b", access[15:0], place, response));
       $display("window write %h to %h, strobe %b, %s answered at cycle %0d", window_words[3 + 4 * k], access[15:0],
                access[19:16], place, cycle);
+    end
+  endtask
+
+  // Actions k and k + 1, with the second offered while the first waits for
+  // its response. Both are reads or both writes.
+  task automatic window_pair(int k, string place);
+    logic [15:0] address [2];
+    logic [31:0] data [2];
+    logic [3:0] strobe [2];
+    logic [31:0] value [2];
+    logic [1:0] response [2];
+    bit read;
+    read = window_words[2 + 4 * k][20];
+    if (window_words[6 + 4 * k][20] != read)
+      fail($sformatf("window actions %0d and %0d %s: a read paired with a write", k, k + 1, place));
+    for (int j = 0; j < 2; j++) begin
+      address[j] = window_words[2 + 4 * (k + j)][15:0];
+      data[j] = window_words[3 + 4 * (k + j)];
+      strobe[j] = window_words[2 + 4 * (k + j)][19:16];
+    end
+    if (read)
+      axi_read_pair(address[0], address[1], value, response);
+    else
+      axi_write_pair(address, data, strobe, response);
+    for (int j = 0; j < 2; j++) begin
+      if (response[j] !== OKAY)
+        fail($sformatf("overlapping %s of %h %s answered %b", read ? "read" : "write", address[j], place,
+                       response[j]));
+      else if (read && value[j] !== window_words[4 + 4 * (k + j)])
+        fail($sformatf("overlapping read of %h %s returned %h, expected %h", address[j], place, value[j],
+                       window_words[4 + 4 * (k + j)]));
+    end
+    $display("overlapping %s of %h and %h %s answered at cycle %0d", read ? "reads" : "writes", address[0],
+             address[1], place, cycle);
+  endtask
+
+  // Action k alone, or with the next one where that overlaps it.
+  task automatic window_step(inout int k, input int count, input string place);
+    if (k + 1 < count && window_words[6 + 4 * k][OVERLAP]) begin
+      window_pair(k, place);
+      k += 2;
+    end else begin
+      window_action(k, place);
+      k++;
     end
   endtask
 
@@ -706,14 +841,12 @@ module tb_sram64_cases;
           place = {"at the prefetch read of ", stream_place(kind, index)};
           target = in_edge[index - 16] + PREFETCH_LEAD;
           aim_at(target, place);
-          window_action(k, place);
-          k++;
+          window_step(k, count, place);
         end
         AFTER: begin
           wait (in_count >= index + 1);
           place = {"after ", stream_place(kind, index)};
-          window_action(k, place);
-          k++;
+          window_step(k, count, place);
         end
         default: begin
           fail($sformatf("window action %0d has no trigger %0d", k, kind));
@@ -811,6 +944,20 @@ module tb_sram64_cases;
     end_checks();
   endtask
 
+  // OVERLAPPING WINDOW REQUESTS
+  // Pairs of window accesses at full rate, the second offered while the first
+  // waits for its reply. The first goes to a half whose macro the derivative
+  // and the revision keep busy on different cycles, so its reply comes on
+  // another axi_clk edge than the revision's, and so does the second's
+  // handshake.
+  task automatic run_overlap();
+    start_case(32'h0);
+    fork
+      run_actions();
+    join_none
+    end_checks();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -821,6 +968,7 @@ module tb_sram64_cases;
       "m3": run_m3();
       "m8": run_m8();
       "m11": run_m11();
+      "overlap": run_overlap();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_bench();

@@ -5,7 +5,8 @@
 // the derivative took first is held for the revision until it takes it, and
 // one that the revision took first is hidden until the derivative takes it.
 module tb_sram64_request #(
-  parameter int WIDTH = 16
+  parameter int    WIDTH = 16,
+  parameter string NAME = "AR"
 ) (
   input  logic             axi_clk,
   input  logic             reset_n,
@@ -57,9 +58,15 @@ module tb_sram64_request #(
       end else if (derivative_take && !revision_take) begin
         queue.push_back(bench_payload);
         held++;
+        if (held + hidden <= 10)
+          $display("sram64-compare: %s request %h taken by the derivative at %0.3f ns, held for the revision", NAME,
+                   bench_payload, $realtime);
       end else if (revision_take && !derivative_take) begin
         lead++;
         hidden++;
+        if (held + hidden <= 10)
+          $display("sram64-compare: %s request %h taken by the revision at %0.3f ns, hidden until the derivative takes it",
+                   NAME, bench_payload, $realtime);
       end
     end
     from_queue <= queue.size() > 0;
@@ -212,21 +219,21 @@ module tb_sram64_shadow #(
   int ar_held;
   int ar_hidden;
 
-  tb_sram64_request #(.WIDTH(16)) u_aw (
+  tb_sram64_request #(.WIDTH(16), .NAME("AW")) u_aw (
     .axi_clk (axi_clk), .reset_n (bus_reset_n),
     .bench_valid (s_axi_awvalid), .bench_payload (s_axi_awaddr),
     .derivative_ready (s_axi_awready), .revision_ready (rev_awready),
     .revision_valid (rev_awvalid), .revision_payload (rev_awaddr),
     .held (aw_held), .hidden (aw_hidden));
 
-  tb_sram64_request #(.WIDTH(36)) u_w (
+  tb_sram64_request #(.WIDTH(36), .NAME("W")) u_w (
     .axi_clk (axi_clk), .reset_n (bus_reset_n),
     .bench_valid (s_axi_wvalid), .bench_payload ({s_axi_wstrb, s_axi_wdata}),
     .derivative_ready (s_axi_wready), .revision_ready (rev_wready),
     .revision_valid (rev_wvalid), .revision_payload ({rev_wstrb, rev_wdata}),
     .held (w_held), .hidden (w_hidden));
 
-  tb_sram64_request #(.WIDTH(16)) u_ar (
+  tb_sram64_request #(.WIDTH(16), .NAME("AR")) u_ar (
     .axi_clk (axi_clk), .reset_n (bus_reset_n),
     .bench_valid (s_axi_arvalid), .bench_payload (s_axi_araddr),
     .derivative_ready (s_axi_arready), .revision_ready (rev_arready),

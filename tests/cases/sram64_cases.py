@@ -40,6 +40,32 @@ M8_STOP_OUTPUT = 301
 M8_STOP_TONE = 310
 M8_PAUSE_TONE = 600
 
+# The overlap case: pairs of window requests in two symbols of the workload
+# stream, the second request of each offered while the first waits for its
+# reply: (symbol, pass, trigger, stream tone, kind, read or write). Each first
+# request goes to a half whose macro the derivative and the low-power
+# revision keep busy on different cycles. In passes 2 and 3 a write goes to
+# the odd half of a parameter word, rewriting its own value, or to the even
+# half of a residual word, which the stream rewrites later in the pass, of a
+# tone far ahead of the stream. A write lands one cycle apart, so its reply
+# comes one axi_clk cycle apart. In the final passes a read goes to tone
+# 895's parameter word, whose write-back comes after the prefetch ends.
+# Offered well into the pass, it waits in both designs, and the derivative's
+# macro is free two cycles earlier. Offered in the cycle in which the
+# write-back of tone 0 arrives, it finds the revision's odd macro free and the
+# derivative's macro busy to the end of the prefetch.
+OVERLAP = 1 << 21
+CONFIG = 0x0014
+IRQ_STATUS = 0x0008
+WRITE_BACK_LAG = 24
+OVERLAP_PAIRS = [
+    (0, 2, AFTER, 280, "param", "write"), (0, 2, AFTER, 340, "resid", "write"),
+    (0, 3, AFTER, 281, "param", "write"), (0, 3, AFTER, 341, "resid", "write"),
+    (0, 4, AFTER, 100, "last param", "read"),
+    (1, 4, PREFETCH, WRITE_BACK_LAG, "last param", "read"),
+]
+OVERLAP_AHEAD = 500
+
 
 def read_hex(path):
     return [int(word, 16) for word in path.read_text().split()]
@@ -281,6 +307,45 @@ def main():
     print(f"wrote {args.out / 'm8'}: {len(actions)} window accesses, {len(moved)} outputs differ from the workload case "
           f"(sample {M8_SAMPLE_WRITE} merged as {sample_word:08x}, parameter of tone {M8_PAUSE_TONE} as "
           f"{param_merged:08x})")
+
+    # Overlapping window requests, which change no outcome of the stream.
+    params_before = []
+
+    def overlap_changes(symbol, model):
+        params_before.append(model.param_words())
+        return {}
+
+    files, out_words = build_case(ine_model, workload, 2, overlap_changes)
+    if out_words != read_hex(workload / "dec_out.hex")[:len(out_words)]:
+        print("the replay of the workload stream differs from its case")
+        return 1
+    config_value = (((TONES + NUM_GROUPS - 1) // NUM_GROUPS) << 8) | NUM_GROUPS
+    resid_data = 0x3C3C_A5A5
+    actions = []
+    for symbol, pass_number, trigger, tone_before, kind, direction in OVERLAP_PAIRS:
+        index = symbol * TRANSFERS + (pass_number - 1) * TONES + tone_before
+        if kind == "last param":
+            tone = TONES - 1
+            offset = window_offset(PARAM0 + 1, tone // 2)
+        elif kind == "param":
+            tone = (tone_before + OVERLAP_AHEAD) | 1
+            offset = window_offset(PARAM0 + 1, tone // 2)
+        else:
+            tone = (tone_before + OVERLAP_AHEAD) & ~1
+            offset = window_offset(RESID0, tone // 2)
+        if direction == "read":
+            actions.append(action(trigger, index, offset, expected=params_before[symbol][tone], read=True))
+            actions.append(action(trigger, index, CONFIG | OVERLAP, expected=config_value, read=True))
+        else:
+            written = params_before[symbol][tone] if kind == "param" else resid_data
+            actions.append(action(trigger, index, offset, written))
+            actions.append(action(trigger, index, IRQ_STATUS | OVERLAP, 0))
+        where = "at the prefetch read of" if trigger == PREFETCH else "after"
+        print(f"overlap: symbol {symbol} pass {pass_number} {where} tone {tone_before}, {direction} of the {kind} word "
+              f"of tone {tone} (offset {offset:04x}) overlapped by a register {direction}")
+    files["window.hex"] = hex_lines([len(actions)] + sum(actions, []), 8)
+    write_case(args.out / "overlap", files)
+    print(f"wrote {args.out / 'overlap'}: {len(actions) // 2} pairs of overlapping window requests")
     return 0
 
 
