@@ -265,20 +265,23 @@ sram64-compare-bad: sram64-sources lp-sources
 	done; [ $$failed -eq 0 ]
 
 # NEW BENCH RUNS OF THE MEMORY DERIVATIVE
-# tb/tb_sram64_cases.sv runs four cases that tests/cases/sram64_cases.py
+# tb/tb_sram64_cases.sv runs five cases that tests/cases/sram64_cases.py
 # derives from the model's cases, with the revision bound beside the device:
 # m1 and m11, fills that end into a swap, m3, window writes that meet a held
-# half, and m8, window accesses to even halves that wait for their odd
-# partner. m3 must report each of its window writes as such a meeting, and
-# m8 must hit every merge and read of a waiting half that it aims at. The
-# other runs must have neither.
+# half, m8, window accesses to even halves that wait for their odd partner,
+# and overlap, window requests offered while the previous reply is waiting.
+# m3 must report each of its window writes as such a meeting, and m8 must
+# hit every merge and read of a waiting half that it aims at. The other runs
+# must have neither. overlap must have each of its planned requests held for
+# the revision or hidden from it.
 SRAM64_BENCH_DIR = $(CHECKS_DIR)/sram64_bench
 SRAM64_BENCH_FILES = tb/tb_stream_checker.sv tb/tb_axi_checker.sv tb/tb_sram64_cases.sv
 SRAM64_BENCH_CASES = $(SRAM64_BENCH_DIR)/cases
-SRAM64_BENCH_TESTS = m1 m3 m8 m11
+SRAM64_BENCH_TESTS = m1 m3 m8 m11 overlap
 SRAM64_M3_MEETINGS = 4
 SRAM64_NO_WAITING = write merges residual 0 parameter 0 sample 0, read bypasses residual 0 parameter 0 sample 0
 SRAM64_M8_WAITING = write merges residual 2 parameter 1 sample 1, read bypasses residual 4 parameter 2 sample 1
+SRAM64_OVERLAP_REQUESTS = AW 2 W 2 AR 1, taken by it first AW 2 W 2 AR 1
 
 sram64-bench-cases: sram64-sources
 	@mkdir -p $(SRAM64_BENCH_DIR)
@@ -291,7 +294,7 @@ sram64-bench: sram64-bench-cases lp-sources
 	  runs=$$((runs + 1)); log=$(SRAM64_BENCH_DIR)/$$test.log; status=0; \
 	  $(call sram64_run,$$log,$(SRAM64_BENCH_DIR)/revision,$(SRAM64_SOURCES),tb_sram64_cases,$(SRAM64_BENCH_FILES),+test=$$test +cases=$(SRAM64_BENCH_CASES)) \
 	    < /dev/null || status=$$?; \
-	  echo "$$test:"; grep -hE '^(ERROR|M-3|symbol [0-9]+|pause|window|residual word|[0-9]+ outputs exact|sram64-compare:)' $$log | head -n 40 | sed 's/^/  /'; \
+	  echo "$$test:"; grep -hE '^(ERROR|M-3|symbol [0-9]+|pause|window|overlapping|residual word|[0-9]+ outputs exact|sram64-compare:)' $$log | head -n 40 | sed 's/^/  /'; \
 	  meetings=$$(grep -c '^M-3 cycle' $$log); expected_meetings=0; waiting="$(SRAM64_NO_WAITING)"; \
 	  if [ $$test = m3 ]; then expected_meetings=$(SRAM64_M3_MEETINGS); fi; \
 	  if [ $$test = m8 ]; then waiting="$(SRAM64_M8_WAITING)"; fi; \
@@ -302,7 +305,10 @@ sram64-bench: sram64-bench-cases lp-sources
 	  elif [ $$meetings -ne $$expected_meetings ]; then \
 	    echo "  SRAM64-BENCH FAIL $$test found $$meetings meetings, expected $$expected_meetings"; failed=$$((failed + 1)); \
 	  elif ! grep -qxF "sram64-compare: waiting even halves: $$waiting" $$log; then \
-	    echo "  SRAM64-BENCH FAIL $$test: expected $$waiting"; failed=$$((failed + 1)); fi; \
+	    echo "  SRAM64-BENCH FAIL $$test: expected $$waiting"; failed=$$((failed + 1)); \
+	  elif [ $$test = overlap ] && ! grep -qxF "sram64-compare: requests held for the revision $(SRAM64_OVERLAP_REQUESTS)" $$log; then \
+	    echo "  SRAM64-BENCH FAIL overlap: expected requests held for the revision $(SRAM64_OVERLAP_REQUESTS)"; \
+	    failed=$$((failed + 1)); fi; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "SRAM64-BENCH PASS all $$runs runs ($(SRAM64_BENCH_TESTS))"; \
 	else echo "SRAM64-BENCH FAIL $$failed of $$runs runs"; exit 1; fi
@@ -321,3 +327,27 @@ sram64-bench-bad: sram64-bench-cases lp-sources
 	    && grep -q '^ERROR .*: $(SRAM64_BENCH_BAD_FULL_RATE): dec_out_data' $$log; then \
 	    echo "SRAM64-BENCH-BAD PASS the revision's outcome at $(SRAM64_BENCH_BAD_FULL_RATE) and $(SRAM64_BENCH_BAD_OUTPUT) was refused"; \
 	  else echo "SRAM64-BENCH-BAD FAIL m3 did not refuse the revision at $(SRAM64_BENCH_BAD_FULL_RATE) and $(SRAM64_BENCH_BAD_OUTPUT) (exit $$status)"; exit 1; fi
+
+# A copy of the derivative whose ARREADY rises with the read response runs
+# the overlap case. The read that it takes first, which the shadow holds for
+# the revision, is cleared by the same edge and gets no reply, so the
+# comparison must pair the revision's reply to that read with another.
+SRAM64_OVERLAP_BAD_DIR = $(SRAM64_BENCH_DIR)/overlap_bad
+SRAM64_OVERLAP_BAD_CASE = tests/cases/sram64_early_arready.patch
+SRAM64_OVERLAP_BAD_HELD = 0014
+
+.PHONY: sram64-overlap-bad
+sram64-overlap-bad: SIM_TIMEOUT = $(CHECK_TIMEOUT)
+sram64-overlap-bad: sram64-bench-cases lp-sources
+	$(call rename_level,$(SRAM64_OVERLAP_BAD_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	rm -rf $(SRAM64_OVERLAP_BAD_DIR)/rtl
+	cp -r $(SRAM64_SRC)/rtl $(SRAM64_OVERLAP_BAD_DIR)/
+	patch -s -p1 -d $(SRAM64_OVERLAP_BAD_DIR) < $(SRAM64_OVERLAP_BAD_CASE)
+	@log=$(SRAM64_OVERLAP_BAD_DIR)/overlap.log; status=0; \
+	  $(call sram64_run,$$log,$(SRAM64_OVERLAP_BAD_DIR)/revision,$(patsubst $(SRAM64_SRC)/%,$(SRAM64_OVERLAP_BAD_DIR)/%,$(SRAM64_SOURCES)),tb_sram64_cases,$(SRAM64_BENCH_FILES),+test=overlap +cases=$(SRAM64_BENCH_CASES)) \
+	    < /dev/null || status=$$?; \
+	  grep -hE '^(BENCH|SRAM64-COMPARE) |^sram64-compare: (AR request|requests held)' $$log | sed 's/^/  /'; \
+	  if [ $$status -ne 0 ] && grep -qE '^sram64-compare: AR request $(SRAM64_OVERLAP_BAD_HELD) taken by the derivative .*, held for the revision' $$log \
+	    && grep -qE '^SRAM64-COMPARE FAIL R response [0-9]+ to $(SRAM64_OVERLAP_BAD_HELD): ' $$log; then \
+	    echo "SRAM64-OVERLAP-BAD PASS the held read of $(SRAM64_OVERLAP_BAD_HELD) without its reply was refused"; \
+	  else echo "SRAM64-OVERLAP-BAD FAIL no refused reply to the held read of $(SRAM64_OVERLAP_BAD_HELD) (exit $$status)"; exit 1; fi
