@@ -130,6 +130,8 @@ module tb_sram64_shadow #(
   input logic [3:0]   mem_write_strobe,
   input logic         mem_resid_write,
   input logic [9:0]   mem_resid_tone,
+  input logic         mem_resid_even_full,
+  input logic [8:0]   mem_resid_even_address,
   input logic [1:0]   mem_sample_read,
   input logic [1:0]   mem_sample_write,
   input logic         mem_param_buffer_full,
@@ -423,6 +425,37 @@ module tb_sram64_shadow #(
       sample_bypasses += int'(mem_sample_read_bypass === 1'b1);
     end
 
+  // RST_N IN MID-PAIR
+  // A reset that finds an even tone's residual in resid_even drops it with
+  // the pair's write, so the word keeps its earlier value for both tones. The
+  // revision wrote that even tone a cycle earlier and lost only the odd one,
+  // so a window read of the even half may differ until the pair's next write.
+  bit          kept_words [int];                        // residual words, by word address
+  int          kept_count = 0;
+  int          kept_responses = 0;
+  logic        last_core_reset_n = 1'b0;
+  logic        last_resid_even_full = 1'b0;
+  logic [8:0]  last_resid_even_address = '0;
+
+  always @(posedge clk) begin
+    if (core_reset_n === 1'b1) begin
+      if (mem_resid_write === 1'b1 && mem_resid_tone[0] === 1'b1)
+        kept_words.delete(int'(mem_resid_tone[9:1]));
+      last_resid_even_full = mem_resid_even_full;
+      last_resid_even_address = mem_resid_even_address;
+    end else if (last_core_reset_n === 1'b1 && last_resid_even_full === 1'b1) begin
+      kept_words[int'(last_resid_even_address)] = 1'b1;
+      kept_count++;
+      $display("sram64-compare: rst_n at cycle %0d found tone %0d's residual waiting, word %0d keeps its earlier value",
+               cycle, 2 * int'(last_resid_even_address), last_resid_even_address);
+    end
+    last_core_reset_n = core_reset_n;
+  end
+
+  function automatic bit reply_kept_by_reset(logic [15:0] address);
+    return address[15:11] == 5'b10100 && kept_words.exists(int'(address[10:2]));
+  endfunction
+
   // PORTS ON EVERY CLK EDGE
   // Both designs update their outputs in the region after this one, so
   // each edge compares the values held over the cycle that it ends.
@@ -517,7 +550,11 @@ module tb_sram64_shadow #(
           most_late = shift;
       end
       if (first.data !== second.data || first.response !== second.response) begin
-        if (first.response === second.response && reply_may_differ(first.address)) begin
+        if (first.response === second.response && reply_kept_by_reset(first.address)) begin
+          kept_responses++;
+          $display("sram64-compare: %s response %0d to %h kept through rst_n: derivative %h, revision %h", channel,
+                   matched, first.address, first.data, second.data);
+        end else if (first.response === second.response && reply_may_differ(first.address)) begin
           allowed_responses++;
           if (allowed_responses <= 10)
             $display("sram64-compare: %s response %0d to %h within the allowance: derivative %h, revision %h", channel,
@@ -602,6 +639,8 @@ module tb_sram64_shadow #(
              sample_meetings, param_buffer_uses);
     $display("sram64-compare: %0d M-3 meetings, %0d outputs allowed to differ, %0d output transfers and %0d replies differed within the allowance",
              meetings, allowed_outputs, allowed_differing, allowed_responses);
+    $display("sram64-compare: rst_n in mid-pair: %0d residual words kept, %0d replies differed within the allowance",
+             kept_count, kept_responses);
     $display("sram64-compare: waiting even halves: write merges residual %0d parameter %0d sample %0d, read bypasses residual %0d parameter %0d sample %0d",
              resid_merges, param_merges, sample_merges, resid_bypasses, param_bypasses, sample_bypasses);
     if (edges_differing != 0 || responses_differing != 0) begin
@@ -634,6 +673,8 @@ bind coconut_ine tb_sram64_shadow #(.NUM_GROUPS(NUM_GROUPS)) u_sram64_shadow (
   .mem_write_strobe  (u_mem.win_write_strobe),
   .mem_resid_write   (u_mem.resid_write),
   .mem_resid_tone    (u_mem.resid_tone),
+  .mem_resid_even_full    (u_mem.resid_even_full),
+  .mem_resid_even_address (u_mem.resid_even_address),
   .mem_sample_read   (u_mem.pf_sample_hit),
   .mem_sample_write  (u_mem.sample_hit),
   .mem_param_buffer_full (u_mem.param_buffer_full),

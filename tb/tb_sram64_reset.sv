@@ -1,0 +1,873 @@
+`timescale 1ns/1ps
+
+module tb_sram64_reset;
+
+  // SIZES AND LIMITS
+  localparam int TONES = 896;
+  localparam int PASSES = 4;
+  localparam int TRANSFERS = TONES * PASSES;
+  localparam int SYMBOLS = 2;
+  localparam int LATENCY = 17;
+  localparam int PREFETCH_DEPTH = 16;
+  localparam int INIT_CYCLES = 448;
+  localparam int AXI_LIMIT = 3000;                     // axi_clk cycles a transfer may take
+  localparam int WATCHDOG = 60000;
+
+  // The specification's minimum length of rst_n. eq_ready is first seen
+  // high at the 451st clk edge after the edge at which the domain leaves
+  // reset (448 cycles of initialisation and the handshake).
+  localparam int RESET_CYCLES = 8;
+  localparam int READY_EDGE = INIT_CYCLES + 3;
+
+  // Symbol 1's fill is held back until pass 4 of symbol 0, so that the pair
+  // registers take data together around pass 4 tone 820, where pass 4
+  // changes both halves of several residual words. Each reset of the sweep
+  // starts one clk cycle later than the one before, over two pairs of tones.
+  localparam int FILL_FROM = 3 * TONES + 100;          // decoder transfers before symbol 1's first sample
+  localparam int RESET_AFTER = 3 * TONES + 832;        // decoder transfers before a reset's first cycle
+  localparam int SWEEP = 4;
+
+  // At full rate the write-back's pairs come on the cycles on which the
+  // prefetch makes no read, so the parameter buffer never fills. One idle
+  // decoder cycle 12 transfers before the reset moves the prefetch by a
+  // cycle against the write-back of the tones already taken, and the pairs
+  // in flight then meet its reads.
+  localparam int DEC_GAP = RESET_AFTER - 12;           // transfer that follows the idle cycle
+
+  // REGISTER MAP
+  localparam logic [15:0] CTRL = 16'h0000;
+  localparam logic [15:0] STATUS = 16'h0004;
+  localparam logic [15:0] IRQ_ENABLE = 16'h000C;
+  localparam logic [15:0] IRQ_STATUS = 16'h0008;
+  localparam logic [15:0] VAR_BG_INIT = 16'h0010;
+  localparam logic [15:0] CONFIG = 16'h0014;
+  localparam logic [15:0] GROUP_BASE = 16'h0100;
+  localparam logic [15:0] WINDOW = 16'h8000;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam int R0 = 4, P0 = 6;
+
+  // CLOCKS AND DOMAIN STATE
+  // A domain is in reset from the second edge of its clock after its reset
+  // falls to the second edge after it rises. The state is taken from the
+  // resets as sampled at each edge, before the edge reaches the design.
+  real     period_ns = 8.333;
+  longint  cycle = 0;                                   // clk rising edges so far
+  logic    clk = 1'b0;
+  logic    axi_clk = 1'b0;                              // rises on odd clk edges
+  logic    rst_n = 1'b1;
+  logic    axi_rst_n = 1'b1;
+
+  int      low_edges = 0;
+  int      high_edges = 0;
+  bit      in_reset = 1'b0;                             // clk domain in reset after this edge
+  bit      was_in_reset = 1'b0;                         // and over the cycle that this edge ends
+  bit      reset_seen = 1'b0;
+  bit      judged = 1'b0;                               // reset_seen before this edge
+  longint  release_edge = 0;
+  bit      clk_rules = 1'b0;
+  logic    rst_n_last = 1'b0;
+  int      axi_high_edges = 0;
+  bit      axi_reset_seen = 1'b0;
+  bit      axi_rules = 1'b0;
+
+  initial begin
+    realtime high_ns;
+    realtime low_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = real'((longint'(period_ns * 1000.0) + 1) / 2) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns);
+      cycle = cycle + 1;
+
+      was_in_reset = in_reset;
+      judged = reset_seen;
+      clk_rules = rst_n === 1'b1 && rst_n_last === 1'b1 && reset_seen && !in_reset;
+      rst_n_last = rst_n;
+      if (rst_n !== 1'b1) begin
+        low_edges++;
+        high_edges = 0;
+      end else begin
+        high_edges++;
+        low_edges = 0;
+      end
+      if (low_edges == 2) begin
+        in_reset = 1'b1;
+        reset_seen = 1'b1;
+      end
+      if (in_reset && high_edges == 2) begin
+        in_reset = 1'b0;
+        release_edge = cycle;
+      end
+
+      if (cycle[0]) begin
+        if (axi_rst_n !== 1'b1) begin
+          axi_reset_seen = 1'b1;
+          axi_high_edges = 0;
+        end else if (axi_high_edges < 3) begin
+          axi_high_edges++;
+        end
+        axi_rules = axi_reset_seen && axi_high_edges >= 3;
+      end
+
+      clk = 1'b1;
+      axi_clk = cycle[0];
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // DEVICE UNDER TEST
+  logic         eq_valid = 1'b0;
+  logic [31:0]  eq_data = '0;
+  wire          eq_ready;
+  logic         dec_in_valid = 1'b0;
+  logic [139:0] dec_in_data = '0;
+  wire          dec_in_ready;
+  wire          dec_out_valid;
+  wire  [63:0]  dec_out_data;
+  logic         dec_out_ready = 1'b1;
+  logic         awvalid = 1'b0;
+  wire          awready;
+  logic [15:0]  awaddr = '0;
+  logic         wvalid = 1'b0;
+  wire          wready;
+  logic [31:0]  wdata = '0;
+  logic [3:0]   wstrb = '0;
+  wire          bvalid;
+  logic         bready = 1'b0;
+  wire  [1:0]   bresp;
+  logic         arvalid = 1'b0;
+  wire          arready;
+  logic [15:0]  araddr = '0;
+  wire          rvalid;
+  logic         rready = 1'b0;
+  wire  [31:0]  rdata;
+  wire  [1:0]   rresp;
+  wire          irq;
+  wire  [7:0]   scan_out;
+
+  coconut_ine dut (
+    .clk           (clk),
+    .axi_clk       (axi_clk),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      (scan_out),
+    .eq_valid      (eq_valid),
+    .eq_data       (eq_data),
+    .eq_ready      (eq_ready),
+    .dec_in_valid  (dec_in_valid),
+    .dec_in_data   (dec_in_data),
+    .dec_in_ready  (dec_in_ready),
+    .dec_out_valid (dec_out_valid),
+    .dec_out_data  (dec_out_data),
+    .dec_out_ready (dec_out_ready),
+    .s_axi_awvalid (awvalid),
+    .s_axi_awready (awready),
+    .s_axi_awaddr  (awaddr),
+    .s_axi_wvalid  (wvalid),
+    .s_axi_wready  (wready),
+    .s_axi_wdata   (wdata),
+    .s_axi_wstrb   (wstrb),
+    .s_axi_bvalid  (bvalid),
+    .s_axi_bready  (bready),
+    .s_axi_bresp   (bresp),
+    .s_axi_arvalid (arvalid),
+    .s_axi_arready (arready),
+    .s_axi_araddr  (araddr),
+    .s_axi_rvalid  (rvalid),
+    .s_axi_rready  (rready),
+    .s_axi_rdata   (rdata),
+    .s_axi_rresp   (rresp),
+    .irq           (irq)
+  );
+
+  // PROTOCOL CHECKERS
+  int eq_errors;
+  int dec_in_errors;
+  int dec_out_errors;
+  int axi_errors;
+
+  tb_stream_checker #(.WIDTH(32), .NAME("eq")) u_eq_check (
+    .clk(clk), .active(clk_rules), .valid(eq_valid), .ready(eq_ready), .data(eq_data), .errors(eq_errors));
+  tb_stream_checker #(.WIDTH(140), .NAME("dec_in")) u_dec_in_check (
+    .clk(clk), .active(clk_rules), .valid(dec_in_valid), .ready(dec_in_ready), .data(dec_in_data),
+    .errors(dec_in_errors));
+  tb_stream_checker #(.WIDTH(64), .NAME("dec_out")) u_dec_out_check (
+    .clk(clk), .active(clk_rules), .valid(dec_out_valid), .ready(dec_out_ready), .data(dec_out_data),
+    .errors(dec_out_errors));
+  tb_axi_checker u_axi_check (
+    .clk(clk), .axi_clk(axi_clk), .active(axi_rules),
+    .awvalid(awvalid), .awready(awready), .awaddr(awaddr),
+    .wvalid(wvalid), .wready(wready), .wdata(wdata), .wstrb(wstrb),
+    .bvalid(bvalid), .bready(bready), .bresp(bresp),
+    .arvalid(arvalid), .arready(arready), .araddr(araddr),
+    .rvalid(rvalid), .rready(rready), .rdata(rdata), .rresp(rresp),
+    .irq(irq), .errors(axi_errors));
+
+  // ERRORS AND VERDICT
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 60)
+      $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, message);
+  endfunction
+
+  task automatic finish_bench();
+    int total;
+    #1;
+    total = errors + eq_errors + dec_in_errors + dec_out_errors + axi_errors;
+    $display("checks done: %0d bench errors, %0d eq, %0d dec_in, %0d dec_out, %0d axi protocol errors",
+             errors, eq_errors, dec_in_errors, dec_out_errors, axi_errors);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", total);
+    $finish;
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (cycle > WATCHDOG) begin
+        fail("watchdog: the run is still going");
+        finish_bench();
+      end
+    end
+  end
+
+  // CASE DATA
+  string        case_root = "tests/cases";
+  logic [31:0]  config_words [0:1023];
+  logic [31:0]  eq_words [0:SYMBOLS*TONES-1];
+  logic [139:0] dec_in_words [0:SYMBOLS*TRANSFERS-1];
+  logic [63:0]  dec_out_words [0:SYMBOLS*TRANSFERS-1];
+  logic [31:0]  group_words [0:63];
+  logic [31:0]  resid_words [0:TONES-1];
+  logic [31:0]  param_words [0:TONES-1];
+  logic [31:0]  pass3_words [0:TONES-1];                // symbol 0's residual words after pass 3
+  logic [31:0]  pass4_words [0:TONES-1];                // and after pass 4
+  logic [31:0]  written_words [0:TONES-1];              // symbol 0's parameter words after its write-back
+
+  task automatic load_case(string name);
+    string folder;
+    int fd;
+    folder = {case_root, "/", name};
+    fd = $fopen({folder, "/resid_pass4.hex"}, "r");
+    if (fd == 0) begin
+      fail($sformatf("case %s has no resid_pass4.hex", folder));
+      finish_bench();
+    end
+    $fclose(fd);
+    foreach (config_words[i]) config_words[i] = 'x;
+    $readmemh({folder, "/config.hex"}, config_words);
+    $readmemh({folder, "/eq.hex"}, eq_words);
+    $readmemh({folder, "/dec_in.hex"}, dec_in_words);
+    $readmemh({folder, "/dec_out.hex"}, dec_out_words);
+    $readmemh({folder, "/groups.hex"}, group_words);
+    $readmemh({folder, "/resid.hex"}, resid_words);
+    $readmemh({folder, "/params.hex"}, param_words);
+    $readmemh({folder, "/resid_pass3.hex"}, pass3_words);
+    $readmemh({folder, "/resid_pass4.hex"}, pass4_words);
+    $readmemh({folder, "/params_symbol0.hex"}, written_words);
+    if (config_words[2] !== 32'(SYMBOLS) || $isunknown(dec_out_words[SYMBOLS * TRANSFERS - 1])
+        || $isunknown(pass4_words[TONES - 1]) || $isunknown(written_words[TONES - 1])) begin
+      fail($sformatf("case %s: not %0d symbols, or files cut short", folder, SYMBOLS));
+      finish_bench();
+    end
+    $display("case %s: %0d symbols, CTRL %h, VAR_BG_INIT %h", folder, SYMBOLS, config_words[0], config_words[1]);
+  endtask
+
+  // STREAM SOURCES
+  // Both sources stop when rst_n falls and offer their first word again in
+  // the cycle in which it rises, held until the block takes it.
+  bit eq_on = 1'b0;
+  int eq_sent = 0;
+  bit dec_on = 1'b0;
+  int dec_sent = 0;
+  bit dec_gap_done = 1'b0;
+  int in_count = 0;
+  int out_count = 0;
+  int eq_count = 0;
+
+  always @(posedge clk) begin
+    if (eq_valid && eq_ready === 1'b1)
+      eq_sent++;
+    if (eq_valid && eq_ready !== 1'b1) begin
+      // offered, not yet taken
+    end else if (eq_on && eq_sent < SYMBOLS * TONES && !(eq_sent == TONES && in_count < FILL_FROM)) begin
+      eq_valid <= 1'b1;
+      eq_data <= eq_words[eq_sent];
+    end else begin
+      eq_valid <= 1'b0;
+      eq_data <= 32'hA5A5_5A5A ^ 32'(cycle);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (dec_in_valid && dec_in_ready === 1'b1)
+      dec_sent++;
+    if (dec_in_valid && dec_in_ready !== 1'b1) begin
+      // offered, not yet taken
+    end else if (dec_on && dec_sent == DEC_GAP && !dec_gap_done) begin
+      dec_gap_done = 1'b1;
+      dec_in_valid <= 1'b0;
+    end else if (dec_on && dec_sent < SYMBOLS * TRANSFERS) begin
+      dec_in_valid <= 1'b1;
+      dec_in_data <= dec_in_words[dec_sent];
+    end else begin
+      dec_in_valid <= 1'b0;
+      dec_in_data <= {5{32'h5A5A_A5A5 ^ 32'(cycle)}};
+    end
+  end
+
+  // STREAM MONITOR
+  // Outputs count at every edge outside the domain's reset, also at the two
+  // edges after rst_n falls, and each restart is judged against the model
+  // from its first output.
+  longint in_edge [0:SYMBOLS*TRANSFERS-1];
+  longint last_sample_edge [SYMBOLS];
+  longint first_transfer_edge [SYMBOLS];
+  longint eq_first_edge = -1;                           // first equalizer handshake after the release
+  longint ready_edge = -1;                              // first edge with eq_ready high after the release
+  bit     head_presented = 1'b0;
+  int     out_errors = 0;
+  int     latency_tones = 0;
+
+  always @(posedge clk) begin
+    if (judged) begin
+      // ports closed in reset and initialisation
+      if (was_in_reset || cycle <= release_edge + INIT_CYCLES - 2) begin
+        if (eq_ready !== 1'b0)
+          fail("eq_ready high while the clk domain is in reset or initialising");
+        if (dec_in_ready !== 1'b0)
+          fail("dec_in_ready high while the clk domain is in reset or initialising");
+      end
+      if (was_in_reset && dec_out_valid !== 1'b0)
+        fail("dec_out_valid high while the clk domain is in reset");
+      if (!was_in_reset && ready_edge < release_edge && eq_ready === 1'b1)
+        ready_edge = cycle;
+    end
+
+    if (clk_rules) begin
+      if (eq_valid && eq_ready === 1'b1) begin
+        if (eq_count == 0)
+          eq_first_edge = cycle;
+        if (eq_count % TONES == TONES - 1)
+          last_sample_edge[eq_count / TONES] = cycle;
+        eq_count++;
+      end
+      if (dec_in_valid && dec_in_ready === 1'b1) begin
+        if (in_count % TRANSFERS == 0) begin
+          first_transfer_edge[in_count / TRANSFERS] = cycle;
+          if (eq_count < (in_count / TRANSFERS + 1) * TONES)
+            fail($sformatf("symbol %0d: first decoder transfer before its last sample", in_count / TRANSFERS));
+          else if (cycle < last_sample_edge[in_count / TRANSFERS] + PREFETCH_DEPTH)
+            fail($sformatf("symbol %0d: first decoder transfer %0d cycles after the last sample",
+                           in_count / TRANSFERS, cycle - last_sample_edge[in_count / TRANSFERS]));
+        end
+        in_edge[in_count] = cycle;
+        in_count++;
+      end
+    end
+
+    if (judged && !was_in_reset && dec_out_valid === 1'b1) begin
+      if (out_count >= in_count) begin
+        fail($sformatf("dec_out_valid with no tone inside the block (output %0d)", out_count));
+      end else begin
+        if (!head_presented) begin
+          head_presented = 1'b1;
+          latency_tones++;
+          if (cycle - 1 - in_edge[out_count] != LATENCY)
+            fail($sformatf("output %0d: latency %0d cycles, expected %0d", out_count, cycle - 1 - in_edge[out_count],
+                           LATENCY));
+        end
+        if (dec_out_ready === 1'b1) begin
+          if (dec_out_data !== dec_out_words[out_count]) begin
+            out_errors++;
+            fail($sformatf("symbol %0d pass %0d tone %0d: dec_out_data %h, expected %h", out_count / TRANSFERS,
+                           (out_count % TRANSFERS) / TONES + 1, out_count % TONES, dec_out_data,
+                           dec_out_words[out_count]));
+          end
+          out_count++;
+          head_presented = 1'b0;
+        end
+      end
+    end
+  end
+
+  // PAIR REGISTERS
+  // A register is caught loaded when it holds data in the last clk cycle
+  // before the domain enters reset, the cycle that ends at the edge after
+  // which the synchronized reset is low. That data is lost: the reset clears
+  // the register, or the macro request that this edge registered from it.
+  // Its position is its age, the cycles since it took that data (1 in the
+  // first cycle). The run must catch every register at every age at which
+  // the traffic of this run held data in it.
+  localparam int REGISTERS = 6;
+  localparam int MAX_AGE = 8;
+  localparam int EVEN_SAMPLE = 0;
+  localparam int RESID_EVEN = 1;
+  localparam int PARAM_EVEN = 2;
+  localparam int HELD_SAMPLE = 3;
+  localparam int HELD_PARAM = 4;
+  localparam int PARAM_BUFFER = 5;
+
+  string names [REGISTERS] = '{"even_sample", "resid_even", "param_even", "held_sample", "held_param",
+                               "parameter buffer"};
+  bit    loaded [REGISTERS];                            // in the cycle of the last negedge
+  bit    load_event [REGISTERS];                        // new data at the edge that ends that cycle
+  int    age [REGISTERS];
+  bit    age_seen [REGISTERS][MAX_AGE+1];
+  bit    age_caught [REGISTERS][MAX_AGE+1];
+  int    caught [REGISTERS];
+  bit    held_full = 1'b0;                              // held_* carry the odd tone's half
+  logic  last_reset_n = 1'b0;
+
+  // the last cycle's waiting words
+  int    resid_word_waiting = -1;                       // even tone arrived or in resid_even
+  bit    resid_in_register = 1'b0;
+  int    param_even_word = -1;
+  int    param_buffer_word = -1;
+
+  // what the last reset caught, for the checks after it
+  int    resets = 0;
+  int    caught_resid_word = -1;
+  bit    caught_resid_in_register = 1'b0;
+  int    caught_param_words [$];
+  string caught_list = "";
+
+  always @(negedge clk) begin
+    bit now [REGISTERS];
+    bit consume;
+    if (dut.reset_n !== 1'b1) begin
+      if (last_reset_n === 1'b1 && resets > 0) begin
+        caught_list = "";
+        caught_param_words.delete();
+        for (int r = 0; r < REGISTERS; r++)
+          if (loaded[r]) begin
+            caught[r]++;
+            age_caught[r][age[r]] = 1'b1;
+            caught_list = {caught_list, caught_list == "" ? "" : ", ", $sformatf("%s (age %0d)", names[r], age[r])};
+          end
+        caught_resid_word = resid_word_waiting;
+        caught_resid_in_register = resid_in_register;
+        if (loaded[PARAM_EVEN])
+          caught_param_words.push_back(param_even_word);
+        if (loaded[PARAM_BUFFER])
+          caught_param_words.push_back(param_buffer_word);
+
+        // the reset empties every pair register at once
+        if (dut.u_mem.even_sample_full !== 1'b0)
+          fail("even_sample still loaded after rst_n");
+        if (dut.u_mem.resid_even_full !== 1'b0 || dut.u_mem.resid_even !== 32'd0)
+          fail("resid_even still loaded after rst_n");
+        if (dut.u_mem.param_even_full !== 1'b0 || dut.u_mem.param_even !== 32'd0)
+          fail("param_even still loaded after rst_n");
+        if (dut.u_mem.held_sample !== 32'd0)
+          fail("held_sample still loaded after rst_n");
+        if (dut.u_mem.held_param !== 32'd0)
+          fail("held_param still loaded after rst_n");
+        if (dut.u_mem.param_buffer_full !== 1'b0)
+          fail("parameter buffer still loaded after rst_n");
+      end
+      held_full = 1'b0;
+      for (int r = 0; r < REGISTERS; r++) begin
+        loaded[r] = 1'b0;
+        load_event[r] = 1'b0;
+        age[r] = 0;
+      end
+      resid_word_waiting = -1;
+    end else begin
+      now[EVEN_SAMPLE] = dut.u_mem.even_sample_full === 1'b1;
+      now[RESID_EVEN] = dut.u_mem.resid_even_full === 1'b1;
+      now[PARAM_EVEN] = dut.u_mem.param_even_full === 1'b1;
+      now[HELD_SAMPLE] = held_full;
+      now[HELD_PARAM] = held_full;
+      now[PARAM_BUFFER] = dut.u_mem.param_buffer_full === 1'b1;
+      for (int r = 0; r < REGISTERS; r++) begin
+        if (!now[r])
+          age[r] = 0;
+        else if (load_event[r] || !loaded[r])
+          age[r] = 1;
+        else if (age[r] < MAX_AGE)
+          age[r]++;
+        if (now[r])
+          age_seen[r][age[r]] = 1'b1;
+        loaded[r] = now[r];
+      end
+
+      // loads at the next edge
+      load_event[EVEN_SAMPLE] = dut.u_mem.even_sample_arrives === 1'b1;
+      load_event[RESID_EVEN] = dut.u_mem.resid_even_arrives === 1'b1;
+      load_event[PARAM_EVEN] = dut.u_mem.param_even_arrives === 1'b1;
+      load_event[HELD_SAMPLE] = dut.u_mem.pf_read_valid === 1'b1 && dut.u_mem.pf_macro[0] === 1'b0;
+      load_event[HELD_PARAM] = load_event[HELD_SAMPLE];
+      load_event[PARAM_BUFFER] = dut.u_mem.param_pair === 1'b1 && dut.u_mem.pf_even === 1'b1;
+      consume = dut.u_mem.pf_read_valid === 1'b1 && dut.u_mem.pf_macro[0] === 1'b1;
+      held_full = load_event[HELD_SAMPLE] || (held_full && !consume);
+
+      resid_in_register = now[RESID_EVEN];
+      if (now[RESID_EVEN])
+        resid_word_waiting = int'(dut.u_mem.resid_even_address);
+      else if (dut.u_mem.resid_even_arrives === 1'b1)
+        resid_word_waiting = int'(dut.u_mem.resid_tone[9:1]);
+      else
+        resid_word_waiting = -1;
+      param_even_word = int'(dut.u_mem.param_even_address);
+      param_buffer_word = int'(dut.u_mem.param_buffer_address);
+    end
+    last_reset_n = dut.reset_n;
+  end
+
+  // AXI MANAGER
+  // Manager signals change half a clk cycle after an edge, as in the main
+  // testbench. A read offered at once drives its request in the current
+  // half cycle.
+  bit axi_busy = 1'b0;
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, output logic [1:0] response);
+    bit address_done;
+    bit data_done;
+    int waited;
+    while (axi_busy)
+      @(posedge axi_clk);
+    axi_busy = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+    response = 2'bxx;
+    @(negedge clk);
+    awvalid = 1'b1;
+    awaddr = address;
+    wvalid = 1'b1;
+    wdata = data;
+    wstrb = 4'hF;
+    while (!(address_done && data_done) && waited < AXI_LIMIT) begin
+      @(posedge axi_clk);
+      address_done |= awvalid && awready === 1'b1;
+      data_done |= wvalid && wready === 1'b1;
+      waited++;
+      @(negedge clk);
+      awvalid = !address_done;
+      wvalid = !data_done;
+    end
+    bready = 1'b1;
+    while (waited < AXI_LIMIT) begin
+      @(posedge axi_clk);
+      waited++;
+      if (bvalid === 1'b1) begin
+        response = bresp;
+        break;
+      end
+    end
+    @(negedge clk);
+    bready = 1'b0;
+    if (waited >= AXI_LIMIT)
+      fail($sformatf("AXI write %h: no response", address));
+    axi_busy = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
+                          input bit at_once = 1'b0);
+    int waited;
+    if (!at_once)
+      while (axi_busy)
+        @(posedge axi_clk);
+    axi_busy = 1'b1;
+    waited = 0;
+    data = 'x;
+    response = 2'bxx;
+    if (!at_once)
+      @(negedge clk);
+    arvalid = 1'b1;
+    araddr = address;
+    while (waited < AXI_LIMIT) begin
+      @(posedge axi_clk);
+      waited++;
+      if (arready === 1'b1)
+        break;
+    end
+    @(negedge clk);
+    arvalid = 1'b0;
+    rready = 1'b1;
+    while (waited < AXI_LIMIT) begin
+      @(posedge axi_clk);
+      waited++;
+      if (rvalid === 1'b1) begin
+        data = rdata;
+        response = rresp;
+        break;
+      end
+    end
+    @(negedge clk);
+    rready = 1'b0;
+    if (waited >= AXI_LIMIT)
+      fail($sformatf("AXI read %h: no response", address));
+    axi_busy = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    axi_write(address, data, response);
+    if (response !== OKAY)
+      fail($sformatf("write %h to %h answered %b", data, address, response));
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== OKAY)
+      fail($sformatf("read of %h answered %b", address, response));
+  endtask
+
+  function automatic logic [15:0] window_address(int macro, int word);
+    return WINDOW | 16'(macro << 11) | 16'(word << 2);
+  endfunction
+
+  task automatic check_word(int macro, int word, logic [31:0] expected, string what);
+    logic [31:0] value;
+    logic [1:0] response;
+    axi_read(window_address(macro, word), value, response);
+    if (response !== OKAY || value !== expected)
+      fail($sformatf("%s: %h %b, expected %h", what, value, response, expected));
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_register(STATUS, status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 400);
+    if (status[0] !== 1'b1)
+      fail("STATUS.ready never rose after rst_n");
+    else if (status[2:1] !== 2'b00 || status[31:16] !== 16'd0)
+      fail($sformatf("STATUS %h at ready: expected both banks empty and no symbol done", status));
+    for (int k = 0; k < int'(config_words[3]); k++)
+      write_register(config_words[4 + 2 * k][15:0], config_words[5 + 2 * k]);
+  endtask
+
+  // START
+  task automatic start_case();
+    repeat (3) @(posedge axi_clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (6) @(posedge axi_clk);
+    @(negedge clk);
+    axi_rst_n = 1'b1;
+    repeat (4) @(posedge axi_clk);
+    write_register(VAR_BG_INIT, config_words[1]);
+    write_register(CTRL, config_words[0]);
+    write_register(IRQ_ENABLE, 32'h0);
+    write_register(IRQ_STATUS, 32'h3);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_ready();
+    eq_on = 1'b1;
+    dec_on = 1'b1;
+  endtask
+
+  // RST_N IN MID-PAIR
+  // rst_n falls offset cycles after the decoder transfer of pass 4 tone 831,
+  // stays low for the minimum length, and both streams restart from their
+  // first word in the cycle in which it rises. A window read is offered in
+  // that cycle too and must answer SLVERR at once. Once the domain is
+  // initialised, the residual word of the waiting even tone must hold pass
+  // 3's value for both tones, the words on either side pass 4's and pass 3's,
+  // and the parameter words that the write-back had reached VAR_BG_INIT.
+  task automatic reset_in_mid_pair(int offset);
+    logic [31:0] value;
+    logic [1:0] response;
+    longint fall_cycle;
+    longint rise_cycle;
+    int word;
+    logic [31:0] init_word;
+    wait (in_count >= RESET_AFTER);
+    repeat (offset) @(posedge clk);
+    @(negedge clk);
+    resets++;
+    rst_n = 1'b0;
+    eq_on = 1'b0;
+    dec_on = 1'b0;
+    eq_valid = 1'b0;
+    dec_in_valid = 1'b0;
+    fall_cycle = cycle;
+    if (in_count < 3 * TONES || in_count >= 4 * TONES)
+      fail($sformatf("reset %0d: rst_n falls after %0d decoder transfers, not in pass 4", resets, in_count));
+    $display("reset %0d: rst_n low after clk edge %0d, %0d cycles after the decoder transfer of symbol 0 pass 4 tone %0d",
+             resets, fall_cycle, offset, RESET_AFTER - 1 - 3 * TONES);
+    repeat (RESET_CYCLES) @(negedge clk);
+
+    rst_n = 1'b1;
+    rise_cycle = cycle;
+    eq_sent = 0;
+    dec_sent = 0;
+    dec_gap_done = 1'b0;
+    in_count = 0;
+    out_count = 0;
+    eq_count = 0;
+    head_presented = 1'b0;
+    eq_valid = 1'b1;
+    eq_data = eq_words[0];
+    dec_in_valid = 1'b1;
+    dec_in_data = dec_in_words[0];
+    eq_on = 1'b1;
+    dec_on = 1'b1;
+    word = caught_resid_word < 0 ? 0 : caught_resid_word;
+    axi_read(window_address(R0, word), value, response, 1'b1);
+    if (response !== SLVERR || value !== 32'd0)
+      fail($sformatf("reset %0d: window read offered with the release answered %h %b, expected 0 SLVERR", resets,
+                     value, response));
+    $display("reset %0d: caught loaded: %s", resets, caught_list == "" ? "none" : caught_list);
+    $display("reset %0d: rst_n high after clk edge %0d, window read offered then answered SLVERR at cycle %0d",
+             resets, rise_cycle, cycle);
+
+    wait_ready();
+    if (caught_resid_word < 1 || caught_resid_word > TONES / 2 - 2) begin
+      fail($sformatf("reset %0d: no even residual waiting in pass 4", resets));
+    end else begin
+      word = caught_resid_word;
+      for (int tone = 2 * word - 2; tone < 2 * word + 4; tone++)
+        if (pass3_words[tone] == pass4_words[tone])
+          fail($sformatf("reset %0d: tone %0d's residual is the same after passes 3 and 4, so its word cannot show the outcome",
+                         resets, tone));
+      check_word(R0, word, pass3_words[2 * word], $sformatf("residual word of tone %0d after rst_n", 2 * word));
+      check_word(R0 + 1, word, pass3_words[2 * word + 1],
+                 $sformatf("residual word of tone %0d after rst_n", 2 * word + 1));
+      check_word(R0, word - 1, pass4_words[2 * word - 2], $sformatf("residual word of tone %0d after rst_n", 2 * word - 2));
+      check_word(R0 + 1, word - 1, pass4_words[2 * word - 1],
+                 $sformatf("residual word of tone %0d after rst_n", 2 * word - 1));
+      check_word(R0, word + 1, pass3_words[2 * word + 2], $sformatf("residual word of tone %0d after rst_n", 2 * word + 2));
+      check_word(R0 + 1, word + 1, pass3_words[2 * word + 3],
+                 $sformatf("residual word of tone %0d after rst_n", 2 * word + 3));
+      $display("reset %0d: residual of tone %0d was waiting (%s), word %0d read back with pass 3's values %h %h",
+               resets, 2 * word, caught_resid_in_register ? "in resid_even" : "arriving", word,
+               pass3_words[2 * word], pass3_words[2 * word + 1]);
+    end
+    init_word = {8'd0, config_words[1][23:0]};
+    if (written_words[0] == init_word || written_words[1] == init_word)
+      fail("the write-back of tones 0 and 1 leaves VAR_BG_INIT, so their word cannot show the initialisation");
+    caught_param_words.push_front(0);
+    foreach (caught_param_words[i]) begin
+      check_word(P0, caught_param_words[i], init_word,
+                 $sformatf("parameter word of tone %0d after rst_n", 2 * caught_param_words[i]));
+      check_word(P0 + 1, caught_param_words[i], init_word,
+                 $sformatf("parameter word of tone %0d after rst_n", 2 * caught_param_words[i] + 1));
+    end
+    if (in_count != 0)
+      fail($sformatf("reset %0d: the window reads after rst_n ended after the next pass had begun", resets));
+
+    wait (eq_count > 0);
+    if (ready_edge != release_edge + READY_EDGE || eq_first_edge != ready_edge)
+      fail($sformatf("reset %0d: eq_ready first high %0d edges and the first sample taken %0d edges after the domain left reset, expected %0d",
+                     resets, ready_edge - release_edge, eq_first_edge - release_edge, READY_EDGE));
+    wait (in_count > 0);
+    $display("reset %0d: domain out of reset at edge %0d, first sample taken %0d edges later, first decoder transfer %0d edges later",
+             resets, release_edge, eq_first_edge - release_edge, in_edge[0] - release_edge);
+  endtask
+
+  // END CHECKS
+  task automatic end_checks();
+    logic [31:0] value;
+    logic [1:0] response;
+    int groups;
+    int polls;
+    int mismatches;
+    longint progress;
+    int seen;
+    progress = cycle;
+    seen = 0;
+    while (out_count < SYMBOLS * TRANSFERS) begin
+      @(posedge clk);
+      if (out_count != seen) begin
+        seen = out_count;
+        progress = cycle;
+      end else if (cycle - progress > 12000) begin
+        fail($sformatf("stream stopped at %0d outputs, %0d inputs, %0d samples", out_count, in_count, eq_count));
+        return;
+      end
+    end
+    polls = 0;
+    do begin
+      read_register(STATUS, value);
+      polls++;
+    end while ((value[31:16] !== 16'(SYMBOLS) || value[6] !== 1'b0) && polls < 500);
+    if (value[31:16] !== 16'(SYMBOLS) || value[6] !== 1'b0)
+      fail($sformatf("STATUS %h: expected %0d symbols done and no update running", value, SYMBOLS));
+
+    read_register(CONFIG, value);
+    groups = int'(value[7:0]);
+    for (int word = 0; word < 2 * groups; word++) begin
+      read_register(GROUP_BASE + 16'(4 * word), value);
+      if (value !== group_words[word])
+        fail($sformatf("group register %h is %h, expected %h", GROUP_BASE + 16'(4 * word), value, group_words[word]));
+    end
+    mismatches = 0;
+    for (int tone = 0; tone < TONES; tone++) begin
+      axi_read(window_address(R0 + tone % 2, tone / 2), value, response);
+      if (response !== OKAY || value !== resid_words[tone]) begin
+        mismatches++;
+        if (mismatches <= 10)
+          fail($sformatf("residual word of tone %0d is %h %b, expected %h", tone, value, response, resid_words[tone]));
+      end
+      axi_read(window_address(P0 + tone % 2, tone / 2), value, response);
+      if (response !== OKAY || value !== param_words[tone]) begin
+        mismatches++;
+        if (mismatches <= 10)
+          fail($sformatf("parameter word of tone %0d is %h %b, expected %h", tone, value, response, param_words[tone]));
+      end
+    end
+    if (out_errors == 0)
+      $display("%0d outputs exact after the last reset, latency %0d on all %0d outputs since the first", out_count,
+               LATENCY, latency_tones);
+  endtask
+
+  // SWEEP VERDICT
+  task automatic judge_sweep();
+    string ages;
+    string missed;
+    int registers_caught;
+    registers_caught = 0;
+    for (int r = 0; r < REGISTERS; r++) begin
+      ages = "";
+      missed = "";
+      for (int a = 1; a <= MAX_AGE; a++) begin
+        if (age_seen[r][a])
+          ages = {ages, ages == "" ? "" : " ", $sformatf("%0d", a)};
+        if (age_seen[r][a] && !age_caught[r][a])
+          missed = {missed, missed == "" ? "" : " ", $sformatf("%0d", a)};
+      end
+      $display("register %s: caught loaded by %0d of %0d resets, ages held in traffic %s", names[r], caught[r],
+               resets, ages == "" ? "none" : ages);
+      if (caught[r] == 0)
+        fail($sformatf("register %s never caught loaded", names[r]));
+      else if (missed != "")
+        fail($sformatf("register %s not caught at age %s", names[r], missed));
+      else
+        registers_caught++;
+    end
+    $display("SRAM64-RESET %0d resets of %0d cycles, %0d of %0d registers caught loaded at every age", resets,
+             RESET_CYCLES, registers_caught, REGISTERS);
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("cases=%s", case_root));
+    load_case("r1");
+    start_case();
+    for (int offset = 0; offset < SWEEP; offset++)
+      reset_in_mid_pair(offset);
+    end_checks();
+    judge_sweep();
+    finish_bench();
+  end
+
+endmodule
