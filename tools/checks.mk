@@ -351,3 +351,54 @@ sram64-overlap-bad: sram64-bench-cases lp-sources
 	    && grep -qE '^SRAM64-COMPARE FAIL R response [0-9]+ to $(SRAM64_OVERLAP_BAD_HELD): ' $$log; then \
 	    echo "SRAM64-OVERLAP-BAD PASS the held read of $(SRAM64_OVERLAP_BAD_HELD) without its reply was refused"; \
 	  else echo "SRAM64-OVERLAP-BAD FAIL no refused reply to the held read of $(SRAM64_OVERLAP_BAD_HELD) (exit $$status)"; exit 1; fi
+
+# MEMORY DERIVATIVE: RST_N IN MID-PAIR
+# tb/tb_sram64_reset.sv sweeps rst_n over two pairs of tones in pass 4 of
+# the workload, with the revision bound beside the device. The run must pass
+# the bench and the comparison, and catch all six pair registers loaded.
+SRAM64_RESET_DIR = $(CHECKS_DIR)/sram64_reset
+SRAM64_RESET_FILES = tb/tb_stream_checker.sv tb/tb_axi_checker.sv tb/tb_sram64_reset.sv
+SRAM64_RESET_CASES = $(SRAM64_RESET_DIR)/cases
+SRAM64_RESET_REGISTERS = 6
+
+.PHONY: sram64-reset sram64-reset-bad sram64-reset-cases
+sram64-reset sram64-reset-bad: SIM_TIMEOUT = $(CHECK_TIMEOUT)
+
+# sram64_reset_run LOG DEVICE_FILES: the run and its report lines.
+sram64_reset_run = $(call sram64_run,$(1),$(SRAM64_RESET_DIR)/revision,$(2),tb_sram64_reset,$(SRAM64_RESET_FILES),+cases=$(SRAM64_RESET_CASES)) \
+  < /dev/null || status=$$?; \
+  grep -hE '^(ERROR|reset [0-9]+:|register |[0-9]+ outputs exact|SRAM64-RESET|BENCH|SRAM64-COMPARE)' $(1) | head -n 60; \
+  grep -hE '^sram64-compare: (rst_n|R response .* kept)' $(1)
+
+sram64-reset-cases: sram64-sources
+	@mkdir -p $(SRAM64_RESET_DIR)
+	python3 tests/cases/sram64_reset_case.py --model $(SRAM64_SRC)/model --cases $(SRAM64_SRC)/tests/cases \
+	  --out $(SRAM64_RESET_CASES)
+
+sram64-reset: sram64-reset-cases lp-sources
+	$(call rename_level,$(SRAM64_RESET_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	@log=$(SRAM64_RESET_DIR)/run.log; status=0; \
+	  $(call sram64_reset_run,$$log,$(SRAM64_SOURCES)); \
+	  resets=$$(sed -nE 's/^SRAM64-RESET ([0-9]+) resets .*/\1/p' $$log); \
+	  registers=$$(sed -nE 's/^SRAM64-RESET .* ([0-9]+) of [0-9]+ registers caught.*/\1/p' $$log); \
+	  kept=$$(sed -nE 's/^sram64-compare: rst_n in mid-pair: ([0-9]+) residual words kept, ([0-9]+) replies.*/\1 residual words kept through rst_n with \2 replies allowed/p' $$log); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^SRAM64-COMPARE PASS' $$log \
+	    && [ "$$registers" = "$(SRAM64_RESET_REGISTERS)" ]; then \
+	    echo "SRAM64-RESET PASS $$resets resets, $$registers of $(SRAM64_RESET_REGISTERS) pair registers caught loaded, $${kept:-no count of kept residual words}"; \
+	  else echo "SRAM64-RESET FAIL exit $$status, $${resets:-no} resets, $${registers:-no} registers caught, see $$log"; exit 1; fi
+
+# A copy whose rst_n leaves resid_even loaded must fail the run on the
+# residual word that a reset caught waiting, read back after the reset.
+SRAM64_RESET_BAD_DIR = $(SRAM64_RESET_DIR)/keeps_even
+SRAM64_RESET_BAD_CASE = tests/cases/sram64_reset_keeps_even.patch
+
+sram64-reset-bad: sram64-reset-cases lp-sources
+	$(call rename_level,$(SRAM64_RESET_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	rm -rf $(SRAM64_RESET_BAD_DIR) && mkdir -p $(SRAM64_RESET_BAD_DIR)
+	cp -r $(SRAM64_SRC)/rtl $(SRAM64_RESET_BAD_DIR)/
+	patch -s -p1 -d $(SRAM64_RESET_BAD_DIR) < $(SRAM64_RESET_BAD_CASE)
+	@log=$(SRAM64_RESET_BAD_DIR)/run.log; status=0; \
+	  $(call sram64_reset_run,$$log,$(patsubst $(SRAM64_SRC)/%,$(SRAM64_RESET_BAD_DIR)/%,$(SRAM64_SOURCES))); \
+	  if grep -q '^BENCH FAIL' $$log && grep -qE '^ERROR cycle [0-9]+ .*: residual word of tone [0-9]+ after rst_n: ' $$log; then \
+	    echo "SRAM64-RESET-BAD PASS $(SRAM64_RESET_BAD_CASE) refused on a residual word read after rst_n"; \
+	  else echo "SRAM64-RESET-BAD FAIL $(SRAM64_RESET_BAD_CASE) not refused on a residual word read after rst_n (exit $$status)"; exit 1; fi
