@@ -969,6 +969,7 @@ module tb_sram64_cases;
       "m8": run_m8();
       "m11": run_m11();
       "overlap": run_overlap();
+      "late_read": run_overlap();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_bench();

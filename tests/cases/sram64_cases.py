@@ -66,6 +66,12 @@ OVERLAP_PAIRS = [
 ]
 OVERLAP_AHEAD = 500
 
+# The late read: a read of tone 401's parameter word alone, offered where
+# the second read pair of overlap starts. The revision answers at once with
+# the word before this symbol's write-back. The derivative answers after
+# the prefetch, when the write-back of tone 401 has rewritten the word.
+LATE_READ = (1, 4, PREFETCH, WRITE_BACK_LAG, 401)
+
 
 def read_hex(path):
     return [int(word, 16) for word in path.read_text().split()]
@@ -346,6 +352,21 @@ def main():
     files["window.hex"] = hex_lines([len(actions)] + sum(actions, []), 8)
     write_case(args.out / "overlap", files)
     print(f"wrote {args.out / 'overlap'}: {len(actions) // 2} pairs of overlapping window requests")
+
+    # The late read expects the derivative's word, the one written back.
+    symbol, pass_number, trigger, tone_before, tone = LATE_READ
+    index = symbol * TRANSFERS + (pass_number - 1) * TONES + tone_before
+    offset = window_offset(PARAM0 + tone % 2, tone // 2)
+    written_back = int(files["params.hex"].split()[tone], 16)
+    before = params_before[symbol][tone]
+    if written_back == before:
+        print(f"late_read: the write-back leaves tone {tone}'s parameter word at {before:08x}")
+        return 1
+    files["window.hex"] = hex_lines([1] + action(trigger, index, offset, expected=written_back, read=True), 8)
+    write_case(args.out / "late_read", files)
+    print(f"wrote {args.out / 'late_read'}: symbol {symbol} pass {pass_number} at the prefetch read of tone "
+          f"{tone_before}, read of the parameter word of tone {tone} (offset {offset:04x}), expected {written_back:08x} "
+          f"after its write-back, {before:08x} before it")
     return 0
 
 
