@@ -402,3 +402,30 @@ sram64-reset-bad: sram64-reset-cases lp-sources
 	  if grep -q '^BENCH FAIL' $$log && grep -qE '^ERROR cycle [0-9]+ .*: residual word of tone [0-9]+ after rst_n: ' $$log; then \
 	    echo "SRAM64-RESET-BAD PASS $(SRAM64_RESET_BAD_CASE) refused on a residual word read after rst_n"; \
 	  else echo "SRAM64-RESET-BAD FAIL $(SRAM64_RESET_BAD_CASE) not refused on a residual word read after rst_n (exit $$status)"; exit 1; fi
+
+# LISTED MISS: A WINDOW READ ACROSS THE PARAMETER WRITE-BACK
+# The case late_read offers one read of tone 401's parameter word in symbol
+# 1's final pass, at the prefetch read of tone 24. The revision answers at
+# once, the derivative after the write-back of that word. The specification
+# gives no outcome for a read whose word is written while it waits, and the
+# comparison pairs read data exactly, so it refuses the reply. The target
+# exits non-zero on that refusal and is run by hand only.
+SRAM64_LATE_READ_DIR = $(SRAM64_BENCH_DIR)/late_read
+SRAM64_LATE_READ_ADDRESS = bb20
+
+.PHONY: sram64-late-read
+sram64-late-read: SIM_TIMEOUT = $(CHECK_TIMEOUT)
+sram64-late-read: sram64-bench-cases lp-sources
+	$(call rename_level,$(SRAM64_LATE_READ_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	@log=$(SRAM64_LATE_READ_DIR)/late_read.log; status=0; \
+	  $(call sram64_run,$$log,$(SRAM64_LATE_READ_DIR)/revision,$(SRAM64_SOURCES),tb_sram64_cases,$(SRAM64_BENCH_FILES),+test=late_read +cases=$(SRAM64_BENCH_CASES)) \
+	    < /dev/null || status=$$?; \
+	  grep -hE '^(ERROR|BENCH|SRAM64-COMPARE) |^window read|^sram64-compare: ([0-9]+ differences|R response)' $$log | sed 's/^/  /'; \
+	  refused=$$(sed -nE 's/^SRAM64-COMPARE FAIL R response [0-9]+ to $(SRAM64_LATE_READ_ADDRESS): derivative ([0-9a-f]+) 00 at cycle ([0-9]+), revision ([0-9a-f]+) 00 at cycle ([0-9]+)$$/\1 \2 \3 \4/p' $$log); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^SRAM64-COMPARE PASS' $$log; then \
+	    echo "SRAM64-LATE-READ PASS the read of $(SRAM64_LATE_READ_ADDRESS) was answered alike"; \
+	  elif grep -q '^BENCH PASS' $$log && [ -n "$$refused" ] \
+	    && grep -qE '^sram64-compare: 0 differences on [0-9]+ clk edges and 1 in the responses$$' $$log; then \
+	    set -- $$refused; \
+	    echo "SRAM64-LATE-READ MISS R data of $(SRAM64_LATE_READ_ADDRESS): derivative $$1 at cycle $$2, revision $$3 at cycle $$4, $$(($$2 - $$4)) cycles apart"; exit 1; \
+	  else echo "SRAM64-LATE-READ FAIL no verdict on the read of $(SRAM64_LATE_READ_ADDRESS) (exit $$status), see $$log"; exit 1; fi
