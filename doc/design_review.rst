@@ -340,7 +340,7 @@ The plan was reviewed by readers who had no part in writing it and were given on
    * - M-9
      - A window read of an even tone's residual offered in the cycle of that tone's result is served in that cycle and returns the previous pass's value, where the low-power revision serves it a cycle later with the new value. The comparison of AXI responses would fail, as for M-8 and the even write-back half.
      - minor
-     - As M-8. Only M-3 remains as an allowed difference.
+     - As M-8. M-3 and the residual word kept through a reset in mid-pair (M-15) remain as allowed differences.
      - port comparison with the low-power revision on every bench run; case m8 of ``make sram64-bench``
    * - M-10
      - M-3 also happens at full rate. A window write to an odd parameter half offered in the cycle of the even tone's read lands in the low-power revision at once, before its odd read, but in the derivative one cycle later, after the word's read, so the held half is old.
@@ -365,5 +365,15 @@ The plan was reviewed by readers who had no part in writing it and were given on
    * - M-14
      - The chain length was not stated. About 7,280 clk flops give chains of about 1,040, 2.9% over 1,011, and the low-power revision's floorplan check fails any chain over 1,011.
      - note
-     - The plan states the flop count and chain length. The derivative has no chain bound of 1,011, its floorplan check holds the balance, and the integration notes give the test time.
+     - The plan states the flop count and chain length. The derivative has no chain bound of 1,011. Its floorplan check bounds each chain at 1,035, an even split of the released layout's 7,243 clk flops, and holds the balance, and the integration notes give the test time.
      - floorplan check of the derivative; integration notes
+   * - M-15
+     - A ``rst_n`` that finds an even tone's residual in ``resid_even`` drops it with its pair, so the word keeps the previous pass's value for both tones. The low-power revision wrote the even tone a cycle earlier and loses only the odd one, so a window read of the even half differs until the pair's next write.
+     - minor
+     - The interface specification states the outcome. The port comparison recognizes that word from the memory control's ``resid_even`` state in the last cycle before the reset and allows only replies to it until the pair's next write.
+     - mid-pair reset run (``make sram64-reset``: four resets of eight cycles across two pairs of pass 4, each pair register caught loaded, the kept word read after the reset), with its bad copy ``sram64_reset_keeps_even``
+   * - M-16
+     - A window read can wait across a write of its word on one side only. A read of a parameter word offered where the final pass's write-back of tone 0 arrives is served by the low-power revision at once and by the derivative 872 cycles later, after the word's own write-back, so the read data differ. A residual read queued behind such a read on AR, and a sample read that meets a one-cycle equalizer gap inside a pair, differ the same way.
+     - minor
+     - Open. The interface specification lets replies come on other cycles but gives no outcome for such a meeting, and the port comparison pairs read data exactly, so it refuses them. Neither the RTL nor the comparison was changed.
+     - ``make sram64-late-read`` (parameter word, a listed miss that fails on the comparison); the residual and sample meetings were seen in trial runs only and have no committed case
