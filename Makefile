@@ -364,6 +364,7 @@ signoff: handoff
 	signoff run signoff/$(TOP)_lp.toml --out $(SIGNOFF_OUT)_lp || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1; \
 	$(MAKE) --no-print-directory lp-compare lp-compare-bad lp-queue-bad gate-activity gate-activity-bad || status=1; \
+	$(MAKE) --no-print-directory sram64-bench-cases || status=1; \
 	signoff run signoff/$(TOP)_sram64.toml --out $(SIGNOFF_OUT)_sram64 || status=1; \
 	$(MAKE) --no-print-directory sram64-checks sram64-timing || status=1; \
 	$(MAKE) --no-print-directory sram64-compare sram64-compare-bad sram64-bench sram64-bench-bad sram64-gate-activity || status=1; \
@@ -456,16 +457,18 @@ eco-checks: eco
 # MUTANT PROOFS
 # Surviving mutants proved harmless by induction with the open model checker,
 # beside tasks that must fail. sby takes its [files] relative to the working
-# folder, so it runs from tests/proofs, and the mutated writers and the
-# low-power revision's prefetch unit are put in the build folder.
+# folder, so it runs from tests/proofs, and the mutated writers, the
+# low-power revision's prefetch unit and the memory derivative's memory
+# control are put in the build folder.
 PROOFS_DIR = build/proofs
 PROOFS_TIMEOUT ?= 600
 PROOFS_TASKS = vb_clamp:product:PASS vb_clamp:invariant:PASS vb_clamp:tight:FAIL \
   writer_wait:mutant:PASS writer_wait:frozen:PASS writer_wait:control:FAIL \
-  rho_reset:mutant:PASS rho_reset:reach:PASS rho_reset:control:FAIL
+  rho_reset:mutant:PASS rho_reset:reach:PASS rho_reset:control:FAIL \
+  param_buffer:mutant:PASS param_buffer:reach:PASS param_buffer:control:FAIL
 
 .PHONY: proofs
-proofs: lp-sources
+proofs: lp-sources sram64-sources
 	@rm -rf $(PROOFS_DIR) && mkdir -p $(PROOFS_DIR)
 	@grep -q '^module ine_prefetch ' $(LP_SRC)/rtl/ine_prefetch.sv && grep -q 'u_rho_gate' $(LP_SRC)/rtl/ine_prefetch.sv \
 	  || { echo "proofs: $(LP_SRC)/rtl/ine_prefetch.sv is not the revision's prefetch unit"; exit 1; }
@@ -477,6 +480,19 @@ proofs: lp-sources
 	@for mutant in 107 96; do \
 	  patch -s -F 0 -r - -o - $(PROOFS_DIR)/ine_sample_writer_frozen.sv < tests/proofs/mutant_$$mutant.patch \
 	    > $(PROOFS_DIR)/ine_sample_writer_$$mutant.sv || exit 1; done
+	@grep -q 'param_buffer_full' $(SRAM64_SRC)/rtl/ine_mem_ctrl.sv \
+	  || { echo "proofs: $(SRAM64_SRC)/rtl/ine_mem_ctrl.sv is not the memory derivative's memory control"; exit 1; }
+	@cp $(SRAM64_SRC)/rtl/ine_mem_ctrl.sv $(PROOFS_DIR)/sram64_ine_mem_ctrl.sv
+	@cp $(SRAM64_SRC)/rtl/ine_sram_512x64.sv $(PROOFS_DIR)/sram64_ine_sram_512x64.sv
+	@sed 's/^module ine_mem_ctrl (/module ine_mem_ctrl_mutant (/' $(PROOFS_DIR)/sram64_ine_mem_ctrl.sv \
+	  > $(PROOFS_DIR)/ine_mem_ctrl_frozen.sv
+	@grep -q '^module ine_mem_ctrl_mutant (' $(PROOFS_DIR)/ine_mem_ctrl_frozen.sv
+	@patch -s -F 0 -r - -o - $(PROOFS_DIR)/ine_mem_ctrl_frozen.sv < tests/proofs/mutant_26.patch \
+	  > $(PROOFS_DIR)/ine_mem_ctrl_26.sv
+	@# the reach and control tasks initialise 4 parameter words in place of 448
+	@for name in sram64_ine_mem_ctrl ine_mem_ctrl_26; do \
+	  sed 's/INIT_LAST = 447;/INIT_LAST = 3;/' $(PROOFS_DIR)/$$name.sv > $(PROOFS_DIR)/$${name}_short.sv; \
+	  grep -q 'INIT_LAST = 3;' $(PROOFS_DIR)/$${name}_short.sv || exit 1; done
 	@status=0; for entry in $(PROOFS_TASKS); do \
 	  set -- $$(echo $$entry | tr : ' '); \
 	  work=$(CURDIR)/$(PROOFS_DIR)/$$1_$$2; start=$$(date +%s); \
@@ -486,7 +502,9 @@ proofs: lp-sources
 	  verdict=ok; [ "$$result" = "$$3" ] || verdict=WRONG; \
 	  if [ $$2 = tight ] && ! grep -q 'failed assertion .*stage3_sum' $$work.log; then verdict=WRONG; fi; \
 	  if [ $$1 = rho_reset ] && [ $$2 = control ] && ! grep -q 'failed assertion .*same_rho' $$work.log; then verdict=WRONG; fi; \
-	  if [ $$2 = reach ] && ! grep -q 'reached cover statement .*slot7_taken' $$work.log; then verdict=WRONG; fi; \
+	  if [ $$1 = param_buffer ] && [ $$2 = control ] && ! grep -q 'failed assertion .*same_pins' $$work.log; then verdict=WRONG; fi; \
+	  if [ $$1 = rho_reset ] && [ $$2 = reach ] && ! grep -q 'reached cover statement .*slot7_taken' $$work.log; then verdict=WRONG; fi; \
+	  if [ $$1 = param_buffer ] && [ $$2 = reach ] && ! grep -q 'reached cover statement .*buffer_written' $$work.log; then verdict=WRONG; fi; \
 	  [ $$verdict = ok ] || status=1; \
 	  printf '%-12s %-10s %-8s expected %-5s %5d s  %s\n' $$1 $$2 $$result $$3 $$(( $$(date +%s) - start )) $$verdict; \
 	done; exit $$status

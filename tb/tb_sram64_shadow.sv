@@ -132,6 +132,8 @@ module tb_sram64_shadow #(
   input logic [9:0]   mem_resid_tone,
   input logic         mem_resid_even_full,
   input logic [8:0]   mem_resid_even_address,
+  input logic         mem_param_write,
+  input logic [9:0]   mem_param_tone,
   input logic [1:0]   mem_sample_read,
   input logic [1:0]   mem_sample_write,
   input logic         mem_param_buffer_full,
@@ -406,6 +408,45 @@ module tb_sram64_shadow #(
         param_buffer_uses++;
     end
 
+  // WRITE-BACK ORDER
+  // An odd tone's write-back must be the first after its even partner's,
+  // with param_tone held on the even tone in between. The memory control's
+  // parameter buffer takes its address only from the odd tone's write, and
+  // its proof of equivalence for a load on other cycles assumes this order.
+  bit         pair_open = 1'b0;
+  logic [8:0] pair_word = '0;
+  longint     pair_start = 0;
+  int         pairs = 0;
+  int         pairs_apart = 0;                          // odd write later than the next cycle
+  int         order_faults = 0;
+
+  always @(posedge clk) begin
+    bit fault;
+    if (core_reset_n !== 1'b1) begin
+      pair_open = 1'b0;
+    end else begin
+      fault = (mem_param_write === 1'b1 && mem_param_tone[0] === 1'b1 && !(pair_open && mem_param_tone[9:1] === pair_word))
+           || (pair_open && !(mem_param_tone[9:1] === pair_word && mem_param_tone[0] === mem_param_write));
+      if (fault) begin
+        if (order_faults == 0)
+          $display("SRAM64-COMPARE FAIL cycle %0d (%0.3f ns): write_back_order derivative %b %0d revision -, tone %0d waits for its odd partner",
+                   cycle, $realtime, mem_param_write, mem_param_tone, {pair_word, 1'b0});
+        order_faults++;
+        reported = 1'b1;
+        edges_differing++;
+      end
+      if (mem_param_write === 1'b1) begin
+        if (mem_param_tone[0] === 1'b1 && pair_open) begin
+          pairs++;
+          pairs_apart += int'(cycle > pair_start + 1);
+        end
+        pair_open = ~mem_param_tone[0];
+        pair_word = mem_param_tone[9:1];
+        pair_start = cycle;
+      end
+    end
+  end
+
   // Window accesses that met an even tone's waiting half, so that a bench
   // run can show that the cases it aimed at happened.
   int resid_merges = 0;
@@ -637,6 +678,8 @@ module tb_sram64_shadow #(
              aw_held, w_held, ar_held, aw_hidden, w_hidden, ar_hidden);
     $display("sram64-compare: %0d cycles with a prefetch read and a sample write on one macro, %0d with the parameter buffer full",
              sample_meetings, param_buffer_uses);
+    $display("sram64-compare: %0d parameter write-back pairs, %0d with the odd tone later than the next cycle, %0d cycles out of order",
+             pairs, pairs_apart, order_faults);
     $display("sram64-compare: %0d M-3 meetings, %0d outputs allowed to differ, %0d output transfers and %0d replies differed within the allowance",
              meetings, allowed_outputs, allowed_differing, allowed_responses);
     $display("sram64-compare: rst_n in mid-pair: %0d residual words kept, %0d replies differed within the allowance",
@@ -675,6 +718,8 @@ bind coconut_ine tb_sram64_shadow #(.NUM_GROUPS(NUM_GROUPS)) u_sram64_shadow (
   .mem_resid_tone    (u_mem.resid_tone),
   .mem_resid_even_full    (u_mem.resid_even_full),
   .mem_resid_even_address (u_mem.resid_even_address),
+  .mem_param_write   (u_mem.param_write),
+  .mem_param_tone    (u_mem.param_tone),
   .mem_sample_read   (u_mem.pf_sample_hit),
   .mem_sample_write  (u_mem.sample_hit),
   .mem_param_buffer_full (u_mem.param_buffer_full),
