@@ -240,13 +240,15 @@ sram64-compare: sram64-sources lp-sources
 	if [ $$failed -eq 0 ]; then echo "SRAM64-COMPARE PASS all $$run runs"; \
 	else echo "SRAM64-COMPARE FAIL $$failed of $$run runs"; exit 1; fi
 
-# Three copies of the derivative must fail the comparison on what is named
+# Four copies of the derivative must fail the comparison on what is named
 # beside their patch, in the bench run named last, whatever the bench makes
 # of them: dec_in_ready late at each symbol's first tone, the odd tones'
-# samples taken from the even half, and prefetch reads of the fill bank,
-# which meet the sample writes that have no buffer.
+# samples taken from the even half, prefetch reads of the fill bank, which
+# meet the sample writes that have no buffer, and a write-back tone that
+# leaves the even tone while its pair waits.
 SRAM64_BAD_DIR = $(CHECKS_DIR)/sram64_compare_bad
-SRAM64_BAD_CASES = sram64_late_ready:dec_in_ready:short sram64_even_half:dec_out_data:short sram64_fill_read:sample_meeting:workload
+SRAM64_BAD_CASES = sram64_late_ready:dec_in_ready:short sram64_even_half:dec_out_data:short sram64_fill_read:sample_meeting:workload \
+  sram64_tone_cleared:write_back_order:stalls
 SRAM64_BAD_ARGS = +cases=$(SRAM64_SRC)/tests/cases
 
 sram64-compare-bad: sram64-sources lp-sources
