@@ -303,3 +303,14 @@ One row for each run of the flow that decided something, newest last. Slack is a
      - 0
      - 956,332
      - r26_release_1_5.rst
+   * - r27
+     - aafeb67 (seven levels, release run of the memory derivative, CI trial); 6e8f86e (derivative rebuild, extra DRC rules)
+     - release 1.5.1
+     - make signoff from a clean checkout left to end in order, SIGNOFF PASS at all seven levels with every project check, DEFs unchanged; release run of the memory derivative; extra DRC rules on its GDS, 0 markers; CI trial 49 of 49 in 1,003 s
+     - +0.556 (memory derivative, sign-off)
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 956,332
+     - r27_release_1_5_1.rst
