@@ -11,7 +11,7 @@ module tb_sram64_reset;
   localparam int PREFETCH_DEPTH = 16;
   localparam int INIT_CYCLES = 448;
   localparam int AXI_LIMIT = 3000;                     // axi_clk cycles a transfer may take
-  localparam int WATCHDOG = 60000;
+  localparam int WATCHDOG = 40000;                     // cycles, and 6,000 more for each reset
 
   // The specification's minimum length of rst_n. eq_ready is first seen
   // high at the 451st clk edge after the edge at which the domain leaves
@@ -26,6 +26,28 @@ module tb_sram64_reset;
   localparam int FILL_FROM = 3 * TONES + 100;          // decoder transfers before symbol 1's first sample
   localparam int RESET_AFTER = 3 * TONES + 832;        // decoder transfers before a reset's first cycle
   localparam int SWEEP = 4;
+
+  // With +gap=N each stream idles N cycles after every word that it hands
+  // over from decoder transfer THROTTLE_FROM to the end of pass 4. The
+  // write-back's even halves then wait N cycles for their odd partners, and
+  // the prefetch, held back by the full queue, reads one tone every N+1
+  // cycles and leaves held_sample and held_param waiting as long. The even
+  // sample and the parameter buffer hold data for one cycle whatever the
+  // rate: even_sample is written alone when its partner does not follow,
+  // and the buffer is written in the next cycle, which never has an even
+  // prefetch read. In this traffic the write-back's pairs come half a pair
+  // period away from the even prefetch reads (seen at N = 3), so one idle
+  // decoder gap of N+1 cycles, two transfers before the sweep, makes a pair
+  // meet a read and fill the buffer. The sweep starts four tones earlier
+  // than at full rate, where pass 4 changes the waiting residual words and
+  // their neighbours, and +sweep=M resets one cycle apart meet every phase.
+  // +reset_after, +dec_gap and +idle override these settings for trials.
+  localparam int THROTTLE_FROM = RESET_AFTER - 64;
+  int gap = 0;
+  int sweep = SWEEP;
+  int reset_after = RESET_AFTER;
+  int dec_gap = DEC_GAP;
+  int idle = 1;                                        // cycles of that idle gap
 
   // At full rate the write-back's pairs come on the cycles on which the
   // prefetch makes no read, so the parameter buffer never fills. One idle
@@ -234,7 +256,7 @@ module tb_sram64_reset;
   initial begin
     forever begin
       @(posedge clk);
-      if (cycle > WATCHDOG) begin
+      if (cycle > WATCHDOG + 6000 * sweep) begin
         fail("watchdog: the run is still going");
         finish_bench();
       end
@@ -291,15 +313,28 @@ module tb_sram64_reset;
   bit dec_on = 1'b0;
   int dec_sent = 0;
   bit dec_gap_done = 1'b0;
+  int eq_idle = 0;
+  int dec_idle = 0;
   int in_count = 0;
   int out_count = 0;
   int eq_count = 0;
 
+  function automatic bit throttled();
+    return gap > 0 && in_count >= THROTTLE_FROM && in_count < PASSES * TONES;
+  endfunction
+
   always @(posedge clk) begin
-    if (eq_valid && eq_ready === 1'b1)
+    if (eq_valid && eq_ready === 1'b1) begin
       eq_sent++;
+      if (throttled())
+        eq_idle = gap;
+    end
     if (eq_valid && eq_ready !== 1'b1) begin
       // offered, not yet taken
+    end else if (eq_idle > 0) begin
+      eq_idle--;
+      eq_valid <= 1'b0;
+      eq_data <= 32'hA5A5_5A5A ^ 32'(cycle);
     end else if (eq_on && eq_sent < SYMBOLS * TONES && !(eq_sent == TONES && in_count < FILL_FROM)) begin
       eq_valid <= 1'b1;
       eq_data <= eq_words[eq_sent];
@@ -310,12 +345,20 @@ module tb_sram64_reset;
   end
 
   always @(posedge clk) begin
-    if (dec_in_valid && dec_in_ready === 1'b1)
+    if (dec_in_valid && dec_in_ready === 1'b1) begin
       dec_sent++;
+      if (throttled())
+        dec_idle = gap;
+    end
     if (dec_in_valid && dec_in_ready !== 1'b1) begin
       // offered, not yet taken
-    end else if (dec_on && dec_sent == DEC_GAP && !dec_gap_done) begin
+    end else if (dec_idle > 0) begin
+      dec_idle--;
+      dec_in_valid <= 1'b0;
+      dec_in_data <= {5{32'h5A5A_A5A5 ^ 32'(cycle)}};
+    end else if (dec_on && dec_sent == dec_gap && !dec_gap_done) begin
       dec_gap_done = 1'b1;
+      dec_idle = idle - 1;
       dec_in_valid <= 1'b0;
     end else if (dec_on && dec_sent < SYMBOLS * TRANSFERS) begin
       dec_in_valid <= 1'b1;
@@ -690,7 +733,7 @@ module tb_sram64_reset;
     longint rise_cycle;
     int word;
     logic [31:0] init_word;
-    wait (in_count >= RESET_AFTER);
+    wait (in_count >= reset_after);
     repeat (offset) @(posedge clk);
     @(negedge clk);
     resets++;
@@ -703,7 +746,7 @@ module tb_sram64_reset;
     if (in_count < 3 * TONES || in_count >= 4 * TONES)
       fail($sformatf("reset %0d: rst_n falls after %0d decoder transfers, not in pass 4", resets, in_count));
     $display("reset %0d: rst_n low after clk edge %0d, %0d cycles after the decoder transfer of symbol 0 pass 4 tone %0d",
-             resets, fall_cycle, offset, RESET_AFTER - 1 - 3 * TONES);
+             resets, fall_cycle, offset, reset_after - 1 - 3 * TONES);
     repeat (RESET_CYCLES) @(negedge clk);
 
     rst_n = 1'b1;
@@ -711,6 +754,8 @@ module tb_sram64_reset;
     eq_sent = 0;
     dec_sent = 0;
     dec_gap_done = 1'b0;
+    eq_idle = 0;
+    dec_idle = 0;
     in_count = 0;
     out_count = 0;
     eq_count = 0;
@@ -731,7 +776,10 @@ module tb_sram64_reset;
              resets, rise_cycle, cycle);
 
     wait_ready();
-    if (caught_resid_word < 1 || caught_resid_word > TONES / 2 - 2) begin
+    if (caught_resid_word < 0 && gap > 0) begin
+      // between pairs of the throttled write-back no even half waits
+      $display("reset %0d: no residual waiting", resets);
+    end else if (caught_resid_word < 1 || caught_resid_word > TONES / 2 - 2) begin
       fail($sformatf("reset %0d: no even residual waiting in pass 4", resets));
     end else begin
       word = caught_resid_word;
@@ -861,9 +909,26 @@ module tb_sram64_reset;
   // MAIN
   initial begin
     void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("gap=%d", gap));
+    void'($value$plusargs("sweep=%d", sweep));
+    if (gap > 0) begin
+      reset_after = RESET_AFTER - 8;
+      dec_gap = reset_after - 2;
+      idle = gap + 1;
+    end
+    void'($value$plusargs("reset_after=%d", reset_after));
+    void'($value$plusargs("dec_gap=%d", dec_gap));
+    void'($value$plusargs("idle=%d", idle));
+    if (gap < 0 || gap > MAX_AGE - 2 || sweep < 1) begin
+      fail($sformatf("+gap=%0d +sweep=%0d: gap 0 to %0d and at least one reset", gap, sweep, MAX_AGE - 2));
+      finish_bench();
+    end
+    if (gap > 0)
+      $display("streams idle %0d cycles after every word from decoder transfer %0d to the end of pass 4, decoder idle %0d cycles after transfer %0d, %0d resets from transfer %0d",
+               gap, THROTTLE_FROM, idle, dec_gap, sweep, reset_after);
     load_case("r1");
     start_case();
-    for (int offset = 0; offset < SWEEP; offset++)
+    for (int offset = 0; offset < sweep; offset++)
       reset_in_mid_pair(offset);
     end_checks();
     judge_sweep();
