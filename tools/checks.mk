@@ -367,7 +367,7 @@ SRAM64_RESET_REGISTERS = 6
 sram64-reset sram64-reset-bad: SIM_TIMEOUT = $(CHECK_TIMEOUT)
 
 # sram64_reset_run LOG DEVICE_FILES: the run and its report lines.
-sram64_reset_run = $(call sram64_run,$(1),$(SRAM64_RESET_DIR)/revision,$(2),tb_sram64_reset,$(SRAM64_RESET_FILES),+cases=$(SRAM64_RESET_CASES)) \
+sram64_reset_run = $(call sram64_run,$(1),$(SRAM64_RESET_DIR)/revision,$(2),tb_sram64_reset,$(SRAM64_RESET_FILES),+cases=$(SRAM64_RESET_CASES) $(3)) \
   < /dev/null || status=$$?; \
   grep -hE '^(ERROR|reset [0-9]+:|register |[0-9]+ outputs exact|SRAM64-RESET|BENCH|SRAM64-COMPARE)' $(1) | head -n 60; \
   grep -hE '^sram64-compare: (rst_n|R response .* kept)' $(1)
@@ -404,6 +404,52 @@ sram64-reset-bad: sram64-reset-cases lp-sources
 	  if grep -q '^BENCH FAIL' $$log && grep -qE '^ERROR cycle [0-9]+ .*: residual word of tone [0-9]+ after rst_n: ' $$log; then \
 	    echo "SRAM64-RESET-BAD PASS $(SRAM64_RESET_BAD_CASE) refused on a residual word read after rst_n"; \
 	  else echo "SRAM64-RESET-BAD FAIL $(SRAM64_RESET_BAD_CASE) not refused on a residual word read after rst_n (exit $$status)"; exit 1; fi
+
+# HOLDS LONGER THAN ONE CYCLE
+# With the streams idling SRAM64_HELD_GAP cycles after every word around the
+# reset, each pair register holds its data for that many cycles and one, and
+# the sweep of resets one cycle apart must catch every register at every age
+# that the run's traffic held in it. The same run with too short a sweep
+# must fail on an age not caught, and the copy that keeps resid_even on a
+# residual word read after rst_n.
+SRAM64_HELD_DIR = $(SRAM64_RESET_DIR)/held
+SRAM64_HELD_GAP ?= 3
+SRAM64_HELD_SWEEP ?= 16
+SRAM64_HELD_SHORT = 3
+
+.PHONY: sram64-reset-held sram64-reset-held-bad
+sram64-reset-held sram64-reset-held-bad: SIM_TIMEOUT = $(CHECK_TIMEOUT)
+
+sram64-reset-held: sram64-reset-cases lp-sources
+	$(call rename_level,$(SRAM64_RESET_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	@mkdir -p $(SRAM64_HELD_DIR)
+	@log=$(SRAM64_HELD_DIR)/run.log; status=0; \
+	  $(call sram64_reset_run,$$log,$(SRAM64_SOURCES),+gap=$(SRAM64_HELD_GAP) +sweep=$(SRAM64_HELD_SWEEP)); \
+	  resets=$$(sed -nE 's/^SRAM64-RESET ([0-9]+) resets .*/\1/p' $$log); \
+	  registers=$$(sed -nE 's/^SRAM64-RESET .* ([0-9]+) of [0-9]+ registers caught.*/\1/p' $$log); \
+	  ages=$$(grep -cE '^register .* ages held in traffic ([1-9] )+[1-9]$$' $$log); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^SRAM64-COMPARE PASS' $$log \
+	    && [ "$$registers" = "$(SRAM64_RESET_REGISTERS)" ] && [ "$$ages" -gt 0 ]; then \
+	    echo "SRAM64-RESET-HELD PASS $$resets resets, $$registers of $(SRAM64_RESET_REGISTERS) pair registers caught loaded at every age held, $$ages of them held over one cycle"; \
+	  else echo "SRAM64-RESET-HELD FAIL exit $$status, $${resets:-no} resets, $${registers:-no} registers caught, $${ages:-no} held over one cycle, see $$log"; exit 1; fi
+
+sram64-reset-held-bad: sram64-reset-cases lp-sources
+	$(call rename_level,$(SRAM64_RESET_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	rm -rf $(SRAM64_HELD_DIR)/keeps_even && mkdir -p $(SRAM64_HELD_DIR)/keeps_even
+	cp -r $(SRAM64_SRC)/rtl $(SRAM64_HELD_DIR)/keeps_even/
+	patch -s -p1 -d $(SRAM64_HELD_DIR)/keeps_even < $(SRAM64_RESET_BAD_CASE)
+	@failed=0; \
+	  log=$(SRAM64_HELD_DIR)/short.log; status=0; \
+	  $(call sram64_reset_run,$$log,$(SRAM64_SOURCES),+gap=$(SRAM64_HELD_GAP) +sweep=$(SRAM64_HELD_SHORT)); \
+	  if grep -q '^BENCH FAIL' $$log && grep -qE '^ERROR cycle [0-9]+ .*: register .* not caught at age ' $$log; then \
+	    echo "SRAM64-RESET-HELD-BAD PASS a sweep of $(SRAM64_HELD_SHORT) resets refused on an age not caught"; \
+	  else echo "SRAM64-RESET-HELD-BAD FAIL a sweep of $(SRAM64_HELD_SHORT) resets not refused on an age (exit $$status)"; failed=1; fi; \
+	  log=$(SRAM64_HELD_DIR)/keeps_even/run.log; status=0; \
+	  $(call sram64_reset_run,$$log,$(patsubst $(SRAM64_SRC)/%,$(SRAM64_HELD_DIR)/keeps_even/%,$(SRAM64_SOURCES)),+gap=$(SRAM64_HELD_GAP) +sweep=$(SRAM64_HELD_SWEEP)); \
+	  if grep -q '^BENCH FAIL' $$log && grep -qE '^ERROR cycle [0-9]+ .*: residual word of tone [0-9]+ after rst_n: ' $$log; then \
+	    echo "SRAM64-RESET-HELD-BAD PASS $(SRAM64_RESET_BAD_CASE) refused on a residual word read after rst_n"; \
+	  else echo "SRAM64-RESET-HELD-BAD FAIL $(SRAM64_RESET_BAD_CASE) not refused (exit $$status)"; failed=1; fi; \
+	  exit $$failed
 
 # LISTED MISS: A WINDOW READ ACROSS THE PARAMETER WRITE-BACK
 # The case late_read offers one read of tone 401's parameter word in symbol
