@@ -49,6 +49,14 @@ module tb_sram64_reset;
   int dec_gap = DEC_GAP;
   int idle = 1;                                        // cycles of that idle gap
 
+  // With +stall=N the decoder holds dec_out_ready low for N cycles once
+  // +stall_at=K decoder transfers have been taken. The datapath and then the
+  // prefetch stop, and a pair register that took data before the stop holds
+  // it until the stall ends; ages of MAX_AGE and over count as MAX_AGE. The
+  // sweep starts at that transfer.
+  int stall = 0;
+  int stall_at = 0;
+
   // At full rate the write-back's pairs come on the cycles on which the
   // prefetch makes no read, so the parameter buffer never fills. One idle
   // decoder cycle 12 transfers before the reset moves the prefetch by a
@@ -369,6 +377,26 @@ module tb_sram64_reset;
     end
   end
 
+  // DECODER BACK-PRESSURE
+  bit stall_done = 1'b0;
+  int stall_left = 0;
+  longint last_stall_edge = -1;                         // last edge with dec_out_ready low
+
+  always @(posedge clk) begin
+    if (dec_out_ready !== 1'b1)
+      last_stall_edge = cycle;
+    if (stall > 0 && !stall_done && in_count >= stall_at) begin
+      stall_done = 1'b1;
+      stall_left = stall;
+    end
+    if (stall_left > 0) begin
+      stall_left--;
+      dec_out_ready <= 1'b0;
+    end else begin
+      dec_out_ready <= 1'b1;
+    end
+  end
+
   // STREAM MONITOR
   // Outputs count at every edge outside the domain's reset, also at the two
   // edges after rst_n falls, and each restart is judged against the model
@@ -381,6 +409,7 @@ module tb_sram64_reset;
   bit     head_presented = 1'b0;
   int     out_errors = 0;
   int     latency_tones = 0;
+  int     stalled_tones = 0;                            // in the block during a stall, not timed
 
   always @(posedge clk) begin
     if (judged) begin
@@ -423,7 +452,10 @@ module tb_sram64_reset;
       if (out_count >= in_count) begin
         fail($sformatf("dec_out_valid with no tone inside the block (output %0d)", out_count));
       end else begin
-        if (!head_presented) begin
+        if (!head_presented && last_stall_edge >= in_edge[out_count]) begin
+          head_presented = 1'b1;
+          stalled_tones++;
+        end else if (!head_presented) begin
           head_presented = 1'b1;
           latency_tones++;
           if (cycle - 1 - in_edge[out_count] != LATENCY)
@@ -756,6 +788,8 @@ module tb_sram64_reset;
     dec_gap_done = 1'b0;
     eq_idle = 0;
     dec_idle = 0;
+    stall_done = 1'b0;
+    stall_left = 0;
     in_count = 0;
     out_count = 0;
     eq_count = 0;
@@ -776,8 +810,8 @@ module tb_sram64_reset;
              resets, rise_cycle, cycle);
 
     wait_ready();
-    if (caught_resid_word < 0 && gap > 0) begin
-      // between pairs of the throttled write-back no even half waits
+    if (caught_resid_word < 0 && (gap > 0 || stall > 0)) begin
+      // between pairs of a throttled or stopped write-back no even half waits
       $display("reset %0d: no residual waiting", resets);
     end else if (caught_resid_word < 1 || caught_resid_word > TONES / 2 - 2) begin
       fail($sformatf("reset %0d: no even residual waiting in pass 4", resets));
@@ -874,8 +908,9 @@ module tb_sram64_reset;
       end
     end
     if (out_errors == 0)
-      $display("%0d outputs exact after the last reset, latency %0d on all %0d outputs since the first", out_count,
-               LATENCY, latency_tones);
+      $display("%0d outputs exact after the last reset, latency %0d on all %0d outputs since the first%s", out_count,
+               LATENCY, latency_tones,
+               stalled_tones == 0 ? "" : $sformatf(" but the %0d in the block during a stall", stalled_tones));
   endtask
 
   // SWEEP VERDICT
@@ -916,6 +951,10 @@ module tb_sram64_reset;
       dec_gap = reset_after - 2;
       idle = gap + 1;
     end
+    void'($value$plusargs("stall=%d", stall));
+    void'($value$plusargs("stall_at=%d", stall_at));
+    if (stall > 0)
+      reset_after = stall_at;
     void'($value$plusargs("reset_after=%d", reset_after));
     void'($value$plusargs("dec_gap=%d", dec_gap));
     void'($value$plusargs("idle=%d", idle));
