@@ -451,6 +451,47 @@ sram64-reset-held-bad: sram64-reset-cases lp-sources
 	  else echo "SRAM64-RESET-HELD-BAD FAIL $(SRAM64_RESET_BAD_CASE) not refused (exit $$status)"; failed=1; fi; \
 	  exit $$failed
 
+# HOLDS THROUGH A DECODER STALL
+# dec_out_ready low for SRAM64_STALL cycles from pass 4 tone 831's transfer
+# stops the prefetch after an even tone's read (held_* hold), and from tone
+# 832's stops the write-back after an even tone (resid_even and param_even
+# hold). Each run's sweep starts at the stall and must catch every register
+# at every age held; ages of 8 and over count as 8. The copy that keeps
+# resid_even must fail the second on a residual word read after rst_n.
+SRAM64_STALL_DIR = $(SRAM64_RESET_DIR)/stall
+SRAM64_STALL = 10
+SRAM64_STALL_SWEEP = 16
+SRAM64_STALL_RUNS = 3520 3521
+
+.PHONY: sram64-reset-stall sram64-reset-stall-bad
+sram64-reset-stall sram64-reset-stall-bad: SIM_TIMEOUT = $(CHECK_TIMEOUT)
+
+sram64-reset-stall: sram64-reset-cases lp-sources
+	$(call rename_level,$(SRAM64_RESET_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	@mkdir -p $(SRAM64_STALL_DIR)
+	@failed=0; for at in $(SRAM64_STALL_RUNS); do \
+	  log=$(SRAM64_STALL_DIR)/run$$at.log; status=0; \
+	  $(call sram64_reset_run,$$log,$(SRAM64_SOURCES),+stall=$(SRAM64_STALL) +stall_at=$$at +sweep=$(SRAM64_STALL_SWEEP)); \
+	  resets=$$(sed -nE 's/^SRAM64-RESET ([0-9]+) resets .*/\1/p' $$log); \
+	  registers=$$(sed -nE 's/^SRAM64-RESET .* ([0-9]+) of [0-9]+ registers caught.*/\1/p' $$log); \
+	  long=$$(sed -nE 's/^register (.*): caught .* ages held in traffic 1 2 3 4 5 6 7 8$$/\1/p' $$log | paste -sd, -); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^SRAM64-COMPARE PASS' $$log \
+	    && [ "$$registers" = "$(SRAM64_RESET_REGISTERS)" ] && [ -n "$$long" ]; then \
+	    echo "SRAM64-RESET-STALL PASS stall from transfer $$at: $$resets resets, $$registers of $(SRAM64_RESET_REGISTERS) pair registers caught loaded at every age held, $$long to age 8 and over"; \
+	  else echo "SRAM64-RESET-STALL FAIL stall from transfer $$at: exit $$status, $${resets:-no} resets, $${registers:-no} registers caught, $${long:-none} held to age 8, see $$log"; failed=1; fi; \
+	done; exit $$failed
+
+sram64-reset-stall-bad: sram64-reset-cases lp-sources
+	$(call rename_level,$(SRAM64_RESET_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	rm -rf $(SRAM64_STALL_DIR)/keeps_even && mkdir -p $(SRAM64_STALL_DIR)/keeps_even
+	cp -r $(SRAM64_SRC)/rtl $(SRAM64_STALL_DIR)/keeps_even/
+	patch -s -p1 -d $(SRAM64_STALL_DIR)/keeps_even < $(SRAM64_RESET_BAD_CASE)
+	@log=$(SRAM64_STALL_DIR)/keeps_even/run.log; status=0; \
+	  $(call sram64_reset_run,$$log,$(patsubst $(SRAM64_SRC)/%,$(SRAM64_STALL_DIR)/keeps_even/%,$(SRAM64_SOURCES)),+stall=$(SRAM64_STALL) +stall_at=$(lastword $(SRAM64_STALL_RUNS)) +sweep=$(SRAM64_STALL_SWEEP)); \
+	  if grep -q '^BENCH FAIL' $$log && grep -qE '^ERROR cycle [0-9]+ .*: residual word of tone [0-9]+ after rst_n: ' $$log; then \
+	    echo "SRAM64-RESET-STALL-BAD PASS $(SRAM64_RESET_BAD_CASE) refused on a residual word read after rst_n"; \
+	  else echo "SRAM64-RESET-STALL-BAD FAIL $(SRAM64_RESET_BAD_CASE) not refused (exit $$status)"; exit 1; fi
+
 # LISTED MISS: A WINDOW READ ACROSS THE PARAMETER WRITE-BACK
 # The case late_read offers one read of tone 401's parameter word in symbol
 # 1's final pass, at the prefetch read of tone 24. The revision answers at
