@@ -371,7 +371,7 @@ The plan was reviewed by readers who had no part in writing it and were given on
      - A ``rst_n`` that finds an even tone's residual in ``resid_even`` drops it with its pair, so the word keeps the previous pass's value for both tones. The low-power revision wrote the even tone a cycle earlier and loses only the odd one, so a window read of the even half differs until the pair's next write.
      - minor
      - The interface specification states the outcome. The port comparison recognizes that word from the memory control's ``resid_even`` state in the last cycle before the reset and allows only replies to it until the pair's next write.
-     - mid-pair reset run (``make sram64-reset``: four resets of eight cycles across two pairs of pass 4, each pair register caught loaded, the kept word read after the reset), with its bad copy ``sram64_reset_keeps_even``
+     - mid-pair reset runs (``make sram64-reset``: four resets of eight cycles across two pairs of pass 4 at full rate, each pair register caught loaded, the kept word read after the reset; ``make sram64-reset-held``: sixteen resets with the streams idling 3 cycles after each word, each pair register caught at every age held, up to 4; ``make sram64-reset-stall``: two 10-cycle decoder stalls with sixteen resets each, ``held_*`` and then ``resid_even`` and ``param_even`` caught at every age to 8 and over), with the bad copy ``sram64_reset_keeps_even`` refused in all three and a short sweep refused in the held run
    * - M-16
      - A window read can wait across a write of its word on one side only. A read of a parameter word offered where the final pass's write-back of tone 0 arrives is served by the low-power revision at once and by the derivative 872 cycles later, after the word's own write-back, so the read data differ. A residual read queued behind such a read on AR, and a sample read that meets a one-cycle equalizer gap inside a pair, differ the same way.
      - minor

@@ -314,3 +314,14 @@ One row for each run of the flow that decided something, newest last. Slack is a
      - 0
      - 956,332
      - r27_release_1_5_1.rst
+   * - r28
+     - 19dd297 to 3d953a2 (reset runs), 3d953a2 (make signoff, CI trial)
+     - release 1.5.1, bench only
+     - memory derivative's reset runs with holds of up to 4 and 10 cycles; make signoff from a clean checkout of 3d953a2 left to end in order, SIGNOFF PASS at all seven levels with every project check, DEFs unchanged; CI trial 49 of 49 in 995 s
+     - +0.556 (memory derivative, sign-off)
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 956,332
+     - r28_reset_holds.rst
