@@ -266,6 +266,7 @@ module tb_sram64_cases;
   int hold_tone [MAX_SYMBOLS] = '{default: -1};
   int gap_tone [MAX_SYMBOLS] = '{default: -1};
   bit eq_idle = 1'b0;
+  bit idle_before [int];                               // more samples that come one cycle late
 
   function automatic bit eq_held(int index);
     return index / TONES < MAX_SYMBOLS && index % TONES == hold_tone[index / TONES] && !tail_free[index / TONES];
@@ -274,7 +275,8 @@ module tb_sram64_cases;
   always @(posedge clk) begin
     if (eq_valid && eq_ready === 1'b1) begin
       eq_sent++;
-      eq_idle = eq_sent / TONES < MAX_SYMBOLS && eq_sent % TONES == gap_tone[eq_sent / TONES];
+      eq_idle = (eq_sent / TONES < MAX_SYMBOLS && eq_sent % TONES == gap_tone[eq_sent / TONES])
+                || idle_before.exists(eq_sent);
     end
     if (eq_valid && eq_ready !== 1'b1) begin
       // offered, not yet taken
@@ -701,10 +703,12 @@ module tb_sram64_cases;
   localparam int PREFETCH = 3;                         // aimed at the prefetch read of transfer n
   localparam int STOP = 4;                             // dec_out_ready low after output n
   localparam int AFTER = 5;                            // once decoder transfer n is taken
+  localparam int GAP = 6;                              // sample n one cycle late, aimed at the cycle before it
+  localparam int IDLE = 7;                             // sample n one cycle late, no access
   localparam int OVERLAP = 21;
 
   function automatic string stream_place(int kind, int index);
-    if (kind == SAMPLE)
+    if (kind == SAMPLE || kind == GAP)
       return $sformatf("symbol %0d sample %0d", index / TONES, index % TONES);
     return $sformatf("symbol %0d pass %0d tone %0d", index / TRANSFERS, (index % TRANSFERS) / TONES + 1,
                      index % TONES);
@@ -826,9 +830,11 @@ module tb_sram64_cases;
           @(negedge clk);
           dec_out_ready = 1'b1;
         end
-        SAMPLE: begin
+        SAMPLE, GAP: begin
+          if (kind == GAP)
+            gap_tone[index / TONES] = index % TONES;
           wait (eq_count >= index - 7);
-          place = {"at the arrival of ", stream_place(kind, index)};
+          place = {kind == GAP ? "in the gap before " : "at the arrival of ", stream_place(kind, index)};
           if (eq_count != index - 7)
             fail($sformatf("window access %s: sample %0d already taken", place, index - 8));
           target = eq_edge + 9;
@@ -842,6 +848,10 @@ module tb_sram64_cases;
           target = in_edge[index - 16] + PREFETCH_LEAD;
           aim_at(target, place);
           window_step(k, count, place);
+        end
+        IDLE: begin
+          idle_before[index] = 1'b1;
+          k++;
         end
         AFTER: begin
           wait (in_count >= index + 1);
@@ -969,7 +979,7 @@ module tb_sram64_cases;
       "m8": run_m8();
       "m11": run_m11();
       "overlap": run_overlap();
-      "late_read": run_overlap();
+      "late_read", "late_read_resid", "late_read_sample": run_overlap();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_bench();

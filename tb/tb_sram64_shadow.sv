@@ -142,7 +142,28 @@ module tb_sram64_shadow #(
   input logic         mem_sample_write_merge,
   input logic         mem_resid_read_bypass,
   input logic         mem_param_read_bypass,
-  input logic         mem_sample_read_bypass
+  input logic         mem_sample_read_bypass,
+
+  // derivative's memory control, for the words as they stand
+  input logic         mem_init_done,
+  input logic [8:0]   mem_init_address,
+  input logic [23:0]  mem_var_bg_init,
+  input logic         mem_sample_write_in,
+  input logic         mem_sample_bank,
+  input logic [9:0]   mem_sample_tone,
+  input logic [31:0]  mem_sample_data,
+  input logic [31:0]  mem_resid_data,
+  input logic [31:0]  mem_param_data,
+  input logic [31:0]  mem_write_data,
+  input logic         mem_read_go,
+  input logic [11:0]  mem_read_address,
+  input logic         mem_read_ack,
+  input logic [31:0]  mem_read_data,
+  input logic         mem_even_sample_full,
+  input logic         mem_even_sample_bank,
+  input logic [8:0]   mem_even_sample_address,
+  input logic         mem_param_even_full,
+  input logic [8:0]   mem_param_even_address
 );
 
   localparam int TONES = 896;
@@ -497,6 +518,222 @@ module tb_sram64_shadow #(
     return address[15:11] == 5'b10100 && kept_words.exists(int'(address[10:2]));
   endfunction
 
+  // WINDOW READS AND THE WORD AS IT STOOD
+  // A window read returns its word as it stands at the end of the clk cycle
+  // in which the memory control serves it. Each design has an image of the
+  // window's eight slots, made from the writes that reach its memory
+  // control: initialisation, the datapath's writes in the cycle they arrive,
+  // and the window writes in the cycle they are granted. Every reply must
+  // match its word in the cycle of its grant, wherever the word is known. A
+  // word written in the last cycles before rst_n, or waiting as an even half
+  // when it came, is unknown until written again, because the reset may
+  // have stopped that write.
+  localparam int DERIVATIVE = 0;
+  localparam int REVISION = 1;
+
+  typedef struct {
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;                              // the word in the serving cycle
+    logic [31:0] other;                                 // the other design's word in that cycle
+    longint      served;
+  } served_t;
+
+  typedef struct {
+    int          slot;
+    int          word;
+    logic [31:0] mask;
+    longint      written;
+  } write_t;
+
+  typedef struct {
+    logic        reset_n;
+    logic        init_done;
+    logic [8:0]  init_address;
+    logic [23:0] var_bg_init;
+    logic        sample_write;
+    logic        sample_bank;
+    logic [9:0]  sample_tone;
+    logic [31:0] sample_data;
+    logic        resid_write;
+    logic [9:0]  resid_tone;
+    logic [31:0] resid_data;
+    logic        param_write;
+    logic [9:0]  param_tone;
+    logic [31:0] param_data;
+    logic        write_go;
+    logic [11:0] write_address;
+    logic [31:0] write_data;
+    logic [3:0]  write_strobe;
+    logic        read_go;
+    logic [11:0] read_address;
+    logic        read_ack;
+    logic [31:0] read_data;
+  } memory_t;
+
+  logic [31:0] words [2][8][512];
+  write_t      recent_writes [2][$];
+  served_t     derivative_served [$];
+  served_t     revision_served [$];
+  served_t     pending [2];
+  memory_t     memory [2];
+  logic        last_read_ack [2] = '{1'b0, 1'b0};
+  logic        last_reset_n [2] = '{1'b0, 1'b0};
+  logic        last_even_sample_full = 1'b0;
+  logic        last_even_sample_bank = 1'b0;
+  logic [8:0]  last_even_sample_address = '0;
+  logic        last_param_even_full = 1'b0;
+  logic [8:0]  last_param_even_address = '0;
+  int          reads_checked [2] = '{0, 0};
+  int          reads_known [2] = '{0, 0};               // with the whole word known
+  int          read_faults [2] = '{0, 0};
+  int          late_reads = 0;
+  int          orphan_entries = 0;
+  string       design_name [2] = '{"derivative", "revision"};
+
+  initial begin
+    foreach (words[d, i, j])
+      words[d][i][j] = 'x;
+    pending[DERIVATIVE].served = -1;
+    pending[REVISION].served = -1;
+  end
+
+  function automatic logic [15:0] window_offset(logic [11:0] address);
+    return 16'h8000 | {2'b00, address, 2'b00};
+  endfunction
+
+  function automatic bit matches_known(logic [31:0] value, logic [31:0] expected);
+    for (int k = 0; k < 32; k++)
+      if (expected[k] !== 1'bx && value[k] !== expected[k])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void write_word(int d, int slot, int word, logic [31:0] data, logic [31:0] mask);
+    write_t entry;
+    words[d][slot][word] = (words[d][slot][word] & ~mask) | (data & mask);
+    entry.slot = slot;
+    entry.word = word;
+    entry.mask = mask;
+    entry.written = cycle;
+    recent_writes[d].push_back(entry);
+  endfunction
+
+  function automatic void forget_word(int d, int slot, int word, logic [31:0] mask);
+    for (int k = 0; k < 32; k++)
+      if (mask[k])
+        words[d][slot][word][k] = 1'bx;
+  endfunction
+
+  always_comb begin
+    memory[DERIVATIVE] = '{core_reset_n, mem_init_done, mem_init_address, mem_var_bg_init,
+                           mem_sample_write_in, mem_sample_bank, mem_sample_tone, mem_sample_data,
+                           mem_resid_write, mem_resid_tone, mem_resid_data,
+                           mem_param_write, mem_param_tone, mem_param_data,
+                           mem_write_go, mem_write_address, mem_write_data, mem_write_strobe,
+                           mem_read_go, mem_read_address, mem_read_ack, mem_read_data};
+    memory[REVISION] = '{u_revision.u_mem.reset_n, u_revision.u_mem.init_done, u_revision.u_mem.init_address,
+                         u_revision.u_mem.var_bg_init, u_revision.u_mem.sample_write, u_revision.u_mem.sample_bank,
+                         u_revision.u_mem.sample_tone, u_revision.u_mem.sample_data, u_revision.u_mem.resid_write,
+                         u_revision.u_mem.resid_tone, u_revision.u_mem.resid_data, u_revision.u_mem.param_write,
+                         u_revision.u_mem.param_tone, u_revision.u_mem.param_data, u_revision.u_mem.write_go,
+                         u_revision.u_mem.win_write_address, u_revision.u_mem.win_write_data,
+                         u_revision.u_mem.win_write_strobe, u_revision.u_mem.read_go,
+                         u_revision.u_mem.win_read_address, u_revision.u_mem.win_read_ack,
+                         u_revision.u_mem.win_read_data};
+  end
+
+  always @(posedge clk) begin
+    logic [31:0] mask;
+    memory_t m;
+    for (int d = 0; d < 2; d++) begin
+      m = memory[d];
+      if (m.reset_n !== 1'b1) begin
+        if (last_reset_n[d] === 1'b1) begin
+          foreach (recent_writes[d][i])
+            if (recent_writes[d][i].written + 3 >= cycle)
+              forget_word(d, recent_writes[d][i].slot, recent_writes[d][i].word, recent_writes[d][i].mask);
+          if (d == DERIVATIVE && last_resid_even_full === 1'b1)
+            forget_word(d, 4, int'(last_resid_even_address), '1);
+          if (d == DERIVATIVE && last_param_even_full === 1'b1)
+            forget_word(d, 6, int'(last_param_even_address), '1);
+          if (d == DERIVATIVE && last_even_sample_full === 1'b1)
+            forget_word(d, 2 * int'(last_even_sample_bank), int'(last_even_sample_address), '1);
+        end
+        recent_writes[d].delete();
+        pending[d].served = -1;
+      end else begin
+        if (m.init_done !== 1'b1) begin
+          write_word(d, 6, int'(m.init_address), {8'd0, m.var_bg_init}, '1);
+          write_word(d, 7, int'(m.init_address), {8'd0, m.var_bg_init}, '1);
+        end
+        if (m.sample_write === 1'b1)
+          write_word(d, 2 * int'(m.sample_bank) + int'(m.sample_tone[0]), int'(m.sample_tone[9:1]), m.sample_data, '1);
+        if (m.resid_write === 1'b1)
+          write_word(d, 4 + int'(m.resid_tone[0]), int'(m.resid_tone[9:1]), m.resid_data, '1);
+        if (m.param_write === 1'b1)
+          write_word(d, 6 + int'(m.param_tone[0]), int'(m.param_tone[9:1]), m.param_data, '1);
+
+        if (m.read_go === 1'b1) begin
+          pending[d].address = window_offset(m.read_address);
+          pending[d].expected = words[d][m.read_address[11:9]][m.read_address[8:0]];
+          pending[d].other = words[1 - d][m.read_address[11:9]][m.read_address[8:0]];
+          pending[d].served = cycle;
+        end
+
+        if (m.write_go === 1'b1) begin
+          for (int k = 0; k < 4; k++)
+            mask[8 * k +: 8] = {8{m.write_strobe[k]}};
+          write_word(d, int'(m.write_address[11:9]), int'(m.write_address[8:0]), m.write_data, mask);
+        end
+
+        if (m.read_ack === 1'b1 && last_read_ack[d] !== 1'b1) begin
+          pending[d].data = m.read_data;
+          reads_checked[d]++;
+          reads_known[d] += int'(!$isunknown(pending[d].expected));
+          if (pending[d].served < 0 || !matches_known(m.read_data, pending[d].expected)) begin
+            if (read_faults[d] == 0)
+              $display("SRAM64-COMPARE FAIL cycle %0d (%0.3f ns): window_read %s %h, word %h as it stood when served at cycle %0d: %h",
+                       cycle, $realtime, design_name[d], m.read_data, pending[d].address, pending[d].served,
+                       pending[d].expected);
+            read_faults[d]++;
+            reported = 1'b1;
+            edges_differing++;
+          end
+          if (d == DERIVATIVE)
+            derivative_served.push_back(pending[d]);
+          else
+            revision_served.push_back(pending[d]);
+          pending[d].served = -1;
+        end
+        while (recent_writes[d].size() > 0 && recent_writes[d][0].written + 3 < cycle)
+          void'(recent_writes[d].pop_front());
+      end
+      last_read_ack[d] = m.reset_n === 1'b1 ? m.read_ack : 1'b0;
+      last_reset_n[d] = m.reset_n;
+    end
+    last_even_sample_full = mem_even_sample_full;
+    last_even_sample_bank = mem_even_sample_bank;
+    last_even_sample_address = mem_even_sample_address;
+    last_param_even_full = mem_param_even_full;
+    last_param_even_address = mem_param_even_address;
+  end
+
+  // The served read that gave a reply: the first with its address and data.
+  // Reads served ahead of it lost their reply to an AXI reset.
+  function automatic bit take_served(ref served_t served [$], input logic [15:0] address, input logic [31:0] data,
+                                     output served_t entry);
+    foreach (served[i])
+      if (served[i].address === address && served[i].data === data) begin
+        entry = served[i];
+        orphan_entries += i;
+        for (int k = 0; k <= i; k++)
+          void'(served.pop_front());
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
   // PORTS ON EVERY CLK EDGE
   // Both designs update their outputs in the region after this one, so
   // each edge compares the values held over the cycle that it ends.
@@ -571,9 +808,21 @@ module tb_sram64_shadow #(
     reply_t first;
     reply_t second;
     longint shift;
+    served_t derivative_read;
+    served_t revision_read;
+    bit derivative_found;
+    bit revision_found;
     while (derivative.size() > 0 && revision.size() > 0) begin
       first = derivative.pop_front();
       second = revision.pop_front();
+      derivative_found = 1'b0;
+      revision_found = 1'b0;
+      if (channel == "R" && first.address[15:14] === 2'b10) begin
+        if (first.response === 2'b00)
+          derivative_found = take_served(derivative_served, first.address, first.data, derivative_read);
+        if (second.response === 2'b00)
+          revision_found = take_served(revision_served, first.address, second.data, revision_read);
+      end
       if (!judge)
         continue;
       matched++;
@@ -600,6 +849,18 @@ module tb_sram64_shadow #(
           if (allowed_responses <= 10)
             $display("sram64-compare: %s response %0d to %h within the allowance: derivative %h, revision %h", channel,
                      matched, first.address, first.data, second.data);
+        end else if (first.response === second.response && derivative_found && revision_found
+                     && !$isunknown(derivative_read.expected) && !$isunknown(revision_read.expected)
+                     && first.data === derivative_read.expected && second.data === revision_read.expected
+                     && derivative_read.other === derivative_read.expected
+                     && revision_read.other === revision_read.expected
+                     && derivative_read.served != revision_read.served) begin
+          // Served on other cycles, between which the word changed alike in
+          // both designs.
+          late_reads++;
+          $display("sram64-compare: %s response %0d to %h served at cycle %0d by the derivative and %0d by the revision, each with the word as it stood then: derivative %h, revision %h",
+                   channel, matched, first.address, derivative_read.served, revision_read.served, first.data,
+                   second.data);
         end else begin
           report($sformatf("%s response %0d to %h: derivative %h %b at cycle %0d, revision %h %b at cycle %0d",
                            channel, matched, first.address, first.data, first.response, first.edge_cycle,
@@ -684,6 +945,11 @@ module tb_sram64_shadow #(
              meetings, allowed_outputs, allowed_differing, allowed_responses);
     $display("sram64-compare: rst_n in mid-pair: %0d residual words kept, %0d replies differed within the allowance",
              kept_count, kept_responses);
+    for (int d = 0; d < 2; d++)
+      $display("sram64-compare: %0d window reads of the %s returned the word as it stood when served, %0d of them with the word known in full, %0d did not",
+               reads_checked[d] - read_faults[d], design_name[d], reads_known[d], read_faults[d]);
+    $display("sram64-compare: %0d window reads served on another cycle than the revision's, with the word written in between",
+             late_reads);
     $display("sram64-compare: waiting even halves: write merges residual %0d parameter %0d sample %0d, read bypasses residual %0d parameter %0d sample %0d",
              resid_merges, param_merges, sample_merges, resid_bypasses, param_bypasses, sample_bypasses);
     if (edges_differing != 0 || responses_differing != 0) begin
@@ -728,5 +994,24 @@ bind coconut_ine tb_sram64_shadow #(.NUM_GROUPS(NUM_GROUPS)) u_sram64_shadow (
   .mem_sample_write_merge (u_mem.sample_write_merge),
   .mem_resid_read_bypass (u_mem.resid_read_bypass),
   .mem_param_read_bypass (u_mem.param_read_bypass),
-  .mem_sample_read_bypass (u_mem.sample_read_bypass)
+  .mem_sample_read_bypass (u_mem.sample_read_bypass),
+  .mem_init_done     (u_mem.init_done),
+  .mem_init_address  (u_mem.init_address),
+  .mem_var_bg_init   (u_mem.var_bg_init),
+  .mem_sample_write_in (u_mem.sample_write),
+  .mem_sample_bank   (u_mem.sample_bank),
+  .mem_sample_tone   (u_mem.sample_tone),
+  .mem_sample_data   (u_mem.sample_data),
+  .mem_resid_data    (u_mem.resid_data),
+  .mem_param_data    (u_mem.param_data),
+  .mem_write_data    (u_mem.win_write_data),
+  .mem_read_go       (u_mem.read_go),
+  .mem_read_address  (u_mem.win_read_address),
+  .mem_read_ack      (u_mem.win_read_ack),
+  .mem_read_data     (u_mem.win_read_data),
+  .mem_even_sample_full    (u_mem.even_sample_full),
+  .mem_even_sample_bank    (u_mem.even_sample_bank),
+  .mem_even_sample_address (u_mem.even_sample_address),
+  .mem_param_even_full     (u_mem.param_even_full),
+  .mem_param_even_address  (u_mem.param_even_address)
 );

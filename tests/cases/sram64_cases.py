@@ -72,6 +72,24 @@ OVERLAP_AHEAD = 500
 # the prefetch, when the write-back of tone 401 has rewritten the word.
 LATE_READ = (1, 4, PREFETCH, WRITE_BACK_LAG, 401)
 
+# Two more reads that each design serves on another cycle, with the word
+# written in between. A read of tone 437's residual word queued behind the
+# late read: the revision serves it a few cycles after the first, before
+# the final pass writes the word, and the derivative after the prefetch,
+# when the word holds the final pass's residual. A read of an odd tone's
+# sample half offered at a one-cycle equalizer gap inside its pair: the
+# derivative's macro takes the even sample alone in the gap and the odd one
+# in the next cycle, so it serves the read after the new sample, where the
+# revision's odd macro is free in the gap and gives the sample of two
+# symbols before.
+GAP = 6
+IDLE = 7
+LATE_RESID_TONE = 437
+LATE_SAMPLE = (2, 501)
+# An idle cycle before an even sample earlier in the symbol, between two
+# pairs, puts the gap on a clk cycle in which a window request can arrive.
+LATE_SAMPLE_SHIFT = 100
+
 
 def read_hex(path):
     return [int(word, 16) for word in path.read_text().split()]
@@ -316,12 +334,16 @@ def main():
 
     # Overlapping window requests, which change no outcome of the stream.
     params_before = []
+    replay_resid = []
 
     def overlap_changes(symbol, model):
         params_before.append(model.param_words())
         return {}
 
-    files, out_words = build_case(ine_model, workload, 2, overlap_changes)
+    def overlap_after(symbol, replay):
+        replay_resid.append(replay.pass_resid)
+
+    files, out_words = build_case(ine_model, workload, 2, overlap_changes, overlap_after)
     if out_words != read_hex(workload / "dec_out.hex")[:len(out_words)]:
         print("the replay of the workload stream differs from its case")
         return 1
@@ -367,6 +389,44 @@ def main():
     print(f"wrote {args.out / 'late_read'}: symbol {symbol} pass {pass_number} at the prefetch read of tone "
           f"{tone_before}, read of the parameter word of tone {tone} (offset {offset:04x}), expected {written_back:08x} "
           f"after its write-back, {before:08x} before it")
+
+    resid_tone = LATE_RESID_TONE
+    resid_offset = window_offset(RESID0 + resid_tone % 2, resid_tone // 2)
+    resid_final = int(files["resid.hex"].split()[resid_tone], 16)
+    resid_before = ine_model.pack_memory(*replay_resid[symbol][2][resid_tone])
+    if resid_final == resid_before:
+        print(f"late_read_resid: the final pass leaves tone {resid_tone}'s residual word at {resid_before:08x}")
+        return 1
+    actions = [action(trigger, index, offset, expected=written_back, read=True),
+               action(trigger, index, resid_offset | OVERLAP, expected=resid_final, read=True)]
+    files["window.hex"] = hex_lines([len(actions)] + sum(actions, []), 8)
+    write_case(args.out / "late_read_resid", files)
+    print(f"wrote {args.out / 'late_read_resid'}: the late read and behind it a read of the residual word of tone "
+          f"{resid_tone} (offset {resid_offset:04x}), expected {resid_final:08x} from the final pass, "
+          f"{resid_before:08x} from pass 3")
+
+    sample_symbol, sample_tone = LATE_SAMPLE
+    assert sample_tone % 2 == 1 and sample_symbol >= 2
+    files, out_words = build_case(ine_model, workload, sample_symbol + 1, lambda symbol, model: {})
+    if out_words != read_hex(workload / "dec_out.hex")[:len(out_words)]:
+        print("the replay of the workload stream differs from its case")
+        return 1
+    bank = sample_symbol % 2
+    sample_offset = window_offset(SAMPLE_A0 + 2 * bank + 1, sample_tone // 2)
+    sample_new = workload_eq[sample_symbol * TONES + sample_tone]
+    sample_old = workload_eq[(sample_symbol - 2) * TONES + sample_tone]
+    if sample_new == sample_old:
+        print(f"late_read_sample: sample {sample_tone} is the same in symbols {sample_symbol - 2} and {sample_symbol}")
+        return 1
+    assert LATE_SAMPLE_SHIFT % 2 == 0
+    actions = [action(IDLE, sample_symbol * TONES + LATE_SAMPLE_SHIFT, 0),
+               action(GAP, sample_symbol * TONES + sample_tone, sample_offset, expected=sample_new, read=True)]
+    files["window.hex"] = hex_lines([len(actions)] + sum(actions, []), 8)
+    write_case(args.out / "late_read_sample", files)
+    print(f"wrote {args.out / 'late_read_sample'}: symbol {sample_symbol}, idle cycles before samples {LATE_SAMPLE_SHIFT} "
+          f"and {sample_tone} and a read "
+          f"of its half (offset {sample_offset:04x}) in the gap, expected {sample_new:08x}, {sample_old:08x} from "
+          f"symbol {sample_symbol - 2}")
     return 0
 
 
