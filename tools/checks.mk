@@ -492,29 +492,52 @@ sram64-reset-stall-bad: sram64-reset-cases lp-sources
 	    echo "SRAM64-RESET-STALL-BAD PASS $(SRAM64_RESET_BAD_CASE) refused on a residual word read after rst_n"; \
 	  else echo "SRAM64-RESET-STALL-BAD FAIL $(SRAM64_RESET_BAD_CASE) not refused (exit $$status)"; exit 1; fi
 
-# LISTED MISS: A WINDOW READ ACROSS THE PARAMETER WRITE-BACK
-# The case late_read offers one read of tone 401's parameter word in symbol
-# 1's final pass, at the prefetch read of tone 24. The revision answers at
-# once, the derivative after the write-back of that word. The specification
-# gives no outcome for a read whose word is written while it waits, and the
-# comparison pairs read data exactly, so it refuses the reply. The target
-# exits non-zero on that refusal and is run by hand only.
+# WINDOW READS SERVED ACROSS A WRITE OF THEIR WORD
+# Three cases with a read that the derivative serves on another cycle than
+# the revision, with its word written in between: late_read offers one read
+# of tone 401's parameter word in symbol 1's final pass, at the prefetch read
+# of tone 24, late_read_resid the same with a read of tone 401's residual
+# word queued behind it, and late_read_sample a read of sample 501's half in
+# a one-cycle equalizer gap before that sample in symbol 2. Each design must
+# return the word as it stood in the cycle in which it served the read, so
+# the comparison must report every such read as served on another cycle,
+# and the bench expects the derivative's word.
 SRAM64_LATE_READ_DIR = $(SRAM64_BENCH_DIR)/late_read
-SRAM64_LATE_READ_ADDRESS = bb20
+SRAM64_LATE_READ_TESTS = late_read:1 late_read_resid:2 late_read_sample:1
 
-.PHONY: sram64-late-read
-sram64-late-read: SIM_TIMEOUT = $(CHECK_TIMEOUT)
+.PHONY: sram64-late-read sram64-late-read-bad
+sram64-late-read sram64-late-read-bad: SIM_TIMEOUT = $(CHECK_TIMEOUT)
+
 sram64-late-read: sram64-bench-cases lp-sources
 	$(call rename_level,$(SRAM64_LATE_READ_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
-	@log=$(SRAM64_LATE_READ_DIR)/late_read.log; status=0; \
-	  $(call sram64_run,$$log,$(SRAM64_LATE_READ_DIR)/revision,$(SRAM64_SOURCES),tb_sram64_cases,$(SRAM64_BENCH_FILES),+test=late_read +cases=$(SRAM64_BENCH_CASES)) \
+	@failed=0; for entry in $(SRAM64_LATE_READ_TESTS); do \
+	  test=$${entry%%:*}; expected=$${entry##*:}; log=$(SRAM64_LATE_READ_DIR)/$$test.log; status=0; \
+	  $(call sram64_run,$$log,$(SRAM64_LATE_READ_DIR)/revision,$(SRAM64_SOURCES),tb_sram64_cases,$(SRAM64_BENCH_FILES),+test=$$test +cases=$(SRAM64_BENCH_CASES)) \
 	    < /dev/null || status=$$?; \
-	  grep -hE '^(ERROR|BENCH|SRAM64-COMPARE) |^window read|^sram64-compare: ([0-9]+ differences|R response)' $$log | sed 's/^/  /'; \
-	  refused=$$(sed -nE 's/^SRAM64-COMPARE FAIL R response [0-9]+ to $(SRAM64_LATE_READ_ADDRESS): derivative ([0-9a-f]+) 00 at cycle ([0-9]+), revision ([0-9a-f]+) 00 at cycle ([0-9]+)$$/\1 \2 \3 \4/p' $$log); \
-	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^SRAM64-COMPARE PASS' $$log; then \
-	    echo "SRAM64-LATE-READ PASS the read of $(SRAM64_LATE_READ_ADDRESS) was answered alike"; \
-	  elif grep -q '^BENCH PASS' $$log && [ -n "$$refused" ] \
-	    && grep -qE '^sram64-compare: 0 differences on [0-9]+ clk edges and 1 in the responses$$' $$log; then \
-	    set -- $$refused; \
-	    echo "SRAM64-LATE-READ MISS R data of $(SRAM64_LATE_READ_ADDRESS): derivative $$1 at cycle $$2, revision $$3 at cycle $$4, $$(($$2 - $$4)) cycles apart"; exit 1; \
-	  else echo "SRAM64-LATE-READ FAIL no verdict on the read of $(SRAM64_LATE_READ_ADDRESS) (exit $$status), see $$log"; exit 1; fi
+	  echo "$$test:"; grep -hE '^(ERROR|BENCH|SRAM64-COMPARE) |^window read|^overlapping reads|^sram64-compare: (R response .* served at|[0-9]+ window reads|[0-9]+ differences)' $$log | sed 's/^/  /'; \
+	  late=$$(grep -cE '^sram64-compare: R response [0-9]+ to [0-9a-f]+ served at cycle [0-9]+ by the derivative and [0-9]+ by the revision' $$log); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^SRAM64-COMPARE PASS' $$log && [ "$$late" = "$$expected" ]; then \
+	    echo "SRAM64-LATE-READ PASS $$test: $$late of $$expected reads served on another cycle, each with the word as it stood then"; \
+	  else echo "SRAM64-LATE-READ FAIL $$test: exit $$status, $$late of $$expected reads served on another cycle, see $$log"; failed=$$((failed + 1)); fi; \
+	done; [ $$failed -eq 0 ]
+
+# A copy that answers a waiting parameter read with the half that a prefetch
+# read of its word returned while it waited gives the revision's reply in
+# late_read, so the reply pairs exactly and only the check of the word in
+# the serving cycle can refuse it.
+SRAM64_LATE_READ_BAD_DIR = $(SRAM64_LATE_READ_DIR)/snoop
+SRAM64_LATE_READ_BAD_CASE = tests/cases/sram64_late_snoop.patch
+
+sram64-late-read-bad: sram64-bench-cases lp-sources
+	$(call rename_level,$(SRAM64_LATE_READ_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	rm -rf $(SRAM64_LATE_READ_BAD_DIR) && mkdir -p $(SRAM64_LATE_READ_BAD_DIR)
+	cp -r $(SRAM64_SRC)/rtl $(SRAM64_LATE_READ_BAD_DIR)/
+	patch -s -p1 -d $(SRAM64_LATE_READ_BAD_DIR) < $(SRAM64_LATE_READ_BAD_CASE)
+	@log=$(SRAM64_LATE_READ_BAD_DIR)/late_read.log; status=0; \
+	  $(call sram64_run,$$log,$(SRAM64_LATE_READ_DIR)/revision,$(patsubst $(SRAM64_SRC)/%,$(SRAM64_LATE_READ_BAD_DIR)/%,$(SRAM64_SOURCES)),tb_sram64_cases,$(SRAM64_BENCH_FILES),+test=late_read +cases=$(SRAM64_BENCH_CASES)) \
+	    < /dev/null || status=$$?; \
+	  grep -hE '^(ERROR|BENCH|SRAM64-COMPARE) |^sram64-compare: ([0-9]+ window reads|[0-9]+ B and)' $$log | sed 's/^/  /'; \
+	  if [ $$status -ne 0 ] && grep -qE '^SRAM64-COMPARE FAIL cycle [0-9]+ .*: window_read derivative 150004fc, word bb20 as it stood when served at cycle [0-9]+: 1800055f$$' $$log \
+	    && ! grep -qE '^SRAM64-COMPARE FAIL R response' $$log; then \
+	    echo "SRAM64-LATE-READ-BAD PASS $(SRAM64_LATE_READ_BAD_CASE) refused on the word before its write-back, with the reply paired exactly"; \
+	  else echo "SRAM64-LATE-READ-BAD FAIL $(SRAM64_LATE_READ_BAD_CASE) not refused on the late read's word (exit $$status)"; exit 1; fi
