@@ -375,5 +375,5 @@ The plan was reviewed by readers who had no part in writing it and were given on
    * - M-16
      - A window read can wait across a write of its word on one side only. A read of a parameter word offered where the final pass's write-back of tone 0 arrives is served by the low-power revision at once and by the derivative 872 cycles later, after the word's own write-back, so the read data differ. A residual read queued behind such a read on AR, and a sample read that meets a one-cycle equalizer gap inside a pair, differ the same way.
      - minor
-     - Open. The interface specification lets replies come on other cycles but gives no outcome for such a meeting, and the port comparison pairs read data exactly, so it refuses them. Neither the RTL nor the comparison was changed.
-     - ``make sram64-late-read`` (parameter word, a listed miss that fails on the comparison); the residual and sample meetings were seen in trial runs only and have no committed case
+     - The interface specification states the outcome once, in section Requests that meet: a window read returns its word as it stands at the end of the cycle in which the memory control serves it. The base's RTL does this, and its table gave no outcome before. The derivative's section names the three cases. The port comparison keeps an image of the window for each design, made from the writes that reach its memory control, checks every window reply of both designs against its word in the serving cycle, and allows a read-data difference only where the designs served the read on different cycles and their words agreed in both. The RTL did not change.
+     - ``make sram64-late-read``, three cases (the parameter read 872 cycles late, a residual read of tone 437 queued behind it, and a read of sample 501's half in a one-cycle equalizer gap), each reported as served on another cycle; ``make sram64-late-read-bad``, where the copy ``sram64_late_snoop`` answers the late read with the word before its write-back, which the revision also returns, and is refused on that reply

@@ -249,6 +249,8 @@ Requests that meet
      - the read returns the value before the write
    * - AXI read and write both waiting for the window
      - the read is served first
+   * - window read and a write of its word, by the datapath or the window
+     - The read returns the word as it stands at the end of the clk cycle in which the memory control serves it, the first cycle after the request arrives in which the datapath leaves its macro free. Every write that the memory control takes in that cycle or earlier is in the reply, and no later one. A read that waits across the final-pass write-back or a residual write of its word returns the written value, and one served before the write returns the value before it
    * - window access and the datapath on a sample macro (prefetch read or sample writer write)
      - the datapath takes the cycle. A window write lands in a later free cycle. A window write to a word of the bank being filled is overwritten if the equalizer's write to that word comes later, and stays otherwise
    * - window access and the datapath on a residual macro
@@ -347,7 +349,15 @@ The memory derivative has the low-power revision's ports, registers, window offs
 
 The window keeps its eight slots. Slots 0 and 1 are the low and high halves of one word of ``u_sram_sa`` (even tone n in the low half, tone n + 1 in the high half, word n / 2), and so on for slots 2 and 3 (``u_sram_sb``), 4 and 5 (``u_sram_r``), 6 and 7 (``u_sram_p``). A window access reads or writes its half alone.
 
-The datapath reads a word of a sample bank and of the parameter macro on the even tone of each pair, and uses the odd tone's half later from a register. It writes a residual word and, in the final pass, a parameter word whole, when the odd tone of the pair is written, and an even sample with its odd partner if that follows on the next cycle. A window access to an even tone's half whose data is waiting for its partner merges into it or reads it, so the outcomes of section Requests that meet hold, with these exceptions:
+The datapath reads a word of a sample bank and of the parameter macro on the even tone of each pair, and uses the odd tone's half later from a register. It writes a residual word and, in the final pass, a parameter word whole, when the odd tone of the pair is written, and an even sample with its odd partner if that follows on the next cycle. A window access to an even tone's half whose data is waiting for its partner merges into it or reads it, so the outcomes of section Requests that meet hold, with the exceptions in the table below.
+
+A window read waits for a cycle in which the derivative's 64-bit macro is free, which can come before or after the low-power revision's cycle for the same read. Each design then returns the word as it stood in its own serving cycle (section Requests that meet), so the replies differ where the word is written in between. This happens in the following cases:
+
+- a parameter read offered while a final pass's prefetch runs. The low-power revision serves it in a free cycle of the pass and the derivative after the prefetch ends, up to 872 cycles later and after the word's write-back.
+- a read queued behind such a read, which the derivative serves after it. A residual word then holds the final pass's value.
+- a read of an odd tone's sample half offered in a one-cycle equalizer gap inside its pair. The derivative writes the even sample alone in the gap and the odd one in the next cycle, so it serves the read after the new sample.
+
+The exceptions are:
 
 .. list-table::
    :header-rows: 1
