@@ -17,6 +17,7 @@ module tb_sram64_reset;
   // high at the 451st clk edge after the edge at which the domain leaves
   // reset (448 cycles of initialisation and the handshake).
   localparam int RESET_CYCLES = 8;
+  localparam int AXI_RESET_CYCLES = 8;                 // clk cycles, the minimum 4 axi_clk cycles of axi_rst_n
   localparam int READY_EDGE = INIT_CYCLES + 3;
 
   // Symbol 1's fill is held back until pass 4 of symbol 0, so that the pair
@@ -56,6 +57,11 @@ module tb_sram64_reset;
   // sweep starts at that transfer.
   int stall = 0;
   int stall_at = 0;
+
+  // With +both, axi_rst_n falls and rises with every rst_n of the sweep, and
+  // a window read and a window write offered with the release are both
+  // taken at the fourth axi_clk edge after it and answered SLVERR.
+  bit both = 1'b0;
 
   // At full rate the write-back's pairs come on the cycles on which the
   // prefetch makes no read, so the parameter buffer never fills. One idle
@@ -100,6 +106,9 @@ module tb_sram64_reset;
   int      axi_high_edges = 0;
   bit      axi_reset_seen = 1'b0;
   bit      axi_rules = 1'b0;
+  int      axi_low_edges = 0;
+  bit      axi_in_reset = 1'b0;                         // axi_clk domain in reset after this edge
+  bit      axi_was_in_reset = 1'b0;                     // and over the axi_clk cycle that this edge ends
 
   initial begin
     realtime high_ns;
@@ -132,12 +141,20 @@ module tb_sram64_reset;
       end
 
       if (cycle[0]) begin
+        axi_was_in_reset = axi_in_reset;
         if (axi_rst_n !== 1'b1) begin
           axi_reset_seen = 1'b1;
           axi_high_edges = 0;
-        end else if (axi_high_edges < 3) begin
-          axi_high_edges++;
+          axi_low_edges++;
+        end else begin
+          axi_low_edges = 0;
+          if (axi_high_edges < 3)
+            axi_high_edges++;
         end
+        if (axi_low_edges == 2)
+          axi_in_reset = 1'b1;
+        if (axi_in_reset && axi_high_edges == 2)
+          axi_in_reset = 1'b0;
         axi_rules = axi_reset_seen && axi_high_edges >= 3;
       end
 
@@ -770,6 +787,8 @@ module tb_sram64_reset;
     @(negedge clk);
     resets++;
     rst_n = 1'b0;
+    if (both)
+      axi_rst_n = 1'b0;
     eq_on = 1'b0;
     dec_on = 1'b0;
     eq_valid = 1'b0;
@@ -782,6 +801,8 @@ module tb_sram64_reset;
     repeat (RESET_CYCLES) @(negedge clk);
 
     rst_n = 1'b1;
+    if (both)
+      axi_rst_n = 1'b1;
     rise_cycle = cycle;
     eq_sent = 0;
     dec_sent = 0;
@@ -801,13 +822,22 @@ module tb_sram64_reset;
     eq_on = 1'b1;
     dec_on = 1'b1;
     word = caught_resid_word < 0 ? 0 : caught_resid_word;
-    axi_read(window_address(R0, word), value, response, 1'b1);
+    if (both) begin
+      // held through the release of both, so taken at the fourth axi_clk edge
+      logic [1:0] write_response;
+      access_at_release(window_address(R0, word), window_address(R0, word), 32'h0, value, response, write_response);
+      if (write_response !== SLVERR)
+        fail($sformatf("reset %0d: window write offered with the release answered %b, expected SLVERR", resets,
+                       write_response));
+    end else begin
+      axi_read(window_address(R0, word), value, response, 1'b1);
+    end
     if (response !== SLVERR || value !== 32'd0)
       fail($sformatf("reset %0d: window read offered with the release answered %h %b, expected 0 SLVERR", resets,
                      value, response));
     $display("reset %0d: caught loaded: %s", resets, caught_list == "" ? "none" : caught_list);
-    $display("reset %0d: rst_n high after clk edge %0d, window read offered then answered SLVERR at cycle %0d",
-             resets, rise_cycle, cycle);
+    $display("reset %0d: %s high after clk edge %0d, window %s offered then answered SLVERR at cycle %0d", resets,
+             both ? "rst_n and axi_rst_n" : "rst_n", rise_cycle, both ? "read and write" : "read", cycle);
 
     wait_ready();
     if (caught_resid_word < 0 && (gap > 0 || stall > 0)) begin
@@ -854,6 +884,366 @@ module tb_sram64_reset;
     wait (in_count > 0);
     $display("reset %0d: domain out of reset at edge %0d, first sample taken %0d edges later, first decoder transfer %0d edges later",
              resets, release_edge, eq_first_edge - release_edge, in_edge[0] - release_edge);
+  endtask
+
+  // AXI PORT IN RESET
+  // The port is not ready and gives no response from the second axi_clk edge
+  // after axi_rst_n falls to the third after it rises, and irq is low.
+  always @(posedge clk) begin
+    if (cycle[0] && axi_was_in_reset) begin
+      if (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0)
+        fail("AXI port ready while the axi_clk domain is in reset");
+      if (bvalid !== 1'b0 || rvalid !== 1'b0)
+        fail("AXI response while the axi_clk domain is in reset");
+      if (irq !== 1'b0)
+        fail("irq high while the axi_clk domain is in reset");
+    end
+  end
+
+  // AXI ACCESS AT A RELEASE
+  // A read and a write offered in the cycle in which axi_rst_n rises and
+  // held until taken. Both must be taken at the fourth axi_clk edge after
+  // the rise.
+  localparam int TAKEN_EDGE = 4;
+
+  task automatic access_at_release(input logic [15:0] read_address, input logic [15:0] write_address,
+                                   input logic [31:0] write_data, output logic [31:0] data,
+                                   output logic [1:0] read_response, output logic [1:0] write_response);
+    int edges;
+    int read_edge;
+    int write_edge;
+    bit read_done;
+    bit write_done;
+    axi_busy = 1'b1;
+    data = 'x;
+    read_response = 2'bxx;
+    write_response = 2'bxx;
+    arvalid = 1'b1;
+    araddr = read_address;
+    awvalid = 1'b1;
+    awaddr = write_address;
+    wvalid = 1'b1;
+    wdata = write_data;
+    wstrb = 4'hF;
+    rready = 1'b1;
+    bready = 1'b1;
+    edges = 0;
+    read_edge = 0;
+    write_edge = 0;
+    read_done = 1'b0;
+    write_done = 1'b0;
+    while (!(read_done && write_done) && edges < AXI_LIMIT) begin
+      @(posedge axi_clk);
+      edges++;
+      if (arvalid && arready === 1'b1)
+        read_edge = edges;
+      if (awvalid && awready === 1'b1 && wvalid && wready === 1'b1)
+        write_edge = edges;
+      else if ((awvalid && awready === 1'b1) || (wvalid && wready === 1'b1))
+        fail($sformatf("AW and W of the write at the release taken on different edges (edge %0d)", edges));
+      if (rvalid === 1'b1 && !read_done) begin
+        read_done = 1'b1;
+        data = rdata;
+        read_response = rresp;
+      end
+      if (bvalid === 1'b1 && !write_done) begin
+        write_done = 1'b1;
+        write_response = bresp;
+      end
+      @(negedge clk);
+      if (read_edge > 0)
+        arvalid = 1'b0;
+      if (write_edge > 0) begin
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+      end
+      if (read_done)
+        rready = 1'b0;
+      if (write_done)
+        bready = 1'b0;
+    end
+    arvalid = 1'b0;
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    rready = 1'b0;
+    bready = 1'b0;
+    if (read_edge != TAKEN_EDGE || write_edge != TAKEN_EDGE)
+      fail($sformatf("read and write held through the release taken at axi_clk edges %0d and %0d after it, expected %0d",
+                     read_edge, write_edge, TAKEN_EDGE));
+    if (!(read_done && write_done))
+      fail("read or write held through the release got no response");
+    axi_busy = 1'b0;
+  endtask
+
+  // GRANTS AT THE MEMORY CONTROL
+  // Window grants of both designs, the merges and bypasses of the
+  // derivative, the residual arrivals of even tones and the edge at which
+  // the axi_clk domain last entered reset, all by clk cycle.
+  longint dut_write_grant = -1;
+  longint dut_read_grant = -1;
+  longint rev_write_grant = -1;
+  longint rev_read_grant = -1;
+  bit     dut_merged = 1'b0;
+  bit     dut_bypassed = 1'b0;
+  longint write_seen = -1;                              // first cycle with the window write request up
+  longint read_seen = -1;
+  longint resid_arrival [0:TONES-1];
+  longint axi_entry_edge = -1;
+  logic   last_axi_reset_n = 1'b0;
+  logic   last_write_request = 1'b0;
+  logic   last_read_request = 1'b0;
+
+  always @(negedge clk) begin
+    if (dut.u_mem.write_go === 1'b1) begin
+      dut_write_grant = cycle;
+      dut_merged = dut.u_mem.resid_write_merge === 1'b1 || dut.u_mem.param_write_merge === 1'b1
+                   || dut.u_mem.sample_write_merge === 1'b1;
+    end
+    if (dut.u_mem.read_go === 1'b1) begin
+      dut_read_grant = cycle;
+      dut_bypassed = dut.u_mem.resid_read_bypass === 1'b1 || dut.u_mem.param_read_bypass === 1'b1
+                     || dut.u_mem.sample_read_bypass === 1'b1;
+    end
+    if (dut.u_sram64_shadow.u_revision.u_mem.write_go === 1'b1)
+      rev_write_grant = cycle;
+    if (dut.u_sram64_shadow.u_revision.u_mem.read_go === 1'b1)
+      rev_read_grant = cycle;
+    if (dut.win_write_request === 1'b1 && last_write_request !== 1'b1)
+      write_seen = cycle;
+    if (dut.win_read_request === 1'b1 && last_read_request !== 1'b1)
+      read_seen = cycle;
+    last_write_request = dut.win_write_request;
+    last_read_request = dut.win_read_request;
+    if (dut.u_mem.resid_write === 1'b1 && dut.u_mem.resid_tone[0] === 1'b0)
+      resid_arrival[int'(dut.u_mem.resid_tone)] = cycle;
+    if (dut.axi_reset_n !== 1'b1 && last_axi_reset_n === 1'b1)
+      axi_entry_edge = cycle;
+    last_axi_reset_n = dut.axi_reset_n;
+  end
+
+  // AXI_RST_N AT A WINDOW ACCESS
+  // With +axi_window the clk domain runs on through passes 3 and 4 of symbol
+  // 0, and axi_rst_n alone is asserted for the minimum 4 axi_clk cycles
+  // around window accesses to the even half of a residual word at full
+  // rate. The derivative merges a write into the arriving residual, or
+  // serves a read from it, in the tone's arrival cycle, where the revision
+  // finds its even macro busy. A request is first seen in the first clk
+  // cycle of an axi_clk cycle, which one idle decoder cycle makes the
+  // arrival cycle (+axi_window=1) or the cycle before it (+axi_window=2),
+  // where the odd tone of the pair before keeps the derivative's macro busy
+  // and the revision's free. axi_rst_n falls in cycles V - 4 to V + 4 around
+  // the cycle V in which the request is first seen, so that the domain
+  // enters reset before the grant, at it and after the reply.
+  localparam int WINDOW_FIRST = 2 * TONES + 100;       // decoder transfer of the first target tone
+  localparam int WINDOW_SPACING = 48;                  // transfers between targets
+  localparam int RESID_LEAD = 12;                      // decoder transfer to that tone's residual write
+  localparam int FALL_FIRST = -4;
+  localparam int FALLS = 9;
+  localparam int WINDOW_STEPS = 2 * FALLS;             // writes, then reads
+  localparam logic [3:0] MERGE_STROBE = 4'b0110;
+
+  int axi_window = 0;
+  int window_steps = WINDOW_STEPS;
+
+  // outcomes by access (write, read) and kind: 0 dropped with its request,
+  // 1 granted in the last axi_clk cycle before the reset, 2 granted earlier
+  int window_outcomes [2][3];
+  int window_replies [2][3];                            // replies given, by access and kind
+  int window_merges [2];                                // granted as a merge or a bypass before the reset
+
+  function automatic logic [31:0] merge_bytes(logic [31:0] word, logic [31:0] data, logic [3:0] strobe);
+    for (int k = 0; k < 4; k++)
+      if (strobe[k])
+        word[8*k +: 8] = data[8*k +: 8];
+    return word;
+  endfunction
+
+  task automatic window_reset_step(int step);
+    int index;
+    int tone;
+    int word;
+    bit read;
+    int phase;
+    int fall;
+    int kind;
+    longint arrival;
+    longint visible;
+    longint grant;
+    longint rev_grant;
+    longint seen;
+    bit merged;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [31:0] reply_data;
+    logic [1:0] reply;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    bit replied;
+    bit granted;
+    bit rev_granted;
+    string access;
+
+    fall = FALL_FIRST + step % FALLS;
+    phase = axi_window - 1;
+    read = step / FALLS % 2;
+    access = read ? "read" : "write";
+    index = WINDOW_FIRST + step * WINDOW_SPACING;
+    tone = index % TONES;
+    word = tone / 2;
+    value = index < 3 * TONES ? pass3_words[tone] : pass4_words[tone];
+    data = ~value;
+
+    wait (in_count >= index - 7);
+    @(negedge clk);
+    arrival = in_edge[index - 8] + 8 + RESID_LEAD;
+    if (arrival[0] != (phase == 0)) begin
+      dec_idle = 1;
+      arrival++;
+    end
+    visible = phase == 0 ? arrival : arrival - 1;
+    dut_write_grant = -1;
+    dut_read_grant = -1;
+    rev_write_grant = -1;
+    rev_read_grant = -1;
+    write_seen = -1;
+    read_seen = -1;
+    replied = 1'b0;
+    reply = 2'bxx;
+    reply_data = 'x;
+
+    fork
+      begin
+        // the access, abandoned when the domain enters reset
+        bit taken;
+        while (cycle < visible - 3)
+          @(negedge clk);
+        axi_busy = 1'b1;
+        if (read) begin
+          arvalid = 1'b1;
+          araddr = window_address(R0, word);
+          rready = 1'b1;
+        end else begin
+          awvalid = 1'b1;
+          awaddr = window_address(R0, word);
+          wvalid = 1'b1;
+          wdata = data;
+          wstrb = MERGE_STROBE;
+          bready = 1'b1;
+        end
+        taken = 1'b0;
+        while (!replied && !axi_in_reset) begin
+          @(posedge axi_clk);
+          taken |= read ? arready === 1'b1 : awready === 1'b1 && wready === 1'b1;
+          if (read && rvalid === 1'b1) begin
+            replied = 1'b1;
+            reply = rresp;
+            reply_data = rdata;
+          end
+          if (!read && bvalid === 1'b1) begin
+            replied = 1'b1;
+            reply = bresp;
+          end
+          @(negedge clk);
+          if (taken || axi_rst_n !== 1'b1) begin
+            arvalid = 1'b0;
+            awvalid = 1'b0;
+            wvalid = 1'b0;
+          end
+        end
+        arvalid = 1'b0;
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        rready = 1'b0;
+        bready = 1'b0;
+      end
+      begin
+        while (cycle < visible + fall)
+          @(negedge clk);
+        axi_rst_n = 1'b0;
+        repeat (AXI_RESET_CYCLES) @(negedge clk);
+        wait (!axi_busy || axi_in_reset);
+        @(negedge clk);
+        axi_rst_n = 1'b1;
+        axi_busy = 1'b0;
+      end
+    join
+
+    grant = read ? dut_read_grant : dut_write_grant;
+    rev_grant = read ? rev_read_grant : rev_write_grant;
+    seen = read ? read_seen : write_seen;
+    merged = read ? dut_bypassed : dut_merged;
+
+    // first access after the release: the word's even half and a register
+    access_at_release(window_address(R0, word), IRQ_STATUS, 32'h0, value, read_response, write_response);
+
+    granted = grant >= 0 && grant < axi_entry_edge;
+    rev_granted = rev_grant >= 0 && rev_grant < axi_entry_edge;
+    kind = !granted ? 0 : grant >= axi_entry_edge - 2 ? 1 : 2;
+    if (seen >= 0 && seen != visible)
+      fail($sformatf("window %s %0d: request first seen in cycle %0d, aimed at %0d", access, step, seen, visible));
+    if (resid_arrival[tone] != arrival)
+      fail($sformatf("window %s %0d: tone %0d's residual arrived in cycle %0d, expected %0d", access, step, tone,
+                     resid_arrival[tone], arrival));
+    if (granted != rev_granted)
+      fail($sformatf("window %s %0d: granted by the derivative in cycle %0d and by the revision in cycle %0d, the AXI domain in reset from edge %0d",
+                     access, step, grant, rev_grant, axi_entry_edge));
+    if (granted && grant >= arrival)
+      window_merges[read] += int'(merged);
+    window_outcomes[read][kind]++;
+    if (replied)
+      window_replies[read][kind]++;
+    if (replied && kind == 0)
+      fail($sformatf("window %s %0d: reply %b to a request that the reset dropped", access, step, reply));
+
+    // the word after the reset
+    expected = granted && !read && grant >= arrival ? merge_bytes(value, data, MERGE_STROBE)
+             : index < 3 * TONES ? pass3_words[tone] : pass4_words[tone];
+    if (replied && (reply !== OKAY || (read && reply_data !== (index < 3 * TONES ? pass3_words[tone] : pass4_words[tone]))))
+      fail($sformatf("window %s %0d: reply %h %b before the reset", access, step, reply_data, reply));
+    if (read_response !== OKAY || value !== expected)
+      fail($sformatf("window %s %0d: tone %0d's residual read after axi_rst_n is %h %b, expected %h", access, step,
+                     tone, value, read_response, expected));
+    if (write_response !== OKAY)
+      fail($sformatf("window %s %0d: register write at the release answered %b", access, step, write_response));
+    $display("window %s %0d: tone %0d arrives in cycle %0d, request seen in %0d, axi_rst_n low from cycle %0d, domain in reset from edge %0d; derivative grant %0d%s, revision grant %0d; reply %s; word after the reset %h (%s)",
+             access, step, tone, arrival, visible, visible + fall, axi_entry_edge, grant,
+             merged ? (read ? " (bypass)" : " (merge)") : "", rev_grant,
+             !replied ? "dropped" : read ? $sformatf("%h %b", reply_data, reply) : $sformatf("%b", reply), value,
+             !granted ? "request dropped" : read ? "read only" : "write landed");
+  endtask
+
+  task automatic window_reset_run();
+    string names [3] = '{"dropped with the request", "granted in the last axi_clk cycle", "granted earlier"};
+    int missing;
+    if (axi_window > 2) begin
+      fail($sformatf("+axi_window=%0d: 1 or 2", axi_window));
+      return;
+    end
+    if (config_words[0] !== 32'hFF00_0041 || config_words[1] !== 32'h0000_0400 || config_words[3] !== 32'd0) begin
+      fail("the case's registers are not their reset values, so axi_rst_n would change the traffic");
+      return;
+    end
+    for (int step = 0; step < window_steps; step++)
+      window_reset_step(step);
+    missing = 0;
+    for (int read = 0; read < 2; read++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        $display("window %s: %0d %s, %0d replies given", read ? "reads" : "writes", window_outcomes[read][kind],
+                 names[kind], window_replies[read][kind]);
+        if (window_outcomes[read][kind] == 0)
+          missing++;
+      end
+      if (window_replies[read][1] == window_outcomes[read][1] || window_replies[read][2] == 0)
+        missing++;
+      if (window_merges[read] == 0)
+        missing++;
+    end
+    if (missing > 0)
+      fail($sformatf("axi_rst_n sweep of %0d steps: %0d outcomes not seen", window_steps, missing));
+    $display("SRAM64-RESET-AXI %0d resets of %0d axi_clk cycles, request seen %s, %0d merges and %0d bypasses granted before the reset, %0d outcomes not seen",
+             window_steps, AXI_RESET_CYCLES / 2, axi_window == 1 ? "at the arrival" : "the cycle before the arrival",
+             window_merges[0], window_merges[1], missing);
   endtask
 
   // END CHECKS
@@ -965,8 +1355,16 @@ module tb_sram64_reset;
     if (gap > 0)
       $display("streams idle %0d cycles after every word from decoder transfer %0d to the end of pass 4, decoder idle %0d cycles after transfer %0d, %0d resets from transfer %0d",
                gap, THROTTLE_FROM, idle, dec_gap, sweep, reset_after);
+    void'($value$plusargs("axi_window=%d", axi_window));
+    both = $test$plusargs("both");
     load_case("r1");
     start_case();
+    if (axi_window > 0) begin
+      void'($value$plusargs("sweep=%d", window_steps));
+      window_reset_run();
+      end_checks();
+      finish_bench();
+    end
     for (int offset = 0; offset < sweep; offset++)
       reset_in_mid_pair(offset);
     end_checks();
