@@ -518,3 +518,90 @@ sram64-late-read: sram64-bench-cases lp-sources
 	    set -- $$refused; \
 	    echo "SRAM64-LATE-READ MISS R data of $(SRAM64_LATE_READ_ADDRESS): derivative $$1 at cycle $$2, revision $$3 at cycle $$4, $$(($$2 - $$4)) cycles apart"; exit 1; \
 	  else echo "SRAM64-LATE-READ FAIL no verdict on the read of $(SRAM64_LATE_READ_ADDRESS) (exit $$status), see $$log"; exit 1; fi
+
+# AXI_RST_N AT A WINDOW ACCESS
+# axi_rst_n alone around window writes and reads of an even residual half
+# that arrives at full rate, seen by the memory control in the tone's arrival
+# cycle. Every outcome must be seen: the request dropped, granted (as a merge
+# or bypass) in the last axi_clk cycle before the reset with its reply
+# dropped, and granted earlier with its reply given. Too short a sweep must
+# fail on an outcome not seen.
+SRAM64_AXI_DIR = $(SRAM64_RESET_DIR)/axi
+SRAM64_AXI_SHORT = 4
+
+.PHONY: sram64-reset-axi sram64-reset-axi-bad sram64-reset-axi-early
+sram64-reset-axi sram64-reset-axi-bad sram64-reset-axi-early: SIM_TIMEOUT = $(CHECK_TIMEOUT)
+
+sram64-reset-axi: sram64-reset-cases lp-sources
+	$(call rename_level,$(SRAM64_RESET_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	@mkdir -p $(SRAM64_AXI_DIR)
+	@log=$(SRAM64_AXI_DIR)/run.log; status=0; \
+	  $(call sram64_reset_run,$$log,$(SRAM64_SOURCES),+axi_window=1); \
+	  grep -hE '^window (writes|reads):|^sram64-compare: waiting even' $$log; \
+	  summary=$$(sed -nE 's/^SRAM64-RESET-AXI ([0-9]+) resets .*, ([0-9]+) merges and ([0-9]+) bypasses granted before the reset, 0 outcomes not seen$$/\1 resets of axi_rst_n, \2 merges and \3 bypasses granted before the reset/p' $$log); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^SRAM64-COMPARE PASS' $$log && [ -n "$$summary" ]; then \
+	    echo "SRAM64-RESET-AXI PASS $$summary, every outcome seen"; \
+	  else echo "SRAM64-RESET-AXI FAIL exit $$status, $${summary:-outcomes not all seen}, see $$log"; exit 1; fi
+
+sram64-reset-axi-bad: sram64-reset-cases lp-sources
+	$(call rename_level,$(SRAM64_RESET_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	@mkdir -p $(SRAM64_AXI_DIR)
+	@log=$(SRAM64_AXI_DIR)/short.log; status=0; \
+	  $(call sram64_reset_run,$$log,$(SRAM64_SOURCES),+axi_window=1 +sweep=$(SRAM64_AXI_SHORT)); \
+	  if grep -q '^BENCH FAIL' $$log && grep -qE '^ERROR cycle [0-9]+ .*: axi_rst_n sweep of $(SRAM64_AXI_SHORT) steps: [1-9][0-9]* outcomes not seen' $$log; then \
+	    echo "SRAM64-RESET-AXI-BAD PASS a sweep of $(SRAM64_AXI_SHORT) resets refused on an outcome not seen"; \
+	  else echo "SRAM64-RESET-AXI-BAD FAIL a sweep of $(SRAM64_AXI_SHORT) resets not refused (exit $$status)"; exit 1; fi
+
+# LISTED MISS: A WINDOW ACCESS SEEN THE CYCLE BEFORE THE ARRIVAL
+# The same sweep with the request first seen in the cycle before the even
+# tone's residual arrives. The revision's even macro is free there, so it
+# writes or reads the word before the datapath's write, while the
+# derivative's macro is busy with the pair before and it merges or bypasses
+# a cycle later. The written word and the read data differ, which the
+# specification does not state, and the comparison refuses them. The target
+# exits non-zero on that refusal and is run by hand only.
+sram64-reset-axi-early: sram64-reset-cases lp-sources
+	$(call rename_level,$(SRAM64_RESET_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	@mkdir -p $(SRAM64_AXI_DIR)
+	@log=$(SRAM64_AXI_DIR)/early.log; status=0; \
+	  $(call sram64_reset_run,$$log,$(SRAM64_SOURCES),+axi_window=2); \
+	  refused=$$(sed -nE 's/^SRAM64-COMPARE FAIL R response [0-9]+ to ([0-9a-f]+): derivative ([0-9a-f]+) 00 at cycle ([0-9]+), revision ([0-9a-f]+) 00 at cycle [0-9]+$$/\1 \2 \4 \3/p' $$log); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^SRAM64-COMPARE PASS' $$log; then \
+	    echo "SRAM64-RESET-AXI-EARLY PASS the accesses seen before the arrival were answered alike"; \
+	  elif grep -q '^BENCH PASS' $$log && [ -n "$$refused" ]; then \
+	    set -- $$refused; \
+	    echo "SRAM64-RESET-AXI-EARLY MISS R data of $$1 at cycle $$4: derivative $$2 (merged), revision $$3"; exit 1; \
+	  else echo "SRAM64-RESET-AXI-EARLY FAIL no verdict (exit $$status), see $$log"; exit 1; fi
+
+# BOTH RESETS IN MID-PAIR
+# The full-rate rst_n sweep with axi_rst_n asserted and released with every
+# rst_n, and a window read and write held through the release. The copy that
+# keeps resid_even must fail on a residual word read after the resets.
+SRAM64_BOTH_DIR = $(SRAM64_RESET_DIR)/both
+
+.PHONY: sram64-reset-both sram64-reset-both-bad
+sram64-reset-both sram64-reset-both-bad: SIM_TIMEOUT = $(CHECK_TIMEOUT)
+
+sram64-reset-both: sram64-reset-cases lp-sources
+	$(call rename_level,$(SRAM64_RESET_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	@mkdir -p $(SRAM64_BOTH_DIR)
+	@log=$(SRAM64_BOTH_DIR)/run.log; status=0; \
+	  $(call sram64_reset_run,$$log,$(SRAM64_SOURCES),+both); \
+	  resets=$$(sed -nE 's/^SRAM64-RESET ([0-9]+) resets .*/\1/p' $$log); \
+	  registers=$$(sed -nE 's/^SRAM64-RESET .* ([0-9]+) of [0-9]+ registers caught.*/\1/p' $$log); \
+	  taken=$$(grep -cE '^reset [0-9]+: rst_n and axi_rst_n high after clk edge [0-9]+, window read and write offered then answered SLVERR' $$log); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^SRAM64-COMPARE PASS' $$log \
+	    && [ "$$registers" = "$(SRAM64_RESET_REGISTERS)" ] && [ "$$taken" = "$$resets" ]; then \
+	    echo "SRAM64-RESET-BOTH PASS $$resets resets of rst_n and axi_rst_n together, $$registers of $(SRAM64_RESET_REGISTERS) pair registers caught loaded, a read and a write held through each release answered SLVERR"; \
+	  else echo "SRAM64-RESET-BOTH FAIL exit $$status, $${resets:-no} resets, $${registers:-no} registers caught, $$taken releases with both accesses answered, see $$log"; exit 1; fi
+
+sram64-reset-both-bad: sram64-reset-cases lp-sources
+	$(call rename_level,$(SRAM64_RESET_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	rm -rf $(SRAM64_BOTH_DIR)/keeps_even && mkdir -p $(SRAM64_BOTH_DIR)/keeps_even
+	cp -r $(SRAM64_SRC)/rtl $(SRAM64_BOTH_DIR)/keeps_even/
+	patch -s -p1 -d $(SRAM64_BOTH_DIR)/keeps_even < $(SRAM64_RESET_BAD_CASE)
+	@log=$(SRAM64_BOTH_DIR)/keeps_even/run.log; status=0; \
+	  $(call sram64_reset_run,$$log,$(patsubst $(SRAM64_SRC)/%,$(SRAM64_BOTH_DIR)/keeps_even/%,$(SRAM64_SOURCES)),+both); \
+	  if grep -q '^BENCH FAIL' $$log && grep -qE '^ERROR cycle [0-9]+ .*: residual word of tone [0-9]+ after rst_n: ' $$log; then \
+	    echo "SRAM64-RESET-BOTH-BAD PASS $(SRAM64_RESET_BAD_CASE) refused on a residual word read after both resets"; \
+	  else echo "SRAM64-RESET-BOTH-BAD FAIL $(SRAM64_RESET_BAD_CASE) not refused (exit $$status)"; exit 1; fi
