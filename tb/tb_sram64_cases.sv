@@ -979,7 +979,7 @@ module tb_sram64_cases;
       "m8": run_m8();
       "m11": run_m11();
       "overlap": run_overlap();
-      "late_read", "late_read_resid", "late_read_sample": run_overlap();
+      "late_read", "late_read_resid", "late_read_sample", "early_write", "late_write": run_overlap();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_bench();

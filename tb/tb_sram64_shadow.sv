@@ -591,9 +591,41 @@ module tb_sram64_shadow #(
   int          orphan_entries = 0;
   string       design_name [2] = '{"derivative", "revision"};
 
+  // WINDOW WRITES GRANTED ON OTHER CYCLES
+  // Each window write is paired with the same write in the other design. If
+  // the two grants fall on different cycles with a datapath write or a
+  // prefetch read of the word between them, the later of the two writes can
+  // differ, and so can what the datapath read. Such a word may then differ
+  // in replies until the designs hold it alike again. A prefetch read of it
+  // while the write has reached one design only, or while the designs hold
+  // it differently, allows its tone's output as for M-3.
+  typedef struct {
+    int          slot;
+    int          word;
+    logic [31:0] mask;
+    logic [31:0] data;
+    longint      granted;
+  } grant_t;
+
+  grant_t      unpaired_grants [2][$];
+  grant_t      new_grants [2][$];
+  longint      datapath_written [2][8][512];           // last datapath write, by clk cycle
+  longint      datapath_read [8][512];                  // last prefetch read of the derivative
+  int          sample_symbol [2][512];                  // fill that wrote each sample word, by bank
+  longint      samples_written = 0;
+  bit          order_words [int];                       // slot * 512 + word
+  int          new_datapath_writes [2][$];
+  longint      reads_position = 0;                      // prefetch reads since the clk domain's reset
+  int          order_writes = 0;
+  int          order_replies = 0;
+  int          order_outputs = 0;
+
   initial begin
-    foreach (words[d, i, j])
+    foreach (words[d, i, j]) begin
       words[d][i][j] = 'x;
+      datapath_written[d][i][j] = -1;
+      datapath_read[i][j] = -1;
+    end
     pending[DERIVATIVE].served = -1;
     pending[REVISION].served = -1;
   end
@@ -623,6 +655,109 @@ module tb_sram64_shadow #(
     for (int k = 0; k < 32; k++)
       if (mask[k])
         words[d][slot][word][k] = 1'bx;
+  endfunction
+
+  function automatic void allow_group_from(int tone, longint symbol);
+    int group;
+    group = tone / GROUP_SIZE;
+    if (!group_from.exists(group) || group_from[group] > symbol)
+      group_from[group] = symbol;
+  endfunction
+
+  // The tone's output at its next read from position from. A final pass
+  // carries it into the group's update, an earlier pass into the residual.
+  function automatic void allow_output(int tone, longint from);
+    longint position;
+    position = from + longint'((tone - int'(from % TONES) + TONES) % TONES);
+    if (!output_allowed.exists(position)) begin
+      output_allowed[position] = 1'b1;
+      order_outputs++;
+    end
+    if ((position % TRANSFERS) / TONES == 3)
+      allow_group_from(tone, position / TRANSFERS + 1);
+    else
+      resid_writes_left[tone] = 2;
+  endfunction
+
+  function automatic void judge_order(grant_t derivative, grant_t revision);
+    longint first;
+    longint last;
+    bit touched;
+    int slot;
+    int word;
+    int key;
+    int tone;
+    if (derivative.granted == revision.granted)
+      return;
+    slot = derivative.slot;
+    word = derivative.word;
+    first = derivative.granted < revision.granted ? derivative.granted : revision.granted;
+    last = derivative.granted < revision.granted ? revision.granted : derivative.granted;
+    touched = datapath_read[slot][word] >= first - 1 && datapath_read[slot][word] <= last + 1;
+    for (int d = 0; d < 2; d++)
+      touched |= datapath_written[d][slot][word] >= first && datapath_written[d][slot][word] <= last;
+    if (!touched)
+      return;
+    key = slot * 512 + word;
+    order_words[key] = 1'b1;
+    order_writes++;
+    tone = 2 * word + slot % 2;
+    $display("sram64-compare: window write to %h granted at cycle %0d by the derivative and %0d by the revision, across the datapath's access to tone %0d: the word is %h and %h",
+             window_offset(12'(key)), derivative.granted, revision.granted, tone, words[DERIVATIVE][slot][word],
+             words[REVISION][slot][word]);
+  endfunction
+
+  function automatic bit in_flight(int slot, int word);
+    for (int d = 0; d < 2; d++)
+      foreach (unpaired_grants[d][i])
+        if (unpaired_grants[d][i].slot == slot && unpaired_grants[d][i].word == word)
+          return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A prefetch read of a word that a window write has reached in one design
+  // only, or that the designs hold differently after such a write.
+  function automatic void judge_read(int slot, int word);
+    if (in_flight(slot, word) || (order_words.exists(slot * 512 + word)
+                                  && words[DERIVATIVE][slot][word] !== words[REVISION][slot][word])) begin
+      order_words[slot * 512 + word] = 1'b1;
+      allow_output(2 * word + slot % 2, reads_position);
+    end
+  endfunction
+
+  function automatic void pair_grants();
+    int found;
+    for (int d = 0; d < 2; d++) begin
+      foreach (new_grants[d][i]) begin
+        found = -1;
+        foreach (unpaired_grants[1 - d][j])
+          if (found < 0 && unpaired_grants[1 - d][j].slot == new_grants[d][i].slot
+              && unpaired_grants[1 - d][j].word == new_grants[d][i].word
+              && unpaired_grants[1 - d][j].mask === new_grants[d][i].mask
+              && unpaired_grants[1 - d][j].data === new_grants[d][i].data)
+            found = j;
+        if (found < 0) begin
+          unpaired_grants[d].push_back(new_grants[d][i]);
+        end else begin
+          if (d == DERIVATIVE)
+            judge_order(new_grants[d][i], unpaired_grants[1 - d][found]);
+          else
+            judge_order(unpaired_grants[1 - d][found], new_grants[d][i]);
+          unpaired_grants[1 - d].delete(found);
+        end
+      end
+      new_grants[d].delete();
+    end
+  endfunction
+
+  function automatic void datapath_write(int d, int slot, int word, logic [31:0] data);
+    int key;
+    write_word(d, slot, word, data, '1);
+    datapath_written[d][slot][word] = cycle;
+    key = slot * 512 + word;
+    new_datapath_writes[d].push_back(key);
+    if (order_words.exists(key) && words[DERIVATIVE][slot][word] === words[REVISION][slot][word])
+      order_words.delete(key);
   endfunction
 
   always_comb begin
@@ -667,12 +802,17 @@ module tb_sram64_shadow #(
           write_word(d, 6, int'(m.init_address), {8'd0, m.var_bg_init}, '1);
           write_word(d, 7, int'(m.init_address), {8'd0, m.var_bg_init}, '1);
         end
-        if (m.sample_write === 1'b1)
-          write_word(d, 2 * int'(m.sample_bank) + int'(m.sample_tone[0]), int'(m.sample_tone[9:1]), m.sample_data, '1);
+        if (m.sample_write === 1'b1) begin
+          datapath_write(d, 2 * int'(m.sample_bank) + int'(m.sample_tone[0]), int'(m.sample_tone[9:1]), m.sample_data);
+          if (d == DERIVATIVE) begin
+            sample_symbol[m.sample_bank][m.sample_tone] = int'(samples_written / TONES);
+            samples_written++;
+          end
+        end
         if (m.resid_write === 1'b1)
-          write_word(d, 4 + int'(m.resid_tone[0]), int'(m.resid_tone[9:1]), m.resid_data, '1);
+          datapath_write(d, 4 + int'(m.resid_tone[0]), int'(m.resid_tone[9:1]), m.resid_data);
         if (m.param_write === 1'b1)
-          write_word(d, 6 + int'(m.param_tone[0]), int'(m.param_tone[9:1]), m.param_data, '1);
+          datapath_write(d, 6 + int'(m.param_tone[0]), int'(m.param_tone[9:1]), m.param_data);
 
         if (m.read_go === 1'b1) begin
           pending[d].address = window_offset(m.read_address);
@@ -685,6 +825,7 @@ module tb_sram64_shadow #(
           for (int k = 0; k < 4; k++)
             mask[8 * k +: 8] = {8{m.write_strobe[k]}};
           write_word(d, int'(m.write_address[11:9]), int'(m.write_address[8:0]), m.write_data, mask);
+          new_grants[d].push_back('{int'(m.write_address[11:9]), int'(m.write_address[8:0]), mask, m.write_data, cycle});
         end
 
         if (m.read_ack === 1'b1 && last_read_ack[d] !== 1'b1) begin
@@ -712,6 +853,32 @@ module tb_sram64_shadow #(
       last_read_ack[d] = m.reset_n === 1'b1 ? m.read_ack : 1'b0;
       last_reset_n[d] = m.reset_n;
     end
+    if (core_reset_n === 1'b1 && mem_pf_read === 1'b1 && mem_pf_tone[0] === 1'b0) begin
+      datapath_read[2 * int'(mem_pf_bank)][int'(mem_pf_tone[9:1])] = cycle;
+      datapath_read[2 * int'(mem_pf_bank) + 1][int'(mem_pf_tone[9:1])] = cycle;
+      datapath_read[6][int'(mem_pf_tone[9:1])] = cycle;
+      datapath_read[7][int'(mem_pf_tone[9:1])] = cycle;
+    end
+    pair_grants();
+    if (core_reset_n === 1'b1) begin
+      for (int d = 0; d < 2; d++)
+        foreach (new_datapath_writes[d][i])
+          if (in_flight(new_datapath_writes[d][i] / 512, new_datapath_writes[d][i] % 512))
+            order_words[new_datapath_writes[d][i]] = 1'b1;
+      if (mem_pf_read === 1'b1 && mem_pf_tone[0] === 1'b0) begin
+        judge_read(2 * int'(mem_pf_bank), int'(mem_pf_tone[9:1]));
+        judge_read(2 * int'(mem_pf_bank) + 1, int'(mem_pf_tone[9:1]));
+        judge_read(6, int'(mem_pf_tone[9:1]));
+        judge_read(7, int'(mem_pf_tone[9:1]));
+      end
+      reads_position += longint'(mem_pf_read === 1'b1);
+    end else begin
+      reads_position = 0;
+    end
+    new_datapath_writes[0].delete();
+    new_datapath_writes[1].delete();
+    if (core_reset_n !== 1'b1)
+      samples_written = 0;
     last_even_sample_full = mem_even_sample_full;
     last_even_sample_bank = mem_even_sample_bank;
     last_even_sample_address = mem_even_sample_address;
@@ -861,6 +1028,12 @@ module tb_sram64_shadow #(
           $display("sram64-compare: %s response %0d to %h served at cycle %0d by the derivative and %0d by the revision, each with the word as it stood then: derivative %h, revision %h",
                    channel, matched, first.address, derivative_read.served, revision_read.served, first.data,
                    second.data);
+        end else if (first.response === second.response && derivative_found && revision_found
+                     && order_words.exists(int'(first.address[13:2]))
+                     && first.data === derivative_read.expected && second.data === revision_read.expected) begin
+          order_replies++;
+          $display("sram64-compare: %s response %0d to %h after window writes granted on other cycles: derivative %h, revision %h",
+                   channel, matched, first.address, first.data, second.data);
         end else begin
           report($sformatf("%s response %0d to %h: derivative %h %b at cycle %0d, revision %h %b at cycle %0d",
                            channel, matched, first.address, first.data, first.response, first.edge_cycle,
@@ -950,6 +1123,8 @@ module tb_sram64_shadow #(
                reads_checked[d] - read_faults[d], design_name[d], reads_known[d], read_faults[d]);
     $display("sram64-compare: %0d window reads served on another cycle than the revision's, with the word written in between",
              late_reads);
+    $display("sram64-compare: %0d window writes granted on other cycles across a datapath access to their word, %0d replies and %0d outputs allowed to differ after them",
+             order_writes, order_replies, order_outputs);
     $display("sram64-compare: waiting even halves: write merges residual %0d parameter %0d sample %0d, read bypasses residual %0d parameter %0d sample %0d",
              resid_merges, param_merges, sample_merges, resid_bypasses, param_bypasses, sample_bypasses);
     if (edges_differing != 0 || responses_differing != 0) begin

@@ -90,6 +90,23 @@ LATE_SAMPLE = (2, 501)
 # pairs, puts the gap on a clk cycle in which a window request can arrive.
 LATE_SAMPLE_SHIFT = 100
 
+# Window writes that each design grants on another cycle, with the
+# datapath's write of the word in between. early_write writes bytes 0 and 1
+# of sample 600's half in symbol 0, offered in the cycle in which the pair
+# 598 and 599 is written. The revision's even macro is free there, so the
+# sample overwrites the bytes a cycle later, while the derivative merges them
+# into the arriving sample, which keeps them. An idle cycle before sample
+# 100 puts that cycle where a request can arrive. late_write writes tone
+# 401's parameter word in symbol 0's final pass, offered where the late read
+# is. The revision takes it at once and tone 401's write-back overwrites it,
+# while the derivative takes it after the prefetch, after the write-back,
+# so symbol 1 uses it. A read of each word follows. Both cases expect the
+# derivative's outcome.
+EARLY_WRITE = (0, 600, 0x0000_5A5A, 0b0011)
+EARLY_WRITE_SHIFT = 100
+LATE_WRITE = (0, 401)
+LATE_WRITE_READ = 10
+
 
 def read_hex(path):
     return [int(word, 16) for word in path.read_text().split()]
@@ -423,6 +440,49 @@ def main():
                action(GAP, sample_symbol * TONES + sample_tone, sample_offset, expected=sample_new, read=True)]
     files["window.hex"] = hex_lines([len(actions)] + sum(actions, []), 8)
     write_case(args.out / "late_read_sample", files)
+    early_symbol, early_tone, early_data, early_strobe = EARLY_WRITE
+    assert early_tone % 2 == 0
+    early_word = merge(workload_eq[early_symbol * TONES + early_tone], early_data, early_strobe)
+    early_offset = window_offset(SAMPLE_A0 + 2 * (early_symbol % 2), early_tone // 2)
+
+    def early_changes(symbol, model):
+        return {0: [("sample", early_tone, early_word)]} if symbol == early_symbol else {}
+
+    early_files, early_outputs = build_case(ine_model, workload, 2, early_changes)
+    actions = []
+    if EARLY_WRITE_SHIFT is not None:
+        actions.append(action(IDLE, early_symbol * TONES + EARLY_WRITE_SHIFT, 0))
+    actions += [action(SAMPLE, early_symbol * TONES + early_tone - 1, early_offset, early_data, strobe=early_strobe),
+                action(AFTER, 10, early_offset, expected=early_word, read=True)]
+    early_files["window.hex"] = hex_lines([len(actions)] + sum(actions, []), 8)
+    write_case(args.out / "early_write", early_files)
+    moved = [index for index, (a, b) in enumerate(zip(early_outputs, read_hex(workload / "dec_out.hex"))) if a != b]
+    print(f"wrote {args.out / 'early_write'}: bytes {early_strobe:04b} of sample {early_tone}'s half (offset "
+          f"{early_offset:04x}) written as {early_data:08x} at the pair before it, the sample then {early_word:08x}, "
+          f"{len(moved)} outputs differ from the workload case")
+
+    write_symbol, write_tone = LATE_WRITE
+    write_offset = window_offset(PARAM0 + write_tone % 2, write_tone // 2)
+    written = {}
+
+    def late_write_after(symbol, replay):
+        if symbol == write_symbol:
+            p, vb = replay.model.params[write_tone]
+            written["word"] = (p << 24) | min(ine_model.VAR_MAX, max(16, 3 * vb))
+            replay.model.params[write_tone] = (p, written["word"] & ine_model.VAR_MAX)
+
+    write_files, write_outputs = build_case(ine_model, workload, 2, lambda symbol, model: {}, late_write_after)
+    actions = [action(PREFETCH, write_symbol * TRANSFERS + 3 * TONES + WRITE_BACK_LAG, write_offset, written["word"]),
+               action(AFTER, (write_symbol + 1) * TRANSFERS + LATE_WRITE_READ, write_offset, expected=written["word"],
+                      read=True)]
+    write_files["window.hex"] = hex_lines([len(actions)] + sum(actions, []), 8)
+    write_case(args.out / "late_write", write_files)
+    moved = [index for index, (a, b) in enumerate(zip(write_outputs, read_hex(workload / "dec_out.hex"))) if a != b]
+    print(f"wrote {args.out / 'late_write'}: tone {write_tone}'s parameter word (offset {write_offset:04x}) written as "
+          f"{written['word']:08x} at the prefetch read of tone {WRITE_BACK_LAG} of symbol {write_symbol}'s final pass, "
+          f"{len(moved)} outputs "
+          f"of symbol {write_symbol + 1} differ from the workload case")
+
     print(f"wrote {args.out / 'late_read_sample'}: symbol {sample_symbol}, idle cycles before samples {LATE_SAMPLE_SHIFT} "
           f"and {sample_tone} and a read "
           f"of its half (offset {sample_offset:04x}) in the gap, expected {sample_new:08x}, {sample_old:08x} from "
