@@ -496,7 +496,7 @@ sram64-reset-stall-bad: sram64-reset-cases lp-sources
 # Three cases with a read that the derivative serves on another cycle than
 # the revision, with its word written in between: late_read offers one read
 # of tone 401's parameter word in symbol 1's final pass, at the prefetch read
-# of tone 24, late_read_resid the same with a read of tone 401's residual
+# of tone 24, late_read_resid the same with a read of tone 437's residual
 # word queued behind it, and late_read_sample a read of sample 501's half in
 # a one-cycle equalizer gap before that sample in symbol 2. Each design must
 # return the word as it stood in the cycle in which it served the read, so
@@ -542,6 +542,52 @@ sram64-late-read-bad: sram64-bench-cases lp-sources
 	    echo "SRAM64-LATE-READ-BAD PASS $(SRAM64_LATE_READ_BAD_CASE) refused on the word before its write-back, with the reply paired exactly"; \
 	  else echo "SRAM64-LATE-READ-BAD FAIL $(SRAM64_LATE_READ_BAD_CASE) not refused on the late read's word (exit $$status)"; exit 1; fi
 
+# WINDOW WRITES GRANTED ACROSS A DATAPATH ACCESS
+# early_write writes part of sample 600's half in the cycle in which the
+# pair before it is written, which the revision takes at once and the
+# derivative merges into the arriving sample. late_write writes tone 401's
+# parameter word where the late read is offered, which the revision takes at
+# once, before the tone's prefetch read and write-back, and the derivative
+# after them. In each the comparison must report the one write granted on
+# other cycles, and the bench expects the derivative's outcome.
+SRAM64_WRITE_ORDER_DIR = $(SRAM64_BENCH_DIR)/write_order
+SRAM64_WRITE_ORDER_TESTS = early_write late_write
+
+.PHONY: sram64-write-order sram64-write-order-bad
+sram64-write-order sram64-write-order-bad: SIM_TIMEOUT = $(CHECK_TIMEOUT)
+
+sram64-write-order: sram64-bench-cases lp-sources
+	$(call rename_level,$(SRAM64_WRITE_ORDER_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	@failed=0; for test in $(SRAM64_WRITE_ORDER_TESTS); do \
+	  log=$(SRAM64_WRITE_ORDER_DIR)/$$test.log; status=0; \
+	  $(call sram64_run,$$log,$(SRAM64_WRITE_ORDER_DIR)/revision,$(SRAM64_SOURCES),tb_sram64_cases,$(SRAM64_BENCH_FILES),+test=$$test +cases=$(SRAM64_BENCH_CASES)) \
+	    < /dev/null || status=$$?; \
+	  echo "$$test:"; grep -hE '^(ERROR|BENCH|SRAM64-COMPARE) |^window (read|write)|^sram64-compare: (window write to|[0-9]+ window writes|[0-9]+ differences)' $$log | sed 's/^/  /'; \
+	  granted=$$(sed -nE 's/^sram64-compare: ([0-9]+) window writes granted on other cycles.*/\1/p' $$log); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^SRAM64-COMPARE PASS' $$log && [ "$$granted" = "1" ]; then \
+	    echo "SRAM64-WRITE-ORDER PASS $$test: 1 window write granted on other cycles across the datapath's access, each design with its own outcome"; \
+	  else echo "SRAM64-WRITE-ORDER FAIL $$test: exit $$status, $${granted:-no} writes granted on other cycles, see $$log"; failed=$$((failed + 1)); fi; \
+	done; [ $$failed -eq 0 ]
+
+# A copy whose merge into an arriving sample writes the bytes that the strobe
+# leaves out must be refused on the read of that half in early_write, where
+# the outputs of the tone are allowed to differ.
+SRAM64_WRITE_ORDER_BAD_DIR = $(SRAM64_WRITE_ORDER_DIR)/lanes
+SRAM64_WRITE_ORDER_BAD_CASE = tests/cases/sram64_merge_lanes.patch
+
+sram64-write-order-bad: sram64-bench-cases lp-sources
+	$(call rename_level,$(SRAM64_WRITE_ORDER_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	rm -rf $(SRAM64_WRITE_ORDER_BAD_DIR) && mkdir -p $(SRAM64_WRITE_ORDER_BAD_DIR)
+	cp -r $(SRAM64_SRC)/rtl $(SRAM64_WRITE_ORDER_BAD_DIR)/
+	patch -s -p1 -d $(SRAM64_WRITE_ORDER_BAD_DIR) < $(SRAM64_WRITE_ORDER_BAD_CASE)
+	@log=$(SRAM64_WRITE_ORDER_BAD_DIR)/early_write.log; status=0; \
+	  $(call sram64_run,$$log,$(SRAM64_WRITE_ORDER_DIR)/revision,$(patsubst $(SRAM64_SRC)/%,$(SRAM64_WRITE_ORDER_BAD_DIR)/%,$(SRAM64_SOURCES)),tb_sram64_cases,$(SRAM64_BENCH_FILES),+test=early_write +cases=$(SRAM64_BENCH_CASES)) \
+	    < /dev/null || status=$$?; \
+	  grep -hE '^(BENCH|SRAM64-COMPARE) |^sram64-compare: ([0-9]+ window (reads of the derivative|writes))' $$log | sed 's/^/  /'; \
+	  if [ $$status -ne 0 ] && grep -qE '^SRAM64-COMPARE FAIL cycle [0-9]+ .*: window_read derivative [0-9a-f]+, word 84b0 as it stood when served' $$log; then \
+	    echo "SRAM64-WRITE-ORDER-BAD PASS $(SRAM64_WRITE_ORDER_BAD_CASE) refused on the read of the merged half"; \
+	  else echo "SRAM64-WRITE-ORDER-BAD FAIL $(SRAM64_WRITE_ORDER_BAD_CASE) not refused on the read of 84b0 (exit $$status)"; exit 1; fi
+
 # AXI_RST_N AT A WINDOW ACCESS
 # axi_rst_n alone around window writes and reads of an even residual half
 # that arrives at full rate, seen by the memory control in the tone's arrival
@@ -575,26 +621,25 @@ sram64-reset-axi-bad: sram64-reset-cases lp-sources
 	    echo "SRAM64-RESET-AXI-BAD PASS a sweep of $(SRAM64_AXI_SHORT) resets refused on an outcome not seen"; \
 	  else echo "SRAM64-RESET-AXI-BAD FAIL a sweep of $(SRAM64_AXI_SHORT) resets not refused (exit $$status)"; exit 1; fi
 
-# LISTED MISS: A WINDOW ACCESS SEEN THE CYCLE BEFORE THE ARRIVAL
+# A WINDOW ACCESS SEEN THE CYCLE BEFORE THE ARRIVAL
 # The same sweep with the request first seen in the cycle before the even
 # tone's residual arrives. The revision's even macro is free there, so it
 # writes or reads the word before the datapath's write, while the
 # derivative's macro is busy with the pair before and it merges or bypasses
-# a cycle later. The written word and the read data differ, which the
-# specification does not state, and the comparison refuses them. The target
-# exits non-zero on that refusal and is run by hand only.
+# a cycle later. Each granted write must be reported as granted on other
+# cycles across the datapath's write, with each design's own outcome.
 sram64-reset-axi-early: sram64-reset-cases lp-sources
 	$(call rename_level,$(SRAM64_RESET_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
 	@mkdir -p $(SRAM64_AXI_DIR)
 	@log=$(SRAM64_AXI_DIR)/early.log; status=0; \
 	  $(call sram64_reset_run,$$log,$(SRAM64_SOURCES),+axi_window=2); \
-	  refused=$$(sed -nE 's/^SRAM64-COMPARE FAIL R response [0-9]+ to ([0-9a-f]+): derivative ([0-9a-f]+) 00 at cycle ([0-9]+), revision ([0-9a-f]+) 00 at cycle [0-9]+$$/\1 \2 \4 \3/p' $$log); \
-	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^SRAM64-COMPARE PASS' $$log; then \
-	    echo "SRAM64-RESET-AXI-EARLY PASS the accesses seen before the arrival were answered alike"; \
-	  elif grep -q '^BENCH PASS' $$log && [ -n "$$refused" ]; then \
-	    set -- $$refused; \
-	    echo "SRAM64-RESET-AXI-EARLY MISS R data of $$1 at cycle $$4: derivative $$2 (merged), revision $$3"; exit 1; \
-	  else echo "SRAM64-RESET-AXI-EARLY FAIL no verdict (exit $$status), see $$log"; exit 1; fi
+	  merges=$$(sed -nE 's/^SRAM64-RESET-AXI .* ([0-9]+) merges and [0-9]+ bypasses granted before the reset.*/\1/p' $$log); \
+	  granted=$$(sed -nE 's/^sram64-compare: ([0-9]+) window writes granted on other cycles.*/\1/p' $$log); \
+	  grep -hE '^sram64-compare: ([0-9]+ window writes|window write to)' $$log | sed 's/^/  /'; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^SRAM64-COMPARE PASS' $$log \
+	    && [ -n "$$merges" ] && [ "$$granted" = "$$merges" ]; then \
+	    echo "SRAM64-RESET-AXI-EARLY PASS $$merges merges granted a cycle after the revision's write, across the datapath's write, each design with its own outcome"; \
+	  else echo "SRAM64-RESET-AXI-EARLY FAIL exit $$status, $${merges:-no} merges, $${granted:-no} writes granted on other cycles, see $$log"; exit 1; fi
 
 # BOTH RESETS IN MID-PAIR
 # The full-rate rst_n sweep with axi_rst_n asserted and released with every
