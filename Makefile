@@ -370,8 +370,8 @@ signoff: handoff
 	$(MAKE) --no-print-directory sram64-compare sram64-compare-bad sram64-bench sram64-bench-bad sram64-gate-activity || status=1; \
 	$(MAKE) --no-print-directory sram64-overlap-bad sram64-reset sram64-reset-bad || status=1; \
 	$(MAKE) --no-print-directory sram64-reset-held sram64-reset-held-bad sram64-reset-stall sram64-reset-stall-bad || status=1; \
-	$(MAKE) --no-print-directory sram64-late-read sram64-late-read-bad || status=1; \
-	$(MAKE) --no-print-directory sram64-reset-axi sram64-reset-axi-bad sram64-reset-both sram64-reset-both-bad || status=1; \
+	$(MAKE) --no-print-directory sram64-late-read sram64-late-read-bad sram64-write-order sram64-write-order-bad || status=1; \
+	$(MAKE) --no-print-directory sram64-reset-axi sram64-reset-axi-bad sram64-reset-axi-early sram64-reset-both sram64-reset-both-bad || status=1; \
 	$(MAKE) --no-print-directory proofs || status=1; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo every step passed || echo some step failed)"; exit $$status
 
