@@ -254,7 +254,7 @@ Requests that meet
    * - window access and the datapath on a sample macro (prefetch read or sample writer write)
      - the datapath takes the cycle. A window write lands in a later free cycle. A window write to a word of the bank being filled is overwritten if the equalizer's write to that word comes later, and stays otherwise
    * - window access and the datapath on a residual macro
-     - the datapath's write takes the cycle. A window write stays only until that tone's next pass
+     - the datapath's write takes the cycle. The later of the two writes in cycle order stays, so a window write stays at most until that tone's next pass
    * - window write and the final-pass write-back on one parameter word
      - the write-back takes the cycle. The later of the two writes in cycle order stays. Software that needs its value to stay writes while CTRL.run is 0 and STATUS shows no pass running
    * - group parameter write and the parameter update
@@ -284,7 +284,7 @@ Each reset is asserted asynchronously at the port and acts on its own domain's c
      - Clears the datapath, sequencer, sample writer, memory control, parameter update and group registers. Both banks become empty and both streams restart at tone 0 of pass 1, so the equalizer and the decoder must restart with it. Transfers inside the block are lost. Then the parameter macros are initialised for 448 cycles. ``eq_ready`` and ``dec_in_ready`` are low from the second clk edge after rst_n falls until initialisation ends, and with CTRL.run set ``eq_ready`` rises 451 clk edges after the domain leaves reset (448 cycles of writes and the handshake). The axi_clk domain keeps its registers. STATUS.ready is 0 throughout, and window accesses answer SLVERR.
    * - ``axi_rst_n``
      - 4 axi_clk cycles
-     - Clears the AXI registers to their reset values, IRQ_STATUS and IRQ_ENABLE, and any waiting window or group request. The AXI port is not ready from the second axi_clk edge after axi_rst_n falls. The domain leaves reset at the second edge after the rise, the ready outputs rise at the third, and a request held through the release is taken at the fourth. ``irq`` is low. The clk domain keeps running with the new CTRL values. A window reply whose request has been cleared is dropped, so no stale reply answers the first access after the reset.
+     - Clears the AXI registers to their reset values, IRQ_STATUS and IRQ_ENABLE, and any waiting window or group request. The AXI port is not ready from the second axi_clk edge after axi_rst_n falls. The domain leaves reset at the second edge after the rise, the ready outputs rise at the third, and a request held through the release is taken at the fourth. ``irq`` is low. The clk domain keeps running with the new CTRL values. A window reply whose request has been cleared is dropped, so no stale reply answers the first access after the reset. A window access that the memory control granted in a clk cycle that ends at or before the axi_clk edge at which the domain enters reset is performed, so a write lands and a read leaves the word unchanged, and its reply is dropped unless it was taken before that edge. An access not granted by then is dropped and leaves the word unchanged.
 
 The lengths cover the two-flop synchronizer in each direction, the clearing of every pipeline stage and handshake flag of the domain, and one full axi_clk cycle for the status that the other domain reads. Asserted together, the resets act independently as above.
 
@@ -356,6 +356,13 @@ A window read waits for a cycle in which the derivative's 64-bit macro is free, 
 - a parameter read offered while a final pass's prefetch runs. The low-power revision serves it in a free cycle of the pass and the derivative after the prefetch ends, up to 872 cycles later and after the word's write-back.
 - a read queued behind such a read, which the derivative serves after it. A residual word then holds the final pass's value.
 - a read of an odd tone's sample half offered in a one-cycle equalizer gap inside its pair. The derivative writes the even sample alone in the gap and the odd one in the next cycle, so it serves the read after the new sample.
+
+Window writes are granted in the same way, and the later of a window write and the datapath's write of the same half stays (section Requests that meet). Where the two designs grant a write on either side of the datapath's write or prefetch read of its word, one design keeps the written bytes and the other the datapath's, or the datapath reads the written word in one design only. This happens in the following cases:
+
+- a write to an even tone's residual or sample half offered in the cycle in which the pair before it is written. The low-power revision takes it at once, and the datapath's write of the even tone overwrites it a cycle later. The derivative merges it into the arriving data, so the written bytes stay until the tone's next pass or, for a sample, the bank's next fill, and the datapath uses a sample so merged in every pass of its symbol.
+- a parameter write offered while a final pass's prefetch runs, in a cycle in which the low-power revision finds its macro free. The low-power revision takes it at once, so a tone read after it uses the written word in that pass, and the tone's write-back then overwrites it. The derivative takes it after the prefetch, after the tone's read and write-back, so the written word stays and the datapath uses it from the next symbol on.
+
+``axi_rst_n`` acts on each design's own grant cycle (section Resets), so a reset between the two grants of a write finds it performed in one design only.
 
 The exceptions are:
 
