@@ -1246,6 +1246,240 @@ module tb_sram64_reset;
              window_merges[0], window_merges[1], missing);
   endtask
 
+  // RANDOM START STATE
+  // With +random_start the derivative's state is drawn at random at the event
+  // draw_state, which a hook of the simulator serves from the tool settings.
+  // rst_n falls one clk cycle before the draw, so the clk domain enters reset
+  // at the first edge after it and every pair register is caught exactly as
+  // drawn. rst_n alone keeps the AXI domain as it is, so
+  // axi_rst_n clears it first while the clk domain runs from its first
+  // state. With +both the AXI domain is drawn too and both resets fall
+  // together, at the minimum length of each. The equalizer and decoder
+  // words, a window read and a window write are offered in the cycle in which
+  // the resets rise, and a register read as soon as the read channel is free.
+  event        draw_state;
+  bit          random_start = 1'b0;
+  bit          start_full [REGISTERS];                  // loaded as drawn
+  logic [63:0] start_data [REGISTERS];
+  int          start_word [REGISTERS];
+  bit          start_kept [REGISTERS];                  // loaded in some cycle of the reset
+
+  task automatic sample_pair_registers(output bit full [REGISTERS], output logic [63:0] data [REGISTERS],
+                                       output int word [REGISTERS]);
+    full[EVEN_SAMPLE] = dut.u_mem.even_sample_full === 1'b1;
+    data[EVEN_SAMPLE] = {32'd0, dut.u_mem.even_sample_data};
+    word[EVEN_SAMPLE] = int'(dut.u_mem.even_sample_address);
+    full[RESID_EVEN] = dut.u_mem.resid_even_full === 1'b1;
+    data[RESID_EVEN] = {32'd0, dut.u_mem.resid_even};
+    word[RESID_EVEN] = int'(dut.u_mem.resid_even_address);
+    full[PARAM_EVEN] = dut.u_mem.param_even_full === 1'b1;
+    data[PARAM_EVEN] = {32'd0, dut.u_mem.param_even};
+    word[PARAM_EVEN] = int'(dut.u_mem.param_even_address);
+    full[HELD_SAMPLE] = dut.u_mem.held_sample !== 32'd0 && !$isunknown(dut.u_mem.held_sample);
+    data[HELD_SAMPLE] = {32'd0, dut.u_mem.held_sample};
+    word[HELD_SAMPLE] = -1;
+    full[HELD_PARAM] = dut.u_mem.held_param !== 32'd0 && !$isunknown(dut.u_mem.held_param);
+    data[HELD_PARAM] = {32'd0, dut.u_mem.held_param};
+    word[HELD_PARAM] = -1;
+    full[PARAM_BUFFER] = dut.u_mem.param_buffer_full === 1'b1;
+    data[PARAM_BUFFER] = dut.u_mem.param_buffer_data;
+    word[PARAM_BUFFER] = int'(dut.u_mem.param_buffer_address);
+  endtask
+
+  // A pair register is empty when its flag is 0 and its data is 0. held_sample
+  // and held_param have no flag.
+  function automatic bit pair_register_empty(int r);
+    case (r)
+      EVEN_SAMPLE:  return dut.u_mem.even_sample_full === 1'b0 && dut.u_mem.even_sample_data === 32'd0;
+      RESID_EVEN:   return dut.u_mem.resid_even_full === 1'b0 && dut.u_mem.resid_even === 32'd0;
+      PARAM_EVEN:   return dut.u_mem.param_even_full === 1'b0 && dut.u_mem.param_even === 32'd0;
+      HELD_SAMPLE:  return dut.u_mem.held_sample === 32'd0;
+      HELD_PARAM:   return dut.u_mem.held_param === 32'd0;
+      default:      return dut.u_mem.param_buffer_full === 1'b0 && dut.u_mem.param_buffer_data === 64'd0;
+    endcase
+  endfunction
+
+  // first accesses after the release
+  task automatic accesses_at_random_release(input int expected_edge, input int read_word, input int write_word);
+    int edges;
+    int read_edge;
+    int write_edge;
+    bit read_done;
+    bit write_done;
+    logic [31:0] read_data;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    logic [31:0] status;
+    logic [1:0] status_response;
+    axi_busy = 1'b1;
+    arvalid = 1'b1;
+    araddr = window_address(R0, read_word);
+    awvalid = 1'b1;
+    awaddr = window_address(P0, write_word);
+    wvalid = 1'b1;
+    wdata = 32'hFFFF_FFFF;
+    wstrb = 4'hF;
+    rready = 1'b1;
+    bready = 1'b1;
+    edges = 0;
+    read_edge = 0;
+    write_edge = 0;
+    read_done = 1'b0;
+    write_done = 1'b0;
+    read_data = 'x;
+    read_response = 2'bxx;
+    write_response = 2'bxx;
+    while (!(read_done && write_done) && edges < AXI_LIMIT) begin
+      @(posedge axi_clk);
+      edges++;
+      if (arvalid && arready === 1'b1)
+        read_edge = edges;
+      if (awvalid && awready === 1'b1 && wvalid && wready === 1'b1)
+        write_edge = edges;
+      if (rvalid === 1'b1 && rready && !read_done) begin
+        read_done = 1'b1;
+        read_data = rdata;
+        read_response = rresp;
+      end
+      if (bvalid === 1'b1 && bready && !write_done) begin
+        write_done = 1'b1;
+        write_response = bresp;
+      end
+      @(negedge clk);
+      if (read_edge > 0)
+        arvalid = 1'b0;
+      if (write_edge > 0) begin
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+      end
+      if (read_done)
+        rready = 1'b0;
+      if (write_done)
+        bready = 1'b0;
+    end
+    arvalid = 1'b0;
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    rready = 1'b0;
+    bready = 1'b0;
+    axi_busy = 1'b0;
+    axi_read(STATUS, status, status_response, 1'b1);
+    if (read_edge != expected_edge || write_edge != expected_edge)
+      fail($sformatf("random start: window read and write offered with the release taken at axi_clk edges %0d and %0d, expected %0d",
+                     read_edge, write_edge, expected_edge));
+    if (read_response !== SLVERR || read_data !== 32'd0)
+      fail($sformatf("random start: window read offered with the release answered %h %b, expected 0 SLVERR", read_data,
+                     read_response));
+    if (write_response !== SLVERR)
+      fail($sformatf("random start: window write offered with the release answered %b, expected SLVERR", write_response));
+    if (status_response !== OKAY || status !== 32'd0)
+      fail($sformatf("random start: STATUS read after the window read answered %h %b, expected 0 OKAY", status,
+                     status_response));
+    $display("random start: window read of %h and write of %h offered with the release, taken at axi_clk edge %0d, answered %b %h and %b; STATUS then %h %b",
+             window_address(R0, read_word), window_address(P0, write_word), read_edge, read_response, read_data,
+             write_response, status, status_response);
+  endtask
+
+  task automatic random_start_run();
+    longint fall_cycle;
+    longint entry_cycle;
+    logic [31:0] value;
+    logic [31:0] init_word;
+    int loaded_count;
+    int cleared_count;
+    string what;
+
+    // AXI domain first for rst_n alone
+    if (!both) begin
+      @(negedge clk);
+      axi_rst_n = 1'b0;
+      repeat (AXI_RESET_CYCLES) @(negedge clk);
+      axi_rst_n = 1'b1;
+      wait (axi_rules);
+    end
+    repeat (3) @(posedge axi_clk);
+
+    // resets one cycle before the draw
+    @(negedge clk);
+    rst_n = 1'b0;
+    if (both)
+      axi_rst_n = 1'b0;
+    fall_cycle = cycle;
+    @(negedge clk);
+    #(period_ns / 8);
+    -> draw_state;
+    #(period_ns / 8);
+    sample_pair_registers(start_full, start_data, start_word);
+    if (dut.reset_n !== 1'b1)
+      fail("random start: the clk domain was already in reset at the draw");
+    @(posedge clk);
+    entry_cycle = cycle;
+
+    // every cycle of the reset
+    // A one-cycle register hands its data to a macro request at the edge at
+    // which the domain enters reset, so the requests must be empty too.
+    for (int k = 0; k < RESET_CYCLES - 1; k++) begin
+      @(negedge clk);
+      if (dut.reset_n !== 1'b0)
+        fail($sformatf("random start: the clk domain not in reset %0d cycles after the draw", k + 1));
+      if (dut.u_mem.macro_enable !== '0)
+        fail($sformatf("random start: macro request %b in the reset", dut.u_mem.macro_enable));
+      for (int r = 0; r < REGISTERS; r++)
+        if (!pair_register_empty(r))
+          start_kept[r] = 1'b1;
+    end
+
+    // release and first accesses
+    rst_n = 1'b1;
+    if (both)
+      axi_rst_n = 1'b1;
+    eq_valid = 1'b1;
+    eq_data = eq_words[0];
+    dec_in_valid = 1'b1;
+    dec_in_data = dec_in_words[0];
+    eq_on = 1'b1;
+    dec_on = 1'b1;
+    $display("random start: %s low after clk edge %0d for %0d cycles, state drawn after edge %0d, clk domain in reset from edge %0d",
+             both ? "rst_n and axi_rst_n" : "rst_n alone", fall_cycle, RESET_CYCLES, fall_cycle + 1, entry_cycle);
+    accesses_at_random_release(both ? TAKEN_EDGE : 1, start_word[RESID_EVEN] % (TONES / 2),
+                               start_word[PARAM_BUFFER] % (TONES / 2));
+
+    loaded_count = 0;
+    cleared_count = 0;
+    for (int r = 0; r < REGISTERS; r++) begin
+      what = start_word[r] < 0 ? $sformatf("data %h", start_data[r][31:0])
+           : r == PARAM_BUFFER ? $sformatf("word %0d, data %h", start_word[r], start_data[r])
+           : $sformatf("word %0d, data %h", start_word[r], start_data[r][31:0]);
+      $display("random start: %s %s before the reset (%s), %s", names[r], start_full[r] ? "loaded" : "empty", what,
+               start_kept[r] ? "still loaded in the reset" : "empty in every cycle of the reset");
+      loaded_count += int'(start_full[r]);
+      cleared_count += int'(!start_kept[r]);
+      if (!start_full[r])
+        fail($sformatf("random start: the draw left %s empty, so the run does not show its reset", names[r]));
+      if (start_kept[r])
+        fail($sformatf("random start: %s still loaded in the reset", names[r]));
+    end
+
+    // initialisation and the words the pair registers held
+    wait_ready();
+    write_register(IRQ_STATUS, 32'h3);
+    init_word = {8'd0, config_words[1][23:0]};
+    foreach (start_word[r])
+      if ((r == PARAM_EVEN || r == PARAM_BUFFER) && start_word[r] < TONES / 2) begin
+        check_word(P0, start_word[r], init_word, $sformatf("parameter word %0d after the random start", start_word[r]));
+        check_word(P0 + 1, start_word[r], init_word, $sformatf("parameter word %0d after the random start", start_word[r]));
+      end
+    wait (eq_count > 0);
+    if (ready_edge != release_edge + READY_EDGE || eq_first_edge != ready_edge)
+      fail($sformatf("random start: eq_ready first high %0d edges and the first sample taken %0d edges after the domain left reset, expected %0d",
+                     ready_edge - release_edge, eq_first_edge - release_edge, READY_EDGE));
+    wait (in_count > 0);
+    $display("random start: domain out of reset at edge %0d, first sample taken %0d edges later, first decoder transfer %0d edges later",
+             release_edge, eq_first_edge - release_edge, in_edge[0] - release_edge);
+    $display("SRAM64-RANDOM-START %s, %0d of %0d pair registers loaded as drawn, %0d of %0d empty in every cycle of the reset",
+             both ? "both resets" : "rst_n alone", loaded_count, REGISTERS, cleared_count, REGISTERS);
+  endtask
+
   // END CHECKS
   task automatic end_checks();
     logic [31:0] value;
@@ -1357,7 +1591,13 @@ module tb_sram64_reset;
                gap, THROTTLE_FROM, idle, dec_gap, sweep, reset_after);
     void'($value$plusargs("axi_window=%d", axi_window));
     both = $test$plusargs("both");
+    random_start = $test$plusargs("random_start");
     load_case("r1");
+    if (random_start) begin
+      random_start_run();
+      end_checks();
+      finish_bench();
+    end
     start_case();
     if (axi_window > 0) begin
       void'($value$plusargs("sweep=%d", window_steps));
