@@ -628,3 +628,75 @@ sram64-reset-both-bad: sram64-reset-cases lp-sources
 	  if grep -q '^BENCH FAIL' $$log && grep -qE '^ERROR cycle [0-9]+ .*: residual word of tone [0-9]+ after rst_n: ' $$log; then \
 	    echo "SRAM64-RESET-BOTH-BAD PASS $(SRAM64_RESET_BAD_CASE) refused on a residual word read after both resets"; \
 	  else echo "SRAM64-RESET-BOTH-BAD FAIL $(SRAM64_RESET_BAD_CASE) not refused (exit $$status)"; exit 1; fi
+
+# RANDOM START STATE
+# The reset bench with +random_start: one clk cycle after rst_n falls,
+# tools/random_start.sv has the simulator draw the derivative's state at
+# random, so the clk domain enters reset at the next edge with every pair
+# register as drawn. rst_n alone draws the clk domain's units, after
+# axi_rst_n has cleared the AXI domain, and +both draws the AXI registers
+# too. The reset synchronizers are left out of the draw, because a drawn
+# stage would move the domain's entry into reset or clear the domain at the
+# draw itself. The simulator cannot redraw a part with delays, so the drawn
+# units run untimed. A seed passes only when its draw loads all six pair
+# registers, and the comparison's checks of the memory control, which run
+# in every cycle outside reset, accept the drawn cycle. A drawn window reply
+# without a request, a drawn odd write-back without its pair or a drawn
+# prefetch read on a sample write's macro are states that traffic cannot
+# reach. Of seeds 1 to 240, 15 loaded all six and 4 of those (91, 98, 143
+# and 226) had none of them; the first three run here.
+SRAM64_RANDOM_DIR = $(SRAM64_RESET_DIR)/random
+SRAM64_RANDOM_SEEDS = 91 98 143
+SRAM64_RANDOM_UNITS = u_seq u_writer u_prefetch u_regen u_llr_queue u_mixture u_rescaler u_em u_mem
+SRAM64_RANDOM_HOOK = tools/random_start.sv
+SRAM64_RANDOM_BAD_CASE = tests/cases/sram64_reset_keeps_param.patch
+
+# random_draw SEED UNITS: the hook and the options that draw those units.
+random_draw = $(SRAM64_RANDOM_HOOK) --two-state=random:$(1) --two-state-untimed \
+  $(foreach unit,$(2),--two-state-scope tb_sram64_reset.dut.$(unit))
+
+# random_start_run LOG DEVICE_FILES SEED MODE: one run, rst_n alone or both.
+random_start_run = $(call sram64_reset_run,$(1),$(2),+random_start $(if $(filter both,$(4)),+both) \
+  $(call random_draw,$(3),$(SRAM64_RANDOM_UNITS) $(if $(filter both,$(4)),u_regs))); \
+  grep -hE '^random start:' $(1) | head -n 16
+
+.PHONY: sram64-reset-random sram64-reset-random-bad
+sram64-reset-random sram64-reset-random-bad: SIM_TIMEOUT = $(CHECK_TIMEOUT)
+
+sram64-reset-random: sram64-reset-cases lp-sources
+	$(call rename_level,$(SRAM64_RESET_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	@mkdir -p $(SRAM64_RANDOM_DIR)
+	@failed=0; runs=0; \
+	  for seed in $(SRAM64_RANDOM_SEEDS); do \
+	    runs=$$((runs + 1)); log=$(SRAM64_RANDOM_DIR)/alone$$seed.log; status=0; \
+	    echo "rst_n alone, seed $$seed:"; \
+	    $(call random_start_run,$$log,$(SRAM64_SOURCES),$$seed,alone); \
+	    $(call random_start_verdict,$$log,rst_n alone,$$seed); \
+	    runs=$$((runs + 1)); log=$(SRAM64_RANDOM_DIR)/both$$seed.log; status=0; \
+	    echo "both resets, seed $$seed:"; \
+	    $(call random_start_run,$$log,$(SRAM64_SOURCES),$$seed,both); \
+	    $(call random_start_verdict,$$log,both resets,$$seed); \
+	  done; \
+	  if [ $$failed -eq 0 ]; then \
+	    echo "SRAM64-RESET-RANDOM PASS $$runs runs, rst_n alone and both resets from seeds $(SRAM64_RANDOM_SEEDS): every pair register loaded as drawn and empty through the reset, every first access answered as specified, all outputs exact"; \
+	  else echo "SRAM64-RESET-RANDOM FAIL $$failed of $$runs runs"; exit 1; fi
+
+# random_start_verdict LOG MODE SEED: counts a failed run in the shell's failed.
+random_start_verdict = \
+  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(1) && grep -q '^SRAM64-COMPARE PASS' $(1) \
+    && grep -qxF 'SRAM64-RANDOM-START $(2), 6 of 6 pair registers loaded as drawn, 6 of 6 empty in every cycle of the reset' $(1); then \
+    echo "  $(2), seed $(3): passed"; \
+  else echo "  $(2), seed $(3): FAIL exit $$status, see $(1)"; failed=$$((failed + 1)); fi
+
+# The copy that keeps param_even through rst_n must be refused by the first
+# seed's rst_n alone on that register.
+sram64-reset-random-bad: sram64-reset-cases lp-sources
+	$(call rename_level,$(SRAM64_RESET_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	rm -rf $(SRAM64_RANDOM_DIR)/keeps_param && mkdir -p $(SRAM64_RANDOM_DIR)/keeps_param
+	cp -r $(SRAM64_SRC)/rtl $(SRAM64_RANDOM_DIR)/keeps_param/
+	patch -s -p1 -d $(SRAM64_RANDOM_DIR)/keeps_param < $(SRAM64_RANDOM_BAD_CASE)
+	@log=$(SRAM64_RANDOM_DIR)/keeps_param/run.log; status=0; \
+	  $(call random_start_run,$$log,$(patsubst $(SRAM64_SRC)/%,$(SRAM64_RANDOM_DIR)/keeps_param/%,$(SRAM64_SOURCES)),$(firstword $(SRAM64_RANDOM_SEEDS)),alone); \
+	  if grep -q '^BENCH FAIL' $$log && grep -qE '^ERROR cycle [0-9]+ .*: random start: param_even still loaded in the reset$$' $$log; then \
+	    echo "SRAM64-RESET-RANDOM-BAD PASS $(SRAM64_RANDOM_BAD_CASE) refused on param_even loaded in the reset"; \
+	  else echo "SRAM64-RESET-RANDOM-BAD FAIL $(SRAM64_RANDOM_BAD_CASE) not refused (exit $$status)"; exit 1; fi
