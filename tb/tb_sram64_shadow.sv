@@ -409,13 +409,29 @@ module tb_sram64_shadow #(
     end
   end
 
+  // MEMORY CONTROL JUDGED
+  // The memory control's own checks start once the clk domain has been in
+  // reset, and skip the cycle that ends as it enters reset, because the reset
+  // clears that cycle's macro requests before they reach a macro.
+  logic domain_reset_seen = 1'b0;
+  logic rst_n_last = 1'b1;
+  logic memory_judged;
+
+  always @(posedge clk) begin
+    if (core_reset_n === 1'b0)
+      domain_reset_seen <= 1'b1;
+    rst_n_last <= rst_n;
+  end
+
+  assign memory_judged = domain_reset_seen && rst_n_last !== 1'b0 && core_reset_n === 1'b1;
+
   // The derivative has no sample write buffer: a prefetch read and a sample
   // write on one macro in one cycle would lose the write.
   int sample_meetings = 0;
   int param_buffer_uses = 0;
 
   always @(posedge clk)
-    if (core_reset_n === 1'b1) begin
+    if (memory_judged) begin
       if ((mem_sample_read & mem_sample_write) !== 2'b00) begin
         // reported on its own, whatever difference at the ports came first
         if (sample_meetings == 0)
@@ -448,7 +464,7 @@ module tb_sram64_shadow #(
     end else begin
       fault = (mem_param_write === 1'b1 && mem_param_tone[0] === 1'b1 && !(pair_open && mem_param_tone[9:1] === pair_word))
            || (pair_open && !(mem_param_tone[9:1] === pair_word && mem_param_tone[0] === mem_param_write));
-      if (fault) begin
+      if (fault && memory_judged) begin
         if (order_faults == 0)
           $display("SRAM64-COMPARE FAIL cycle %0d (%0.3f ns): write_back_order derivative %b %0d revision -, tone %0d waits for its odd partner",
                    cycle, $realtime, mem_param_write, mem_param_tone, {pair_word, 1'b0});
@@ -832,7 +848,7 @@ module tb_sram64_shadow #(
           pending[d].data = m.read_data;
           reads_checked[d]++;
           reads_known[d] += int'(!$isunknown(pending[d].expected));
-          if (pending[d].served < 0 || !matches_known(m.read_data, pending[d].expected)) begin
+          if (memory_judged && (pending[d].served < 0 || !matches_known(m.read_data, pending[d].expected))) begin
             if (read_faults[d] == 0)
               $display("SRAM64-COMPARE FAIL cycle %0d (%0.3f ns): window_read %s %h, word %h as it stood when served at cycle %0d: %h",
                        cycle, $realtime, design_name[d], m.read_data, pending[d].address, pending[d].served,
