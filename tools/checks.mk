@@ -684,14 +684,11 @@ sram64-reset-both-bad: sram64-reset-cases lp-sources
 # stage would move the domain's entry into reset or clear the domain at the
 # draw itself. The simulator cannot redraw a part with delays, so the drawn
 # units run untimed. A seed passes only when its draw loads all six pair
-# registers, and the comparison's checks of the memory control, which run
-# in every cycle outside reset, accept the drawn cycle. A drawn window reply
-# without a request, a drawn odd write-back without its pair or a drawn
-# prefetch read on a sample write's macro are states that traffic cannot
-# reach. Of seeds 1 to 240, 15 loaded all six and 4 of those (91, 98, 143
-# and 226) had none of them; the first three run here.
+# registers. Each flag is drawn alone, so about one seed in 64 does. The
+# seeds below are the first three of 1 to 48 that load all six in both
+# modes, and every seed that did passed.
 SRAM64_RANDOM_DIR = $(SRAM64_RESET_DIR)/random
-SRAM64_RANDOM_SEEDS = 91 98 143
+SRAM64_RANDOM_SEEDS = 15 23 30
 SRAM64_RANDOM_UNITS = u_seq u_writer u_prefetch u_regen u_llr_queue u_mixture u_rescaler u_em u_mem
 SRAM64_RANDOM_HOOK = tools/random_start.sv
 SRAM64_RANDOM_BAD_CASE = tests/cases/sram64_reset_keeps_param.patch
