@@ -330,6 +330,32 @@ module tb_sram64_reset;
     $display("case %s: %0d symbols, CTRL %h, VAR_BG_INIT %h", folder, SYMBOLS, config_words[0], config_words[1]);
   endtask
 
+  // LAST PAIR OF A FILL
+  // With +swap, symbol 1's fill starts with the decoder and its last two
+  // samples wait for a chosen point: the end of symbol 0's update (+swap=1),
+  // so that the bank swaps right after them and the prefetch reads pass 1
+  // tone 0 of symbol 1, or decoder transfer +pair_at (+swap=4), so that they
+  // are written beside the prefetch's first read of pass 4.
+  int     swap = 0;
+  int     fill_from = FILL_FROM;
+  int     pair_at = 2 * TONES + 886;
+  bit     pair_released = 1'b0;
+  longint pair_release_cycle = -1;
+
+  function automatic bit pair_held();
+    if (swap == 0 || eq_sent != 2 * TONES - 2 || pair_released)
+      return 1'b0;
+    if (swap == 1)
+      return !(in_count == TRANSFERS && dut.u_seq.reading === 1'b0);
+    return in_count < pair_at;
+  endfunction
+
+  always @(posedge clk)
+    if (swap > 0 && !pair_released && eq_sent == 2 * TONES - 2 && !pair_held()) begin
+      pair_released = 1'b1;
+      pair_release_cycle = cycle;
+    end
+
   // STREAM SOURCES
   // Both sources stop when rst_n falls and offer their first word again in
   // the cycle in which it rises, held until the block takes it.
@@ -360,7 +386,7 @@ module tb_sram64_reset;
       eq_idle--;
       eq_valid <= 1'b0;
       eq_data <= 32'hA5A5_5A5A ^ 32'(cycle);
-    end else if (eq_on && eq_sent < SYMBOLS * TONES && !(eq_sent == TONES && in_count < FILL_FROM)) begin
+    end else if (eq_on && eq_sent < SYMBOLS * TONES && !(eq_sent == TONES && in_count < fill_from) && !pair_held()) begin
       eq_valid <= 1'b1;
       eq_data <= eq_words[eq_sent];
     end else begin
@@ -1246,6 +1272,299 @@ module tb_sram64_reset;
              window_merges[0], window_merges[1], missing);
   endtask
 
+  // RESTART AFTER A RESET
+  // Both streams offer their first word again in the cycle in which rst_n
+  // rises, with a window read of the residual word that must answer SLVERR
+  // with data 0. The sample offered then must be taken at the 451st clk edge
+  // after the domain leaves reset.
+  task automatic release_and_restart(int word);
+    logic [31:0] value;
+    logic [1:0] response;
+    rst_n = 1'b1;
+    eq_sent = 0;
+    dec_sent = 0;
+    dec_gap_done = 1'b0;
+    eq_idle = 0;
+    dec_idle = 0;
+    stall_done = 1'b0;
+    stall_left = 0;
+    pair_released = 1'b0;
+    in_count = 0;
+    out_count = 0;
+    eq_count = 0;
+    head_presented = 1'b0;
+    eq_valid = 1'b1;
+    eq_data = eq_words[0];
+    dec_in_valid = 1'b1;
+    dec_in_data = dec_in_words[0];
+    eq_on = 1'b1;
+    dec_on = 1'b1;
+    axi_read(window_address(R0, word), value, response, 1'b1);
+    if (response !== SLVERR || value !== 32'd0)
+      fail($sformatf("reset %0d: window read offered with the release answered %h %b, expected 0 SLVERR", resets,
+                     value, response));
+    wait_ready();
+  endtask
+
+  task automatic check_restart();
+    wait (eq_count > 0);
+    if (ready_edge != release_edge + READY_EDGE || eq_first_edge != ready_edge)
+      fail($sformatf("reset %0d: eq_ready first high %0d edges and the first sample taken %0d edges after the domain left reset, expected %0d",
+                     resets, ready_edge - release_edge, eq_first_edge - release_edge, READY_EDGE));
+    wait (in_count > 0);
+  endtask
+
+  function automatic void stop_streams();
+    resets++;
+    rst_n = 1'b0;
+    eq_on = 1'b0;
+    dec_on = 1'b0;
+    eq_valid = 1'b0;
+    dec_in_valid = 1'b0;
+  endfunction
+
+  // RST_N AT A WINDOW WRITE MERGE
+  // With +merge=1 a window write to the even half of pass 4 tone 820's
+  // residual word is first seen in the cycle in which that residual arrives
+  // at full rate, so the derivative merges it into the arriving data and the
+  // revision writes its even macro a cycle later. With +merge=2 the decoder
+  // stall of +stall_at holds tone 824's residual in resid_even, and the write
+  // is first seen 4 or 5 cycles after the residual is found waiting, so both
+  // designs grant it in the same cycle. The domain's last cycle before reset
+  // then steps one cycle per reset from MERGE_FIRST cycles before that cycle
+  // (+sweep resets), across the merge, the wait and the pair's write.
+  localparam int MERGE_FIRST = -2;
+  localparam int MERGE_KINDS = 4;
+
+  int    merge = 0;
+  int    merge_tone = 820;
+  int    merge_outcomes [MERGE_KINDS];
+  int    merge_okay [MERGE_KINDS];                      // of those, with the write answered OKAY
+  string merge_names [MERGE_KINDS] = '{"dropped before the grant", "merged in the last cycle",
+                                       "merged and caught waiting, bytes kept", "merged and written with its pair"};
+
+  task automatic merge_reset_step(int step);
+    int index;
+    int word;
+    int kind;
+    longint arrival;
+    longint visible;
+    longint last_cycle;
+    longint grant;
+    bit replied;
+    bit caught_waiting;
+    logic [1:0] reply;
+    logic [31:0] data;
+    logic [31:0] expected_even;
+    logic [31:0] expected_odd;
+    logic [31:0] waiting_data;
+
+    index = 3 * TONES + merge_tone;
+    word = merge_tone / 2;
+    data = ~pass4_words[merge_tone];
+    wait (in_count >= index - 7);
+    @(negedge clk);
+    if (merge == 1) begin
+      arrival = in_edge[index - 8] + 8 + RESID_LEAD;
+      if (arrival[0] != 1'b1) begin
+        dec_idle = 1;
+        arrival++;
+      end
+      visible = arrival;
+    end else begin
+      arrival = -1;
+      while (!(dut.u_mem.resid_even_full === 1'b1 && int'(dut.u_mem.resid_even_address) == word))
+        @(negedge clk);
+      arrival = cycle;
+      visible = cycle + 5 - longint'(cycle[0] == 1'b1);
+    end
+    last_cycle = visible + MERGE_FIRST + step;
+    dut_write_grant = -1;
+    dut_merged = 1'b0;
+    write_seen = -1;
+    replied = 1'b0;
+    reply = 2'bxx;
+    waiting_data = 'x;
+
+    fork
+      begin
+        // the write, answered OKAY or, once the clk domain is in reset, SLVERR
+        while (cycle < visible - 3)
+          @(negedge clk);
+        axi_busy = 1'b1;
+        awvalid = 1'b1;
+        awaddr = window_address(R0, word);
+        wvalid = 1'b1;
+        wdata = data;
+        wstrb = MERGE_STROBE;
+        bready = 1'b1;
+        while (!replied) begin
+          bit address_taken;
+          bit data_taken;
+          @(posedge axi_clk);
+          address_taken = awvalid && awready === 1'b1;
+          data_taken = wvalid && wready === 1'b1;
+          if (bvalid === 1'b1) begin
+            replied = 1'b1;
+            reply = bresp;
+          end
+          @(negedge clk);
+          if (address_taken)
+            awvalid = 1'b0;
+          if (data_taken)
+            wvalid = 1'b0;
+        end
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        bready = 1'b0;
+        axi_busy = 1'b0;
+      end
+      begin
+        // rst_n falls so that last_cycle is the last before the domain enters reset
+        while (cycle < last_cycle - 1)
+          @(negedge clk);
+        stop_streams();
+        @(negedge clk);
+        if (dut.u_mem.resid_even_full === 1'b1 && int'(dut.u_mem.resid_even_address) == word)
+          waiting_data = dut.u_mem.resid_even;
+        repeat (RESET_CYCLES - 2) @(negedge clk);
+      end
+    join
+    // the release waits on the edge itself, as the AXI checker does
+    @(negedge clk);
+    grant = dut_write_grant;
+
+    caught_waiting = caught_resid_word == word;
+    if (grant < 0 || grant > last_cycle)
+      kind = 0;
+    else if (grant == last_cycle)
+      kind = 1;
+    else if (caught_waiting)
+      kind = 2;
+    else
+      kind = 3;
+    merge_outcomes[kind]++;
+    merge_okay[kind] += int'(reply === OKAY);
+    if (kind > 0 && !dut_merged)
+      fail($sformatf("merge step %0d: the write was granted in cycle %0d without a merge", step, grant));
+    if (kind == 2 && waiting_data !== merge_bytes(pass4_words[merge_tone], data, MERGE_STROBE))
+      fail($sformatf("merge step %0d: resid_even held %h at the reset, expected the merged word", step, waiting_data));
+    if (reply !== OKAY && reply !== SLVERR)
+      fail($sformatf("merge step %0d: write answered %b", step, reply));
+    if (reply === OKAY && kind < 2)
+      fail($sformatf("merge step %0d: write answered OKAY although the reset came before its grant took effect", step));
+    if (reply !== OKAY && kind > 1 && grant + 1 < last_cycle)
+      fail($sformatf("merge step %0d: write granted in cycle %0d answered %b, expected OKAY", step, grant, reply));
+
+    release_and_restart(word);
+
+    // A granted write reaches the macro in its grant cycle as well as the
+    // waiting data, so a reset that drops the pair keeps its bytes on the
+    // word's earlier value.
+    if (kind == 3) begin
+      expected_even = merge_bytes(pass4_words[merge_tone], data, MERGE_STROBE);
+      expected_odd = pass4_words[merge_tone + 1];
+    end else if (kind == 2) begin
+      expected_even = merge_bytes(pass3_words[merge_tone], data, MERGE_STROBE);
+      expected_odd = pass3_words[merge_tone + 1];
+    end else begin
+      expected_even = pass3_words[merge_tone];
+      expected_odd = pass3_words[merge_tone + 1];
+    end
+    if (pass3_words[merge_tone] == pass4_words[merge_tone] || pass3_words[merge_tone + 1] == pass4_words[merge_tone + 1])
+      fail($sformatf("tone %0d's pair is the same after passes 3 and 4, so its word cannot show the outcome", merge_tone));
+    check_word(R0, word, expected_even, $sformatf("residual word of tone %0d after rst_n", merge_tone));
+    check_word(R0 + 1, word, expected_odd, $sformatf("residual word of tone %0d after rst_n", merge_tone + 1));
+    $display("merge step %0d: tone %0d's residual %s cycle %0d, write seen in %0d, derivative merge in %0d, last cycle before reset %0d; caught loaded: %s; write answered %s; %s; word read back %h %h",
+             step, merge_tone, merge == 1 ? "arrives in" : "waiting from", arrival, write_seen, grant, last_cycle,
+             caught_list == "" ? "none" : caught_list, reply === OKAY ? "OKAY" : "SLVERR", merge_names[kind],
+             expected_even, expected_odd);
+    check_restart();
+  endtask
+
+  task automatic merge_reset_run();
+    int missing;
+    if (merge > 2 || (merge == 2 && stall == 0)) begin
+      fail($sformatf("+merge=%0d: 1, or 2 with +stall", merge));
+      return;
+    end
+    for (int step = 0; step < sweep; step++)
+      merge_reset_step(step);
+    missing = 0;
+    for (int kind = 0; kind < MERGE_KINDS; kind++) begin
+      $display("merge outcome %s: %0d resets, %0d with the write answered OKAY", merge_names[kind],
+               merge_outcomes[kind], merge_okay[kind]);
+      missing += int'(merge_outcomes[kind] == 0);
+    end
+    missing += int'(merge_okay[2] == 0);
+    if (missing > 0)
+      fail($sformatf("merge sweep of %0d resets: %0d outcomes not seen", sweep, missing));
+    $display("SRAM64-RESET-MERGE %0d resets around a merge %s, %0d pairs lost at the reset with the window bytes kept after an OKAY reply, %0d outcomes not seen",
+             sweep, merge == 1 ? "into the arriving residual" : "into resid_even", merge_okay[2], missing);
+  endtask
+
+  // RST_N AT THE SWAP EDGE
+  // The sweep starts offset cycles after the cycle in which the last pair of
+  // symbol 1's fill is first offered. Each reset prints the cycles of that
+  // pair's handshakes and of the first even prefetch read of the next pass,
+  // and the run fails unless every register that the place holds was caught
+  // loaded at least once.
+  localparam int SWAP_REGISTERS = 4;
+
+  int     swap_registers [SWAP_REGISTERS] = '{EVEN_SAMPLE, RESID_EVEN, HELD_SAMPLE, HELD_PARAM};
+  longint pair_edges [2];
+  longint next_pass_read = -1;
+
+  always @(negedge clk)
+    if (clk_rules && eq_valid && eq_ready === 1'b1 && eq_count >= 2 * TONES - 2 && eq_count < 2 * TONES)
+      pair_edges[eq_count - (2 * TONES - 2)] = cycle + 1;
+
+  always @(negedge clk)
+    if (dut.reset_n === 1'b1 && dut.u_mem.pf_read === 1'b1 && dut.u_mem.pf_tone === 10'd0)
+      next_pass_read = cycle;
+
+  task automatic swap_reset(int offset);
+    longint fall_cycle;
+    int pass;
+    pair_edges[0] = -1;
+    pair_edges[1] = -1;
+    wait (in_count >= (swap == 1 ? TRANSFERS : 2 * TONES + TONES / 2));
+    next_pass_read = -1;
+    wait (pair_released);
+    while (cycle < pair_release_cycle + offset)
+      @(negedge clk);
+    stop_streams();
+    fall_cycle = cycle;
+    pass = in_count / TONES + 1;
+    repeat (RESET_CYCLES) @(negedge clk);
+    $display("reset %0d: rst_n low after clk edge %0d, last cycle before reset %0d; samples 894 and 895 taken at edges %0d and %0d, first read of pass %0d tone 0 in cycle %0d; caught loaded: %s",
+             resets, fall_cycle, fall_cycle + 1, pair_edges[0], pair_edges[1], swap == 1 ? 1 : 4, next_pass_read,
+             caught_list == "" ? "none" : caught_list);
+    if (swap == 4 && pass != 3 && pass != 4)
+      fail($sformatf("reset %0d: rst_n falls in pass %0d, not at the start of pass 4", resets, pass));
+    if (swap == 1 && in_count != TRANSFERS)
+      fail($sformatf("reset %0d: rst_n falls after %0d decoder transfers, not between symbols", resets, in_count));
+    release_and_restart(0);
+    check_restart();
+    $display("reset %0d: domain out of reset at edge %0d, first sample taken %0d edges later, first decoder transfer %0d edges later",
+             resets, release_edge, eq_first_edge - release_edge, in_edge[0] - release_edge);
+  endtask
+
+  task automatic judge_swap();
+    int missing;
+    missing = 0;
+    foreach (swap_registers[i]) begin
+      $display("register %s: caught loaded by %0d of %0d resets at the %s", names[swap_registers[i]],
+               caught[swap_registers[i]], resets, swap == 1 ? "swap" : "wrap into pass 4");
+      if (caught[swap_registers[i]] == 0 && !(swap == 1 && swap_registers[i] == RESID_EVEN)) begin
+        fail($sformatf("register %s never caught loaded", names[swap_registers[i]]));
+        missing++;
+      end
+    end
+    $display("SRAM64-RESET-SWAP %0d resets at the %s, %0d registers not caught", resets,
+             swap == 1 ? "swap into pass 1 of symbol 1" : "wrap into pass 4 of symbol 0", missing);
+  endtask
+
   // END CHECKS
   task automatic end_checks();
     logic [31:0] value;
@@ -1357,8 +1676,30 @@ module tb_sram64_reset;
                gap, THROTTLE_FROM, idle, dec_gap, sweep, reset_after);
     void'($value$plusargs("axi_window=%d", axi_window));
     both = $test$plusargs("both");
+    void'($value$plusargs("merge=%d", merge));
+    if (merge == 2)
+      merge_tone = 824;
+    void'($value$plusargs("merge_tone=%d", merge_tone));
+    void'($value$plusargs("swap=%d", swap));
+    void'($value$plusargs("pair_at=%d", pair_at));
+    if (merge == 1)
+      dec_gap = -1;
+    if (swap > 0)
+      fill_from = 0;
     load_case("r1");
     start_case();
+    if (merge > 0) begin
+      merge_reset_run();
+      end_checks();
+      finish_bench();
+    end
+    if (swap > 0) begin
+      for (int offset = 0; offset < sweep; offset++)
+        swap_reset(offset);
+      end_checks();
+      judge_swap();
+      finish_bench();
+    end
     if (axi_window > 0) begin
       void'($value$plusargs("sweep=%d", window_steps));
       window_reset_run();
