@@ -628,3 +628,96 @@ sram64-reset-both-bad: sram64-reset-cases lp-sources
 	  if grep -q '^BENCH FAIL' $$log && grep -qE '^ERROR cycle [0-9]+ .*: residual word of tone [0-9]+ after rst_n: ' $$log; then \
 	    echo "SRAM64-RESET-BOTH-BAD PASS $(SRAM64_RESET_BAD_CASE) refused on a residual word read after both resets"; \
 	  else echo "SRAM64-RESET-BOTH-BAD FAIL $(SRAM64_RESET_BAD_CASE) not refused (exit $$status)"; exit 1; fi
+
+# RST_N AT A WINDOW WRITE MERGE
+# The decoder stall from transfer 3521 holds tone 824's residual in
+# resid_even, a window write to its even half merges into it, and rst_n
+# steps across the merge, the wait and the pair's write. Every outcome must
+# be seen, a pair lost at the reset after the write's OKAY among them, and
+# the word read back as stated. The copy that keeps resid_even must fail on
+# that word.
+SRAM64_MERGE_DIR = $(SRAM64_RESET_DIR)/merge
+SRAM64_MERGE_ARGS = +merge=2 +stall=$(SRAM64_STALL) +stall_at=$(lastword $(SRAM64_STALL_RUNS)) +sweep=16
+
+.PHONY: sram64-reset-merge sram64-reset-merge-bad sram64-reset-merge-arrival
+sram64-reset-merge sram64-reset-merge-bad sram64-reset-merge-arrival: SIM_TIMEOUT = $(CHECK_TIMEOUT)
+
+sram64-reset-merge: sram64-reset-cases lp-sources
+	$(call rename_level,$(SRAM64_RESET_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	@mkdir -p $(SRAM64_MERGE_DIR)
+	@log=$(SRAM64_MERGE_DIR)/run.log; status=0; \
+	  $(call sram64_reset_run,$$log,$(SRAM64_SOURCES),$(SRAM64_MERGE_ARGS)); \
+	  grep -hE '^merge (step|outcome)' $$log | cut -c1-240; \
+	  summary=$$(sed -nE 's/^SRAM64-RESET-MERGE ([0-9]+) resets .*, ([0-9]+) pairs lost .*, 0 outcomes not seen$$/\1 resets of rst_n around a merge into resid_even, \2 pairs lost after an OKAY reply with the window bytes kept/p' $$log); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^SRAM64-COMPARE PASS' $$log && [ -n "$$summary" ]; then \
+	    echo "SRAM64-RESET-MERGE PASS $$summary, every outcome seen"; \
+	  else echo "SRAM64-RESET-MERGE FAIL exit $$status, $${summary:-outcomes not all seen}, see $$log"; exit 1; fi
+
+sram64-reset-merge-bad: sram64-reset-cases lp-sources
+	$(call rename_level,$(SRAM64_RESET_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	rm -rf $(SRAM64_MERGE_DIR)/keeps_even && mkdir -p $(SRAM64_MERGE_DIR)/keeps_even
+	cp -r $(SRAM64_SRC)/rtl $(SRAM64_MERGE_DIR)/keeps_even/
+	patch -s -p1 -d $(SRAM64_MERGE_DIR)/keeps_even < $(SRAM64_RESET_BAD_CASE)
+	@log=$(SRAM64_MERGE_DIR)/keeps_even/run.log; status=0; \
+	  $(call sram64_reset_run,$$log,$(patsubst $(SRAM64_SRC)/%,$(SRAM64_MERGE_DIR)/keeps_even/%,$(SRAM64_SOURCES)),$(SRAM64_MERGE_ARGS)); \
+	  if grep -q '^BENCH FAIL' $$log && grep -qE '^ERROR cycle [0-9]+ .*: residual word of tone 824 after rst_n: ' $$log; then \
+	    echo "SRAM64-RESET-MERGE-BAD PASS $(SRAM64_RESET_BAD_CASE) refused on tone 824's residual word after rst_n"; \
+	  else echo "SRAM64-RESET-MERGE-BAD FAIL $(SRAM64_RESET_BAD_CASE) not refused (exit $$status)"; exit 1; fi
+
+# LISTED MISS: RST_N AT A MERGE INTO THE ARRIVING RESIDUAL
+# At full rate the derivative merges a write seen in the residual's arrival
+# cycle there, and the revision writes its even macro a cycle later. A
+# reset whose last cycle is the one after the arrival finds the derivative's
+# write done and answered OKAY and the revision's still waiting, answered
+# SLVERR, which the specification does not state, and the comparison
+# refuses the B response. The target exits non-zero on that refusal and is
+# run by hand only.
+sram64-reset-merge-arrival: sram64-reset-cases lp-sources
+	$(call rename_level,$(SRAM64_RESET_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	@mkdir -p $(SRAM64_MERGE_DIR)
+	@log=$(SRAM64_MERGE_DIR)/arrival.log; status=0; \
+	  $(call sram64_reset_run,$$log,$(SRAM64_SOURCES),+merge=1 +sweep=6); \
+	  grep -hE '^merge (step|outcome)' $$log | cut -c1-240; \
+	  refused=$$(sed -nE 's/^SRAM64-COMPARE FAIL B response [0-9]+ to ([0-9a-f]+): derivative [0-9a-f]+ ([0-9]+) at cycle ([0-9]+), revision [0-9a-f]+ ([0-9]+) at cycle [0-9]+$$/\1 \2 \4 \3/p' $$log); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^SRAM64-COMPARE PASS' $$log; then \
+	    echo "SRAM64-RESET-MERGE-ARRIVAL PASS both designs answered every write alike"; \
+	  elif grep -q '^BENCH PASS' $$log && [ -n "$$refused" ]; then \
+	    set -- $$refused; \
+	    echo "SRAM64-RESET-MERGE-ARRIVAL MISS B response to $$1 at cycle $$4: derivative $$2 (merged, written), revision $$3 (waiting at the reset)"; exit 1; \
+	  else echo "SRAM64-RESET-MERGE-ARRIVAL FAIL no verdict (exit $$status), see $$log"; exit 1; fi
+
+# RST_N AT THE SWAP EDGE
+# Symbol 1's last two samples wait for symbol 0's update, so that the bank
+# swaps right after them and the prefetch reads pass 1 tone 0 of symbol 1
+# (+swap=1), or for decoder transfer 2,678, so that they are written beside
+# the prefetch's first read of pass 4 (+swap=4). The sweep starts where they
+# are offered and must catch every register that the place holds. Too short
+# a sweep must fail on a register not caught.
+SRAM64_SWAP_DIR = $(SRAM64_RESET_DIR)/swap
+SRAM64_SWAP_RUNS = 1:14 4:10
+SRAM64_SWAP_SHORT = 4
+
+.PHONY: sram64-reset-swap sram64-reset-swap-bad
+sram64-reset-swap sram64-reset-swap-bad: SIM_TIMEOUT = $(CHECK_TIMEOUT)
+
+sram64-reset-swap: sram64-reset-cases lp-sources
+	$(call rename_level,$(SRAM64_RESET_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	@mkdir -p $(SRAM64_SWAP_DIR)
+	@failed=0; for entry in $(SRAM64_SWAP_RUNS); do \
+	  place=$${entry%%:*}; sweep=$${entry##*:}; log=$(SRAM64_SWAP_DIR)/swap$$place.log; status=0; \
+	  $(call sram64_reset_run,$$log,$(SRAM64_SOURCES),+swap=$$place +sweep=$$sweep); \
+	  summary=$$(sed -nE 's/^SRAM64-RESET-SWAP ([0-9]+) resets at the (.*), 0 registers not caught$$/\1 resets at the \2/p' $$log); \
+	  caught=$$(sed -nE 's/^register ([a-z_]+): caught loaded by ([1-9][0-9]*) of .*/\1/p' $$log | paste -sd, -); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^SRAM64-COMPARE PASS' $$log && [ -n "$$summary" ]; then \
+	    echo "SRAM64-RESET-SWAP PASS $$summary, caught loaded $$caught, every output, residual and parameter word after the last reset exact"; \
+	  else echo "SRAM64-RESET-SWAP FAIL +swap=$$place: exit $$status, $${summary:-registers not caught}, see $$log"; failed=1; fi; \
+	done; exit $$failed
+
+sram64-reset-swap-bad: sram64-reset-cases lp-sources
+	$(call rename_level,$(SRAM64_RESET_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	@mkdir -p $(SRAM64_SWAP_DIR)
+	@log=$(SRAM64_SWAP_DIR)/short.log; status=0; \
+	  $(call sram64_reset_run,$$log,$(SRAM64_SOURCES),+swap=1 +sweep=$(SRAM64_SWAP_SHORT)); \
+	  if grep -q '^BENCH FAIL' $$log && grep -qE '^ERROR cycle [0-9]+ .*: register held_sample never caught loaded' $$log; then \
+	    echo "SRAM64-RESET-SWAP-BAD PASS a sweep of $(SRAM64_SWAP_SHORT) resets at the swap refused on a register not caught"; \
+	  else echo "SRAM64-RESET-SWAP-BAD FAIL a sweep of $(SRAM64_SWAP_SHORT) resets not refused (exit $$status)"; exit 1; fi
