@@ -630,6 +630,12 @@ module tb_sram64_shadow #(
   int          sample_symbol [2][512];                  // fill that wrote each sample word, by bank
   longint      samples_written = 0;
   bit          order_words [int];                       // slot * 512 + word
+  grant_t      recent_grants [2][$];                    // window writes of the last cycles
+  int          reset_split [logic [15:0]];              // write done by one design only at rst_n, by offset
+  int          split_writes = 0;
+  int          split_replies = 0;
+  longint      last_judged_cycle = 0;
+  bit          image_entry = 1'b0;                       // clk domain out of reset at the last edge
   int          new_datapath_writes [2][$];
   longint      reads_position = 0;                      // prefetch reads since the clk domain's reset
   int          order_writes = 0;
@@ -741,6 +747,48 @@ module tb_sram64_shadow #(
     end
   endfunction
 
+  // RST_N BETWEEN THE GRANTS OF A WINDOW WRITE
+  // The AXI side answers OKAY once it sees the memory control's
+  // acknowledgement on an axi_clk edge, and SLVERR if the clk domain enters
+  // reset first. The acknowledgement follows the grant by a cycle, so a
+  // write granted in the last two cycles before the reset can get either
+  // answer. Where the designs grant one write on different cycles and the
+  // later grant falls there, or never comes, the B responses may differ,
+  // with OKAY from the design that granted first.
+  function automatic void judge_split(longint last);
+    longint granted [2];
+    int early;
+    grant_t grant;
+    logic [15:0] offset;
+    for (int d = 0; d < 2; d++)
+      foreach (recent_grants[d][i]) begin
+        grant = recent_grants[d][i];
+        granted[d] = grant.granted;
+        granted[1 - d] = -1;
+        foreach (recent_grants[1 - d][j])
+          if (granted[1 - d] < 0 && recent_grants[1 - d][j].slot == grant.slot
+              && recent_grants[1 - d][j].word == grant.word && recent_grants[1 - d][j].data === grant.data
+              && recent_grants[1 - d][j].mask === grant.mask)
+            granted[1 - d] = recent_grants[1 - d][j].granted;
+        if (granted[1 - d] >= 0 && granted[1 - d] <= granted[d])
+          continue;
+        if (granted[1 - d] >= 0 && granted[1 - d] < last - 1)
+          continue;
+        early = d;
+        offset = window_offset(12'(grant.slot * 512 + grant.word));
+        if (!reset_split.exists(offset)) begin
+          reset_split[offset] = early;
+          split_writes++;
+          if (granted[1 - d] < 0)
+            $display("sram64-compare: rst_n after cycle %0d met the window write to %h granted at cycle %0d by the %s and not by the %s",
+                     last, offset, granted[d], design_name[d], design_name[1 - d]);
+          else
+            $display("sram64-compare: rst_n after cycle %0d met the window write to %h granted at cycle %0d by the %s and %0d by the %s",
+                     last, offset, granted[d], design_name[d], granted[1 - d], design_name[1 - d]);
+        end
+      end
+  endfunction
+
   function automatic void pair_grants();
     int found;
     for (int d = 0; d < 2; d++) begin
@@ -842,6 +890,7 @@ module tb_sram64_shadow #(
             mask[8 * k +: 8] = {8{m.write_strobe[k]}};
           write_word(d, int'(m.write_address[11:9]), int'(m.write_address[8:0]), m.write_data, mask);
           new_grants[d].push_back('{int'(m.write_address[11:9]), int'(m.write_address[8:0]), mask, m.write_data, cycle});
+          recent_grants[d].push_back('{int'(m.write_address[11:9]), int'(m.write_address[8:0]), mask, m.write_data, cycle});
         end
 
         if (m.read_ack === 1'b1 && last_read_ack[d] !== 1'b1) begin
@@ -875,6 +924,20 @@ module tb_sram64_shadow #(
       datapath_read[6][int'(mem_pf_tone[9:1])] = cycle;
       datapath_read[7][int'(mem_pf_tone[9:1])] = cycle;
     end
+    if (core_reset_n !== 1'b1 && image_entry) begin
+      judge_split(last_judged_cycle);
+      for (int d = 0; d < 2; d++) begin
+        recent_grants[d].delete();
+        unpaired_grants[d].delete();
+        new_grants[d].delete();
+      end
+    end
+    image_entry = core_reset_n === 1'b1;
+    if (core_reset_n === 1'b1)
+      last_judged_cycle = cycle;
+    for (int d = 0; d < 2; d++)
+      while (recent_grants[d].size() > 0 && recent_grants[d][0].granted + 16 < cycle)
+        void'(recent_grants[d].pop_front());
     pair_grants();
     if (core_reset_n === 1'b1) begin
       for (int d = 0; d < 2; d++)
@@ -995,6 +1058,7 @@ module tb_sram64_shadow #(
     served_t revision_read;
     bit derivative_found;
     bit revision_found;
+    int split;
     while (derivative.size() > 0 && revision.size() > 0) begin
       first = derivative.pop_front();
       second = revision.pop_front();
@@ -1022,7 +1086,18 @@ module tb_sram64_shadow #(
         if (shift > most_late)
           most_late = shift;
       end
-      if (first.data !== second.data || first.response !== second.response) begin
+      split = -1;
+      if (channel == "B" && reset_split.exists(first.address)) begin
+        split = reset_split[first.address];
+        reset_split.delete(first.address);
+      end
+      if (split >= 0 && first.response !== second.response
+          && (split == DERIVATIVE ? first.response === 2'b00 && second.response === 2'b10
+                                  : first.response === 2'b10 && second.response === 2'b00)) begin
+        split_replies++;
+        $display("sram64-compare: %s response %0d to %h across rst_n: derivative %b, revision %b", channel, matched,
+                 first.address, first.response, second.response);
+      end else if (first.data !== second.data || first.response !== second.response) begin
         if (first.response === second.response && reply_kept_by_reset(first.address)) begin
           kept_responses++;
           $display("sram64-compare: %s response %0d to %h kept through rst_n: derivative %h, revision %h", channel,
@@ -1141,6 +1216,8 @@ module tb_sram64_shadow #(
              late_reads);
     $display("sram64-compare: %0d window writes granted on other cycles across a datapath access to their word, %0d replies and %0d outputs allowed to differ after them",
              order_writes, order_replies, order_outputs);
+    $display("sram64-compare: %0d window writes granted on different cycles just before rst_n, %0d B responses differed so",
+             split_writes, split_replies);
     $display("sram64-compare: waiting even halves: write merges residual %0d parameter %0d sample %0d, read bypasses residual %0d parameter %0d sample %0d",
              resid_merges, param_merges, sample_merges, resid_bypasses, param_bypasses, sample_bypasses);
     if (edges_differing != 0 || responses_differing != 0) begin
