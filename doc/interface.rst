@@ -281,7 +281,7 @@ Each reset is asserted asynchronously at the port and acts on its own domain's c
      - what it does alone
    * - ``rst_n``
      - 8 clk cycles
-     - Clears the datapath, sequencer, sample writer, memory control, parameter update and group registers. Both banks become empty and both streams restart at tone 0 of pass 1, so the equalizer and the decoder must restart with it. Transfers inside the block are lost. Then the parameter macros are initialised for 448 cycles. ``eq_ready`` and ``dec_in_ready`` are low from the second clk edge after rst_n falls until initialisation ends, and with CTRL.run set ``eq_ready`` rises 451 clk edges after the domain leaves reset (448 cycles of writes and the handshake). The axi_clk domain keeps its registers. STATUS.ready is 0 throughout, and window accesses answer SLVERR.
+     - Clears the datapath, sequencer, sample writer, memory control, parameter update and group registers. Both banks become empty and both streams restart at tone 0 of pass 1, so the equalizer and the decoder must restart with it. Transfers inside the block are lost. Then the parameter macros are initialised for 448 cycles. ``eq_ready`` and ``dec_in_ready`` are low from the second clk edge after rst_n falls until initialisation ends, and with CTRL.run set ``eq_ready`` rises 451 clk edges after the domain leaves reset (448 cycles of writes and the handshake). The axi_clk domain keeps its registers. STATUS.ready is 0 throughout, and window accesses answer SLVERR. A window write that the memory control granted in the last clk cycle before the domain enters reset is lost and answers SLVERR. One granted in the cycle before that answers OKAY only if an axi_clk edge falls between its acknowledgement and the reset, and SLVERR otherwise. One granted earlier is done and answers OKAY.
    * - ``axi_rst_n``
      - 4 axi_clk cycles
      - Clears the AXI registers to their reset values, IRQ_STATUS and IRQ_ENABLE, and any waiting window or group request. The AXI port is not ready from the second axi_clk edge after axi_rst_n falls. The domain leaves reset at the second edge after the rise, the ready outputs rise at the third, and a request held through the release is taken at the fourth. ``irq`` is low. The clk domain keeps running with the new CTRL values. A window reply whose request has been cleared is dropped, so no stale reply answers the first access after the reset. A window access that the memory control granted in a clk cycle that ends at or before the axi_clk edge at which the domain enters reset is performed, so a write lands and a read leaves the word unchanged, and its reply is dropped unless it was taken before that edge. An access not granted by then is dropped and leaves the word unchanged.
@@ -362,7 +362,7 @@ Window writes are granted in the same way, and the later of a window write and t
 - a write to an even tone's residual or sample half offered in the cycle in which the pair before it is written. The low-power revision takes it at once, and the datapath's write of the even tone overwrites it a cycle later. The derivative merges it into the arriving data, so the written bytes stay until the tone's next pass or, for a sample, the bank's next fill, and the datapath uses a sample so merged in every pass of its symbol.
 - a parameter write offered while a final pass's prefetch runs, in a cycle in which the low-power revision finds its macro free. The low-power revision takes it at once, so a tone read after it uses the written word in that pass, and the tone's write-back then overwrites it. The derivative takes it after the prefetch, after the tone's read and write-back, so the written word stays and the datapath uses it from the next symbol on.
 
-``axi_rst_n`` acts on each design's own grant cycle (section Resets), so a reset between the two grants of a write finds it performed in one design only.
+Both resets act on each design's own grant cycle (section Resets), so a reset just after a write that the designs granted on different cycles can find it done or answered in one design only. After ``rst_n`` the design that granted it first can answer OKAY where the other answers SLVERR, for example for a write to an even residual half first seen in the cycle in which that residual arrives, which the derivative merges at once and the low-power revision grants a cycle later.
 
 The exceptions are:
 
@@ -374,4 +374,4 @@ The exceptions are:
    * - window write to an odd tone's parameter or sample word that lands after the datapath read the pair's word on the even tone and before the odd tone is used
      - the datapath uses the value read with the even tone in that pass, and the written value from the tone's next read on. Without back-pressure this happens to a write offered in the cycle of the even tone's read. While the decoder holds ``dec_out_ready`` low the prefetch can stand between the two tones, and then a write at any time until the prefetch goes on
    * - ``rst_n`` while an even tone's residual waits for its odd partner
-     - the residual word keeps its earlier value for both tones until their next pass. Sample banks and parameter words are emptied and initialised by ``rst_n`` as in the base, so nothing else is seen
+     - the residual word keeps its earlier value for both tones until their next pass. A window write merged into that residual was also written to the word's even half in its grant cycle, so its bytes stay on the earlier value, and it answers as section Resets gives for its grant cycle. Sample banks and parameter words are emptied and initialised by ``rst_n`` as in the base, so nothing else is seen
