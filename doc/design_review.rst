@@ -378,7 +378,7 @@ The plan was reviewed by readers who had no part in writing it and were given on
      - The interface specification states the outcome once, in section Requests that meet: a window read returns its word as it stands at the end of the cycle in which the memory control serves it. The base's RTL does this, and its table gave no outcome before. The derivative's section names the three cases. The port comparison keeps an image of the window for each design, made from the writes that reach its memory control, checks every window reply of both designs against its word in the serving cycle, and allows a read-data difference only where the designs served the read on different cycles and their words agreed in both. The RTL did not change.
      - ``make sram64-late-read``, three cases (the parameter read 872 cycles late, a residual read of tone 437 queued behind it, and a read of sample 501's half in a one-cycle equalizer gap), each reported as served on another cycle; ``make sram64-late-read-bad``, where the copy ``sram64_late_snoop`` answers the late read with the word before its write-back, which the revision also returns, and is refused on that reply
    * - M-17
-     - A window write can be granted on each side of the datapath's access to its word. A write to an even residual or sample half offered in the cycle in which the pair before it is written is taken by the low-power revision at once and overwritten by the even tone a cycle later, while the derivative merges it into the arriving data and keeps it. A parameter write offered in a free cycle of the low-power revision's final pass is read by later tones in that pass and overwritten by the tone's write-back there, while the derivative takes it after the prefetch and keeps it. Found by the AXI reset run with the request seen the cycle before the arrival.
+     - A window write can be granted on each side of the datapath's access to its word. A write to an even residual or sample half offered in the cycle in which the pair before it is written is taken by the low-power revision at once and overwritten by the even tone a cycle later, while the derivative merges it into the arriving data and keeps it. A parameter write offered in a free cycle of the low-power revision's final pass is read by later tones in that pass and overwritten by the tone's write-back there, while the derivative takes it after the prefetch and keeps it. A ``rst_n`` just after the two grants of such a write can find it answered OKAY by the derivative and SLVERR by the revision. Found by the AXI and ``rst_n`` reset runs at a merge into the arriving residual.
      - minor
-     - The interface specification states the outcome in the derivative's section, from the base's rule that the later write in cycle order stays, and says that ``axi_rst_n`` acts on each design's own grant cycle. The port comparison pairs each window write between the designs and, where the grants straddle a datapath access to the word, allows the word's replies and its tone's outputs as stated, with each reply checked against its own image. The RTL did not change, because the parameter case follows from the 64-bit macro being busy through a final pass.
-     - ``make sram64-write-order`` (cases ``early_write`` and ``late_write``, one write each) and ``make sram64-reset-axi-early`` (7 merges); ``make sram64-write-order-bad``, where the copy ``sram64_merge_lanes`` is refused on the merged half
+     - The interface specification states the outcome in the derivative's section, from the base's rule that the later write in cycle order stays, and says in section Resets how a write granted in the last two cycles before ``rst_n`` is answered. The port comparison pairs each window write between the designs and, where the grants straddle a datapath access to the word, allows the word's replies and its tone's outputs as stated, with each reply checked against its own image, and allows OKAY against SLVERR on a write that the designs granted on different cycles just before ``rst_n``. The RTL did not change, because the parameter case follows from the 64-bit macro being busy through a final pass.
+     - ``make sram64-write-order`` (cases ``early_write`` and ``late_write``, one write each), ``make sram64-reset-axi-early`` (7 merges) and ``make sram64-reset-merge-arrival`` (2 B responses across ``rst_n``); ``make sram64-write-order-bad`` and ``make sram64-reset-early-bad``, where copies that merge the wrong bytes into a sample or a residual are refused on the word read back
