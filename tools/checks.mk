@@ -641,6 +641,29 @@ sram64-reset-axi-early: sram64-reset-cases lp-sources
 	    echo "SRAM64-RESET-AXI-EARLY PASS $$merges merges granted a cycle after the revision's write, across the datapath's write, each design with its own outcome"; \
 	  else echo "SRAM64-RESET-AXI-EARLY FAIL exit $$status, $${merges:-no} merges, $${granted:-no} writes granted on other cycles, see $$log"; exit 1; fi
 
+# A copy whose merge into a residual writes the bytes that the strobe
+# leaves out must be refused on a word read back, both with the request
+# seen before the arrival and at the arrival with rst_n, where the
+# comparison allows the designs to differ on those words.
+SRAM64_EARLY_BAD_DIR = $(SRAM64_AXI_DIR)/resid_lanes
+SRAM64_EARLY_BAD_CASE = tests/cases/sram64_resid_merge_lanes.patch
+
+.PHONY: sram64-reset-early-bad
+sram64-reset-early-bad: SIM_TIMEOUT = $(CHECK_TIMEOUT)
+sram64-reset-early-bad: sram64-reset-cases lp-sources
+	$(call rename_level,$(SRAM64_RESET_DIR)/revision,$(SRAM64_PREFIX),$(LP_SOURCES))
+	rm -rf $(SRAM64_EARLY_BAD_DIR) && mkdir -p $(SRAM64_EARLY_BAD_DIR)
+	cp -r $(SRAM64_SRC)/rtl $(SRAM64_EARLY_BAD_DIR)/
+	patch -s -p1 -d $(SRAM64_EARLY_BAD_DIR) < $(SRAM64_EARLY_BAD_CASE)
+	@failed=0; for args in +axi_window=2 "+merge=1 +sweep=6"; do \
+	  log=$(SRAM64_EARLY_BAD_DIR)/$$(echo $$args | cut -d' ' -f1 | tr -d '+=').log; status=0; \
+	  $(call sram64_reset_run,$$log,$(patsubst $(SRAM64_SRC)/%,$(SRAM64_EARLY_BAD_DIR)/%,$(SRAM64_SOURCES)),$$args) > /dev/null; \
+	  grep -hE '^SRAM64-COMPARE FAIL' $$log | head -n 2 | sed 's/^/  /'; \
+	  if [ $$status -ne 0 ] && grep -qE '^SRAM64-COMPARE FAIL cycle [0-9]+ .*: window_read derivative [0-9a-f]+, word a[0-9a-f]+ as it stood' $$log; then \
+	    echo "SRAM64-RESET-EARLY-BAD PASS $(SRAM64_EARLY_BAD_CASE) with $$args refused on a residual word read back"; \
+	  else echo "SRAM64-RESET-EARLY-BAD FAIL $(SRAM64_EARLY_BAD_CASE) with $$args not refused on a residual word (exit $$status)"; failed=1; fi; \
+	done; exit $$failed
+
 # BOTH RESETS IN MID-PAIR
 # The full-rate rst_n sweep with axi_rst_n asserted and released with every
 # rst_n, and a window read and write held through the release. The copy that
