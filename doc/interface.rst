@@ -345,7 +345,7 @@ The low-power revision behaves as the base at every port in functional mode, cyc
 Memory derivative
 -----------------
 
-The memory derivative has the low-power revision's ports, registers, window offsets, resets and functional behaviour, with four 512x64 macros in place of the eight 512x32. Every handshake at the equalizer and decoder ports comes on the low-power revision's cycle, and its output data is the same except in the first case below. Window replies may come on other cycles than the low-power revision's, within the same longest wait of one final pass.
+The memory derivative has the low-power revision's ports, registers, window offsets, resets and functional behaviour, with four 512x64 macros in place of the eight 512x32. Every handshake at the equalizer and decoder ports comes on the low-power revision's cycle, and its output data is the same except where a window write meets an odd tone's held half (first row of the table below) or is granted on another cycle than the low-power revision's across the datapath's access to its word. Window replies may come on other cycles than the low-power revision's, within the same longest wait of one final pass.
 
 The window keeps its eight slots. Slots 0 and 1 are the low and high halves of one word of ``u_sram_sa`` (even tone n in the low half, tone n + 1 in the high half, word n / 2), and so on for slots 2 and 3 (``u_sram_sb``), 4 and 5 (``u_sram_r``), 6 and 7 (``u_sram_p``). A window access reads or writes its half alone.
 

@@ -325,3 +325,14 @@ One row for each run of the flow that decided something, newest last. Slack is a
      - 0
      - 956,332
      - r28_reset_holds.rst
+   * - r29
+     - 7b86cc9 to 04d6c57 (window meetings, reset runs), 04d6c57 (make signoff, CI trial)
+     - release 1.5.1, bench only
+     - release 1.5.2: window reads and writes served on another cycle than the low-power revision across a datapath access (M-16, M-17) stated and recognized by the comparison, which checks every window reply against its word; AXI, both-resets, merge, swap and random start reset runs; make signoff from a clean checkout of 04d6c57 left to end in order, SIGNOFF PASS at all seven levels with every project check, DEFs unchanged, 105 min; CI trial 50 of 50 in 1,144 s
+     - +0.556 (memory derivative, sign-off)
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 956,332
+     - r29_release_1_5_2.rst
