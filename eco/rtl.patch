@@ -76,7 +76,7 @@
    output logic [23:0] var_bg_init,
  
    input  logic        status_ready,
-@@ -279,7 +280,7 @@
+@@ -281,7 +282,7 @@
  
    always_comb begin
      case (read_target)
@@ -85,7 +85,7 @@
        TARGET_STATUS:      register_value = {status_symbols, 9'd0, status_update_busy, status_pass,
                                              status_read_bank, status_bank_b_full, status_bank_a_full,
                                              status_ready};
-@@ -386,6 +387,7 @@
+@@ -399,6 +400,7 @@
        ctrl_run        <= 1'b1;
        ctrl_llr_negate <= 1'b0;
        ctrl_mu_shift   <= 4'd4;
@@ -93,7 +93,7 @@
        irq_enable      <= '0;
        var_bg_init     <= 24'h000400;
      end else begin
-@@ -394,6 +396,8 @@
+@@ -407,6 +409,8 @@
          ctrl_llr_negate <= write_data[1];
          ctrl_mu_shift   <= write_data[7:4];
        end
@@ -101,4 +101,4 @@
 +        ctrl_threshold <= write_data[31:24];
        if (write_target == TARGET_IRQ_ENABLE && write_strobe[0])
          irq_enable <= write_data[1:0];
-       if (write_target == TARGET_VAR_BG_INIT) begin
+       if (write_target == TARGET_VAR_BG_INIT)

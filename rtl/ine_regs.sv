@@ -128,6 +128,8 @@ module ine_regs #(
   logic [31:0] register_value;
 
   logic        config_write;
+  logic [23:0] var_bg_merged;
+  logic [23:0] var_bg_clamped;
   logic        config_clk;
   logic        aw_clk;
   logic        w_clk;
@@ -374,6 +376,17 @@ module ine_regs #(
                       & ((write_target == TARGET_CTRL) | (write_target == TARGET_IRQ_ENABLE)
                          | (write_target == TARGET_VAR_BG_INIT));
 
+  // A VAR_BG_INIT write is clamped after its strobed bytes are merged, so
+  // that no byte write can leave the field under the floor of 16.
+  always_comb begin
+    var_bg_merged = var_bg_init;
+    for (int b = 0; b < 3; b++)
+      if (write_strobe[b])
+        var_bg_merged[8*b +: 8] = write_data[8*b +: 8];
+  end
+
+  assign var_bg_clamped = (var_bg_merged < 24'd16) ? 24'd16 : var_bg_merged;
+
   ine_clock_gate u_config_gate (
     .clk         (axi_clk),
     .enable      (config_write),
@@ -396,11 +409,8 @@ module ine_regs #(
       end
       if (write_target == TARGET_IRQ_ENABLE && write_strobe[0])
         irq_enable <= write_data[1:0];
-      if (write_target == TARGET_VAR_BG_INIT) begin
-        for (int b = 0; b < 3; b++)
-          if (write_strobe[b])
-            var_bg_init[8*b +: 8] <= write_data[8*b +: 8];
-      end
+      if (write_target == TARGET_VAR_BG_INIT)
+        var_bg_init <= var_bg_clamped;
     end
   end
 
