@@ -37,15 +37,6 @@ proc new_cell {master name anchors} {
     return $cell
 }
 
-# The global router follows every edit from here on, on top of the base's
-# routing.
-global_route -start_incremental
-source flow/eco_patch.tcl
-
-# PLACEMENT
-# Each new cell goes into free or filled sites next to the centre of its
-# anchors, the base cells it connects to. Only fill cells make way, so no
-# base cell moves.
 proc centre {insts} {
     set x 0.0
     set y 0.0
@@ -56,6 +47,16 @@ proc centre {insts} {
     }
     list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
 }
+
+# The global router follows every edit from here on, on top of the base's
+# routing.
+global_route -start_incremental
+source flow/eco_patch.tcl
+
+# PLACEMENT
+# Each new cell goes into free or filled sites next to the centre of its
+# anchors, the base cells it connects to. Only fill cells make way, so no
+# base cell moves.
 
 set site_width [[lindex [$block getRows] 0] getSpacing]
 

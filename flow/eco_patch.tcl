@@ -64,10 +64,39 @@ proc unhook {cell pin} {
     return $net
 }
 
+# relieve NET ANCHORS: a base net at the fanout limit hands its two loads
+# nearest the anchors to a new buffer, so that one more load fits. Which
+# nets are full follows the base's synthesis and repair, not the patch.
+proc relieve {net anchors} {
+    lassign [centre $anchors] x y
+    set ranked {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [centre [list [$iterm getInst]]] load_x load_y
+        lappend ranked [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $iterm]
+    }
+    set moved [lrange [lsort -real -index 0 $ranked] 0 1]
+    set insts {}
+    foreach entry $moved { lappend insts [[lindex $entry 1] getInst] }
+    set buffer [new_cell sg13g2_buf_2 "eco_fanout_[incr ::serial]" $insts]
+    hook $buffer A $net
+    set branch [new_net fanout]
+    hook $buffer X $branch
+    foreach entry $moved {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    puts $::record "relieve [$net getName]: [llength $moved] loads moved to [$branch getName]"
+}
+
 # gate MASTER STEM ANCHORS PIN NET ...: a new cell driving a new net
 proc gate {master stem anchors args} {
     set cell [new_cell $master "eco_${stem}_[incr ::serial]" $anchors]
-    foreach {pin net} $args { hook $cell $pin $net }
+    foreach {pin net} $args {
+        if {![string match eco_* [$net getName]] && [loads $net] >= $::fanout_limit} { relieve $net $anchors }
+        hook $cell $pin $net
+    }
     set output [expr {[string match *oi* $master] || [string match *nand* $master]
                       || [string match *nor* $master] || [string match *inv* $master] ? "Y" : "X"}]
     set net [new_net $stem]
