@@ -112,7 +112,7 @@ The decoder sends tones 0 to 895 in order, four passes per symbol, 3,584 transfe
 Registers
 ---------
 
-Register accesses are 32 bits wide and WSTRB selects the bytes written. Offsets below 0x8000 that the table does not name, including any offset with bits [1:0] set, read as 0 and answer DECERR, and so do writes to them. A read-only field ignores writes.
+Register accesses are 32 bits wide and WSTRB selects the bytes written. Offsets below 0x8000 that the table does not name, including any offset with bits [1:0] set, read as 0 and answer DECERR, and so do writes to them. A read-only field ignores writes, and a write to STATUS or CONFIG answers OKAY and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +164,7 @@ Register accesses are 32 bits wide and WSTRB selects the bytes written. Offsets 
      - [1] bank_a_full, [2] bank_b_full
      - RO
      - 0
-     - a bank holds a symbol
+     - the bank holds a symbol, set by the bank's 896th sample and cleared when its symbol's parameter update has been written
    * -
      -
      - [3] read_bank
@@ -176,7 +176,7 @@ Register accesses are 32 bits wide and WSTRB selects the bytes written. Offsets 
      - [5:4] pass
      - RO
      - 0
-     - current decoder pass minus 1
+     - current decoder pass minus 1. It moves on with the ``dec_in`` transfer of each pass's tone 895, and reads 0 after the final pass.
    * -
      -
      - [6] update_busy
@@ -194,7 +194,7 @@ Register accesses are 32 bits wide and WSTRB selects the bytes written. Offsets 
      - [0] symbol_done, [1] pass_done
      - RW1C
      - 0
-     - symbol_done is set when a symbol's parameter update has been written, pass_done when a pass's last tone leaves the datapath
+     - symbol_done is set when a symbol's parameter update has been written. pass_done is set two or three clk cycles after the decoder takes the output of a pass's tone 895, so under back-pressure symbol_done can come first.
    * - 0x000C
      - IRQ_ENABLE
      - [1:0]
@@ -206,7 +206,7 @@ Register accesses are 32 bits wide and WSTRB selects the bytes written. Offsets 
      - [23:0]
      - RW
      - 0x000400
-     - background variance written to every tone at the initialisation after rst_n. A write is clamped to [16, 2^24 - 1].
+     - background variance written to every tone at the initialisation after rst_n. The initialisation writes each parameter word with VAR_BG_INIT as it stands in that word's cycle, so a write or an ``axi_rst_n`` during it reaches only the later words. A write is clamped to [16, 2^24 - 1] after its strobed bytes are merged into the field. Bits [31:24] read 0 and ignore writes.
    * - 0x0014
      - CONFIG
      - [7:0] groups, [15:8] group_size
@@ -226,7 +226,9 @@ Register accesses are 32 bits wide and WSTRB selects the bytes written. Offsets 
      - 8, 128, 8
      - transition probabilities and prior of group g
 
-GROUP_VX and GROUP_PROB exist for g = 0 to NUM_GROUPS - 1. A write of t01 or t11 is clamped to [1, 255], and a write of vx to [16, 2^24 - 1].
+GROUP_VX and GROUP_PROB exist for g = 0 to NUM_GROUPS - 1. A write of t01 or t11 is clamped to [1, 255], and a write of vx to [16, 2^24 - 1], each after its strobed bytes are merged into the field. Bits [31:24] of both registers read 0 and ignore writes.
+
+A CTRL write takes effect at the axi_clk edge on which ``s_axi_bvalid`` rises for it. A tone taken by ``dec_in`` from that edge on uses the new llr_negate and mu_shift. A tone whose output was taken before it uses the old ones, and a tone inside the block uses either, each field on its own. With run cleared, ``dec_in_ready`` is low from the next clk edge and ``eq_ready`` from the second.
 
 Memory window
 -------------
@@ -235,7 +237,7 @@ Offsets 0x8000 to 0xBFFF reach the eight macros. Bits [13:11] select the macro (
 
 A window access waits for a cycle in which the datapath leaves that macro free, and answers OKAY. Software that writes a parameter word keeps vb in [16, 2^24 - 1], because a zero would give the reciprocal no input. The longest wait is one final pass on a parameter macro. While the clk domain is in reset or initialising, a window access answers SLVERR at once, reads return 0, and writes are dropped. An access still waiting when ``rst_n`` is asserted answers SLVERR.
 
-Group parameter reads and writes go to the clk domain in the same way. While the clk domain is in reset or initialising they answer SLVERR at once. A group is updated in the final pass as soon as its last tone has been written. An access to that group waits while its update runs, so a read returns the value after the update, and a write applies after it and stays.
+Group parameter reads and writes go to the clk domain in the same way. While the clk domain is in reset or initialising they answer SLVERR at once, and reads return 0. A group is updated in the final pass as soon as its last tone has been written. An access to that group waits while its update runs, so a read returns the value after the update, and a write applies after it and stays.
 
 Requests that meet
 ------------------
@@ -281,7 +283,7 @@ Each reset is asserted asynchronously at the port and acts on its own domain's c
      - what it does alone
    * - ``rst_n``
      - 8 clk cycles
-     - Clears the datapath, sequencer, sample writer, memory control, parameter update and group registers. Both banks become empty and both streams restart at tone 0 of pass 1, so the equalizer and the decoder must restart with it. Transfers inside the block are lost. Then the parameter macros are initialised for 448 cycles. ``eq_ready`` and ``dec_in_ready`` are low from the second clk edge after rst_n falls until initialisation ends, and with CTRL.run set ``eq_ready`` rises 451 clk edges after the domain leaves reset (448 cycles of writes and the handshake). The axi_clk domain keeps its registers. STATUS.ready is 0 throughout, and window accesses answer SLVERR. A window write that the memory control granted in the last clk cycle before the domain enters reset is lost and answers SLVERR. One granted in the cycle before that answers OKAY only if an axi_clk edge falls between its acknowledgement and the reset, and SLVERR otherwise. One granted earlier is done and answers OKAY.
+     - Clears the datapath, sequencer, sample writer, memory control, parameter update and group registers. Both banks become empty and both streams restart at tone 0 of pass 1, so the equalizer and the decoder must restart with it. Transfers inside the block are lost. Then the parameter macros are initialised for 448 cycles. ``eq_ready``, ``dec_in_ready`` and ``dec_out_valid`` are low from the second clk edge after rst_n falls, and the ready outputs stay low until initialisation ends. With CTRL.run set ``eq_ready`` rises 450 clk edges after the domain leaves reset, so a waiting sample is taken at the 451st (448 cycles of writes and the handshake). The axi_clk domain keeps its registers. STATUS.ready is 0 throughout, and window accesses answer SLVERR. A window write that the memory control granted in the last clk cycle before the domain enters reset is lost and answers SLVERR. One granted in the cycle before that answers OKAY only if an axi_clk edge falls between its acknowledgement and the reset, and SLVERR otherwise. One granted earlier is done and answers OKAY.
    * - ``axi_rst_n``
      - 4 axi_clk cycles
      - Clears the AXI registers to their reset values, IRQ_STATUS and IRQ_ENABLE, and any waiting window or group request. The AXI port is not ready from the second axi_clk edge after axi_rst_n falls. The domain leaves reset at the second edge after the rise, the ready outputs rise at the third, and a request held through the release is taken at the fourth. ``irq`` is low. The clk domain keeps running with the new CTRL values. A window reply whose request has been cleared is dropped, so no stale reply answers the first access after the reset. A window access that the memory control granted in a clk cycle that ends at or before the axi_clk edge at which the domain enters reset is performed, so a write lands and a read leaves the word unchanged, and its reply is dropped unless it was taken before that edge. An access not granted by then is dropped and leaves the word unchanged.

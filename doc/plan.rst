@@ -208,7 +208,7 @@ Sequencing
 ----------
 
 - The sample banks ping-pong. The equalizer fills one while the passes read the other. After ``rst_n`` both banks are empty and the fill bank is bank A.
-- A full fill bank becomes the read bank when the read bank holds no symbol, or when the read bank's final pass has ended and the parameter update is written. The old read bank is then empty and becomes the fill bank. The first symbol after a reset is therefore read from the bank it was written to.
+- A full fill bank becomes the read bank when the read bank holds no symbol. The read bank holds its symbol until the final pass has ended and the parameter update is written, and is then empty and becomes the fill bank. The first symbol after a reset is therefore read from the bank it was written to.
 - The prefetch starts on a symbol only after the swap. It runs ahead of the decoder across pass boundaries within the symbol and stops after the last tone of the final pass, so that the next symbol's first tones are read only after the update has been written.
 - ``dec_in_ready`` rises for the first tone of a symbol only when the prefetch queue holds 16 tones' terms.
 - Each symbol has exactly four passes. The sequencer counts decoder input handshakes, and the 3,584th handshake of a symbol ends its final pass.
