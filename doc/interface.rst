@@ -109,6 +109,12 @@ The equalizer sends each symbol's tones 0 to 895 in order. The block stores them
 
 The decoder sends tones 0 to 895 in order, four passes per symbol, 3,584 transfers in all. Each transfer returns one ``dec_out`` transfer for the same tone, in order. Without back-pressure the output follows the input by exactly 17 cycles. ``dec_in_ready`` is low between symbols until the next symbol's first 16 tones have been prefetched, while the output is stopped by ``dec_out_ready``, while the clk domain is in reset or initialising, and while CTRL.run is 0. A transfer that is already inside the block always completes.
 
+A symbol becomes available at the later of the clk edge that takes its 896th sample and the edge at which the previous symbol's parameter update is written. With CTRL.run set, ``dec_in_ready`` rises for its first tone 36 clk edges after that. Back-pressure on the previous symbol's last outputs can hold it low longer, until at most two clk edges after the first edge at which ``dec_out_ready`` is high again, if it stays high.
+
+After back-pressure, with ``dec_out_ready`` held high from the first clk edge at which it is high again, the outputs waiting in the block follow on consecutive edges from that edge on. The chain stands still until they have left, so the next tone inside reaches ``dec_out`` at most 19 clk edges after that edge.
+
+The prefetch reads at most 16 tones ahead of the last tone taken by ``dec_in``. At full rate it asks for tone n + 16 at the edge that takes tone n + 8, and while the decoder pauses it goes on until it is 16 tones ahead.
+
 Registers
 ---------
 
@@ -235,7 +241,7 @@ Memory window
 
 Offsets 0x8000 to 0xBFFF reach the eight macros. Bits [13:11] select the macro (0 sa0, 1 sa1, 2 sb0, 3 sb1, 4 r0, 5 r1, 6 p0, 7 p1) and bits [10:2] the word. Bits [1:0] are ignored, and WSTRB selects the bytes written. Words 448 to 511 exist in each macro but the block does not use them. Offsets from 0xC000 up answer DECERR.
 
-A window access waits for a cycle in which the datapath leaves that macro free, and answers OKAY. Software that writes a parameter word keeps vb in [16, 2^24 - 1], because a zero would give the reciprocal no input. The longest wait is one final pass on a parameter macro. While the clk domain is in reset or initialising, a window access answers SLVERR at once, reads return 0, and writes are dropped. An access still waiting when ``rst_n`` is asserted answers SLVERR.
+A window access waits for a cycle in which the datapath leaves that macro free, and answers OKAY. A window write reaches its macro at the clk edge on which ``s_axi_bvalid`` rises for it or at the edge before. Software that writes a parameter word keeps vb in [16, 2^24 - 1], because a zero would give the reciprocal no input. The longest wait is one final pass on a parameter macro. While the clk domain is in reset or initialising, a window access answers SLVERR at once, reads return 0, and writes are dropped. An access still waiting when ``rst_n`` is asserted answers SLVERR.
 
 Group parameter reads and writes go to the clk domain in the same way. While the clk domain is in reset or initialising they answer SLVERR at once, and reads return 0. A group is updated in the final pass as soon as its last tone has been written. An access to that group waits while its update runs, so a read returns the value after the update, and a write applies after it and stays.
 
@@ -351,7 +357,7 @@ The memory derivative has the low-power revision's ports, registers, window offs
 
 The window keeps its eight slots. Slots 0 and 1 are the low and high halves of one word of ``u_sram_sa`` (even tone n in the low half, tone n + 1 in the high half, word n / 2), and so on for slots 2 and 3 (``u_sram_sb``), 4 and 5 (``u_sram_r``), 6 and 7 (``u_sram_p``). A window access reads or writes its half alone.
 
-The datapath reads a word of a sample bank and of the parameter macro on the even tone of each pair, and uses the odd tone's half later from a register. It writes a residual word and, in the final pass, a parameter word whole, when the odd tone of the pair is written, and an even sample with its odd partner if that follows on the next cycle. A window access to an even tone's half whose data is waiting for its partner merges into it or reads it, so the outcomes of section Requests that meet hold, with the exceptions in the table below.
+The datapath reads a word of a sample bank and of the parameter macro on the even tone of each pair, and uses the odd tone's half later from a register. Where the prefetch is 16 tones ahead on an even tone (section Streams), the derivative has therefore read the odd tone after it too, 17 tones ahead. It writes a residual word and, in the final pass, a parameter word whole, when the odd tone of the pair is written, and an even sample with its odd partner if that follows on the next cycle. A window access to an even tone's half whose data is waiting for its partner merges into it or reads it, so the outcomes of section Requests that meet hold, with the exceptions in the table below.
 
 A window read waits for a cycle in which the derivative's 64-bit macro is free, which can come before or after the low-power revision's cycle for the same read. Each design then returns the word as it stood in its own serving cycle (section Requests that meet), so the replies differ where the word is written in between. This happens in the following cases:
 
@@ -359,7 +365,7 @@ A window read waits for a cycle in which the derivative's 64-bit macro is free, 
 - a read queued behind such a read, which the derivative serves after it. A residual word then holds the final pass's value.
 - a read of an odd tone's sample half offered in a one-cycle equalizer gap inside its pair. The derivative writes the even sample alone in the gap and the odd one in the next cycle, so it serves the read after the new sample.
 
-Window writes are granted in the same way, and the later of a window write and the datapath's write of the same half stays (section Requests that meet). Where the two designs grant a write on either side of the datapath's write or prefetch read of its word, one design keeps the written bytes and the other the datapath's, or the datapath reads the written word in one design only. This happens in the following cases:
+Window writes are granted in the same way, and the later of a window write and the datapath's write of the same half stays (section Requests that meet). In each design a window write reaches its macro at the edge that section Memory window gives, counted from its own ``s_axi_bvalid``. Where the two designs grant a write on either side of the datapath's write or prefetch read of its word, one design keeps the written bytes and the other the datapath's, or the datapath reads the written word in one design only. This happens in the following cases:
 
 - a write to an even tone's residual or sample half offered in the cycle in which the pair before it is written. The low-power revision takes it at once, and the datapath's write of the even tone overwrites it a cycle later. The derivative merges it into the arriving data, so the written bytes stay until the tone's next pass or, for a sample, the bank's next fill, and the datapath uses a sample so merged in every pass of its symbol.
 - a parameter write offered while a final pass's prefetch runs, in a cycle in which the low-power revision finds its macro free. The low-power revision takes it at once, so a tone read after it uses the written word in that pass, and the tone's write-back then overwrites it. The derivative takes it after the prefetch, after the tone's read and write-back, so the written word stays and the datapath uses it from the next symbol on.
