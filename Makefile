@@ -28,6 +28,7 @@ else
 unexport CLK_PERIOD_NS
 endif
 export FLOW_DERIVATIVE = $(DERIVATIVE)
+export FLOW_REVISION = $(REVISION)
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))' 2>/dev/null)
 BASE_SOURCES := $(call design_files,design.json)
 
@@ -56,7 +57,7 @@ export FLOW_SHIFT_SDC = $(SHIFT_SDC)
 
 include tools/tools.mk
 
-.PHONY: all synth place cts route gds views handoff handoff-revision signoff cases picture power-sources check-floorplan check-floorplan-bad clock-report clean-flow FORCE
+.PHONY: all synth place cts route gds views handoff handoff-revision signoff cases picture power-sources check-floorplan check-floorplan-bad clock-report clock-report-bad clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -244,9 +245,39 @@ check-scan-bad: $(FLOW_DIR)/3_3_place.odb
 	  grep -E "^FAIL scan chains" $(FLOW_DIR)/check_scan_bad.log; echo "joined chains refused"; \
 	else tail -5 $(FLOW_DIR)/check_scan_bad.log; echo "the joined chains failed for another reason"; exit 1; fi
 
-clock-report: $(FLOW_DIR)/4_1_cts.odb
-	FLOW_CHECK_STAGE=4_1_cts $(call run_stage,scripts/clock_report.tcl,$(FLOW_DIR)/clock_report.log)
-	@cat $(FLOW_DIR)/clock_report.txt
+# CLOCK REPORT
+# Insertion delay and skew over every sink of both clocks, and the free leaf
+# slots that the ECO's flops need, on the final database with its extracted
+# wires. The clock-tree stage and the final and ECO scripts write the same
+# report into clock_report.txt as they go, and a FAIL there stops none of
+# them.
+CLOCK_REPORT = $(FLOW_DIR)/clock_report_6_1_final
+clock-report: $(FLOW_DIR)/6_1_final.odb
+	@rm -f $(CLOCK_REPORT).txt
+	@FLOW_CHECK_STAGE=6_1_final $(call run_check,scripts/clock_report.tcl,$(CLOCK_REPORT).log); status=$$?; \
+	if [ -f $(CLOCK_REPORT).txt ]; then cat $(CLOCK_REPORT).txt; else tail -20 $(CLOCK_REPORT).log; fi; \
+	grep -q "^PASS" $(CLOCK_REPORT).txt 2>/dev/null || status=1; exit $$status
+
+# The report must refuse a leaf behind four delay cells on insertion delay and
+# skew alone, and leaves beside the control register filled to the fanout
+# limit on free slots alone (levels whose settings keep free slots).
+clock-report-bad: $(FLOW_DIR)/6_1_final.odb
+	@rm -f $(CLOCK_REPORT)_clock_late_leaf.txt $(CLOCK_REPORT)_clock_full_leaves.txt
+	@if FLOW_CHECK_STAGE=6_1_final FLOW_CHECK_CASE=tests/cases/clock_late_leaf.tcl \
+	    $(call run_check,scripts/clock_report.tcl,$(CLOCK_REPORT)_clock_late_leaf.log); then \
+	  echo "the clock report passed the late leaf"; exit 1; \
+	elif grep -qE "^FAIL insertion delay [0-9.]+ ns over 2.7 ns at u_em\.s4_" $(CLOCK_REPORT)_clock_late_leaf.txt \
+	    && grep -qE "^FAIL skew [0-9.]+ ns over 0.6 ns" $(CLOCK_REPORT)_clock_late_leaf.txt \
+	    && [ $$(grep -c "^FAIL" $(CLOCK_REPORT)_clock_late_leaf.txt) -eq 2 ]; then \
+	  grep -E "^FAIL" $(CLOCK_REPORT)_clock_late_leaf.txt; echo "late leaf refused"; \
+	else tail -5 $(CLOCK_REPORT)_clock_late_leaf.log; echo "the late leaf failed for another reason"; exit 1; fi
+	@if FLOW_CHECK_STAGE=6_1_final FLOW_CHECK_CASE=tests/cases/clock_full_leaves.tcl \
+	    $(call run_check,scripts/clock_report.tcl,$(CLOCK_REPORT)_clock_full_leaves.log); then \
+	  echo "the clock report passed the full leaves"; exit 1; \
+	elif grep -qE "^FAIL free slots on axi_clk 0 beside .*, need 8" $(CLOCK_REPORT)_clock_full_leaves.txt \
+	    && [ $$(grep -c "^FAIL" $(CLOCK_REPORT)_clock_full_leaves.txt) -eq 1 ]; then \
+	  grep -E "^FAIL" $(CLOCK_REPORT)_clock_full_leaves.txt; echo "full leaves refused"; \
+	else tail -5 $(CLOCK_REPORT)_clock_full_leaves.log; echo "the full leaves failed for another reason"; exit 1; fi
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -350,7 +381,7 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 signoff: handoff
 	@status=0; \
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad clock-report || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad clock-report clock-report-bad || status=1; \
 	$(MAKE) --no-print-directory scan-sim scan-sim-bad xcheck xcheck-bad idle-ratio || status=1; \
 	$(MAKE) --no-print-directory equiv equiv-bad || status=1; \
 	signoff run signoff/$(TOP)_eco.toml --out $(SIGNOFF_OUT)_eco || status=1; \
@@ -452,12 +483,10 @@ eco-equiv: eco
 	$(ECO_MAKE) equiv-eco
 
 # The project's own checks on the ECO layout: scan shift through every chain
-# with the new lengths, the four-state reset check, the clock tree report and
-# the idle ratio.
+# with the new lengths, the four-state reset check, the idle ratio and the
+# clock report.
 eco-checks: eco
-	$(ECO_MAKE) scan-sim scan-sim-bad xcheck xcheck-bad idle-ratio
-	FLOW_DIR=$(ECO_FLOW_DIR) FLOW_CHECK_STAGE=6_1_final $(call run_stage,scripts/clock_report.tcl,$(ECO_FLOW_DIR)/clock_report.log)
-	@cat $(ECO_FLOW_DIR)/clock_report.txt
+	$(ECO_MAKE) scan-sim scan-sim-bad xcheck xcheck-bad idle-ratio clock-report
 
 # MUTANT PROOFS
 # Surviving mutants proved harmless by induction with the open model checker,
@@ -556,10 +585,7 @@ compact-eco-handoff: compact-eco
 # every chain, the four-state reset check, the idle ratio, the clock report
 # and the equivalence of the routed netlist with the patched RTL.
 compact-eco-checks: compact-eco
-	$(COMPACT_ECO_MAKE) scan-sim scan-sim-bad xcheck xcheck-bad idle-ratio
-	FLOW_DIR=$(COMPACT_ECO_FLOW_DIR) FLOW_DERIVATIVE=compact FLOW_CHECK_STAGE=6_1_final \
-	  $(call run_stage,scripts/clock_report.tcl,$(COMPACT_ECO_FLOW_DIR)/clock_report.log)
-	@cat $(COMPACT_ECO_FLOW_DIR)/clock_report.txt
+	$(COMPACT_ECO_MAKE) scan-sim scan-sim-bad xcheck xcheck-bad idle-ratio clock-report
 	$(COMPACT_ECO_MAKE) equiv-eco
 
 # 132 MHZ GRADE

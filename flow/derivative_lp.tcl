@@ -21,3 +21,4 @@ set routed_hold_margin 0.08
 # leaves against 1,466, and the quiet window 1% under the base's (run record
 # r20).
 set cts_cluster_size 8
+set eco_free_slots {}                     ;# so the clock report counts none

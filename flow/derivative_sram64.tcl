@@ -34,6 +34,7 @@ set scan_chain_limit [expr {($scan_clk_flops + [llength $scan_chains(clk)] - 1) 
 # Leaves take the eight sinks that the fanout limit allows, as in the
 # low-power revision, since no ECO is planned on the derivative.
 set cts_cluster_size 8
+set eco_free_slots {}                     ;# so the clock report counts none
 
 # REPAIR
 # Hold into the SRAM inputs at the fast corner needed this margin after

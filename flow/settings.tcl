@@ -76,6 +76,7 @@ set root_delay_limit 8
 # Registers that the planned ECO joins; their leaves keep free fanout slots.
 set eco_neighbours(axi_clk) {u_regs.ctrl_*}    ;# control register
 set eco_neighbours(clk) {u_em.s4_*}            ;# parameter write-back stage
+set eco_free_slots {axi_clk 8 clk 2}           ;# the eight threshold flops and s3_hold
 
 # REPAIR
 set hold_margin 0.1                       ;# the SRAM inputs need it
