@@ -46,7 +46,7 @@ The plan was reviewed by readers who had no part in writing it and were given on
      - Clock nets are held to a fanout of 8, and the tree builder fills leaves to 8, so the ECO's new flops would need a new leaf buffer and change the frozen tree.
      - serious
      - The base tree leaves at least 8 free sink slots on axi_clk leaves beside the control register and 2 on clk leaves beside the write-back.
-     - free-slot count in ``make clock-report`` (70 on axi_clk, 244 on clk in r05); the ECO's frozen clock-tree check once the ECO is built
+     - free-slot count in ``make clock-report``, which fails the base below the need (70 on axi_clk, 244 on clk in r05); the ECO's frozen clock-tree check once the ECO is built
    * - DR-8
      - A figure of four passes left out the swap, the refill and the update, so it passed while a symbol needed more than 4,608 cycles.
      - minor

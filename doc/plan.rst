@@ -398,6 +398,8 @@ With three buffers for ``s3_hold``, which drives 24 muxes, this makes 96 cells. 
 
 Each new flop joins an existing leaf of its clock tree: the threshold flops a leaf net of ``u_regs.u_config_gate``'s clock, and ``s3_hold`` a leaf net of ``u_em.u_writeback_gate``'s clock, each the nearest leaf with a free slot under the Liberty fanout limit of 8. No clock buffer is added, moved or resized. In the base's final database the configuration gate clocks 32 flops (run, llr_negate, mu_shift, IRQ_ENABLE and VAR_BG_INIT) on six leaves with 16 free slots, and the write-back gate 414 flops on 69 leaves with 138 free slots, because the clock tree builder kept leaves beside both places at six of eight loads.
 
+The clock report (``make clock-report``) counts the free slots on the leaves that drive, or start within 60 um of, the CTRL flops and the ``u_em.s4_*`` flops, and fails a level built from the base's tree settings when fewer than 8 are free on axi_clk or 2 on clk. On the ECO revisions the new flops have taken their slots, so the report only prints what is left. The low-power revision and the memory derivative plan no ECO and fill their leaves to eight, so they count none.
+
 Each new flop takes its reset from the nearest reset net of its own module that has room under the fanout limit, and its scan enable likewise from the nearest scan-enable net.
 
 Each new flop joins a scan chain of its own clock domain, in the link between two chained flops that it lengthens least, so that the flop after it takes its scan data from the new flop. The threshold flops go into the axi_clk chain (chain 7) among the CTRL, address and VAR_BG_INIT flops, and ``s3_hold`` into clk chain 1 after ``u_em.s2_excess[13]``. The axi_clk chain grows from 153 to 161 flops and chain 1 from 1,011 to 1,012. The ECO script prints the position of each, and its run record lists them.
