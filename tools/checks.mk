@@ -855,3 +855,68 @@ sram64-reset-swap-bad: sram64-reset-cases lp-sources
 	  if grep -q '^BENCH FAIL' $$log && grep -qE '^ERROR cycle [0-9]+ .*: register held_sample never caught loaded' $$log; then \
 	    echo "SRAM64-RESET-SWAP-BAD PASS a sweep of $(SRAM64_SWAP_SHORT) resets at the swap refused on a register not caught"; \
 	  else echo "SRAM64-RESET-SWAP-BAD FAIL a sweep of $(SRAM64_SWAP_SHORT) resets not refused (exit $$status)"; exit 1; fi
+
+# VAR_BG_INIT CLAMP
+# tb/tb_var_bg_clamp.sv writes VAR_BG_INIT under, at and over its floor of
+# 16, whole and byte by byte, reads every value back, and reads parameter
+# words of both macros after a rst_n pulse with the floor in the register.
+# It runs on the RTL of every level. The compact derivative and the 132 MHz
+# grade share the base's.
+VAR_BG_DIR = $(CHECKS_DIR)/var_bg_clamp
+VAR_BG_BENCH = tb/tb_var_bg_clamp.sv
+VAR_BG_CHECKS = 32
+VAR_BG_LEVELS = base eco lp sram64
+
+# each level's RTL folder and the files that its run loads
+VAR_BG_RTL_base = rtl
+VAR_BG_RTL_eco = $(ECO_SRC)/rtl
+VAR_BG_RTL_lp = $(LP_SRC)/rtl
+VAR_BG_RTL_sram64 = $(SRAM64_SRC)/rtl
+VAR_BG_FILES_base = $(BASE_SOURCES)
+VAR_BG_FILES_eco = $(addprefix $(ECO_SRC)/,$(BASE_SOURCES))
+VAR_BG_FILES_lp = $(LP_SOURCES)
+VAR_BG_FILES_sram64 = $(SRAM64_MACRO_MODEL) $(SRAM64_SOURCES)
+
+.PHONY: var-bg-clamp var-bg-clamp-bad
+var-bg-clamp var-bg-clamp-bad: SIM_TIMEOUT = $(CHECK_TIMEOUT)
+
+# var_bg_run LOG FILES: one run, its first failed checks and its verdict.
+var_bg_run = status=0; $(call simulate,$(1),tb_var_bg_clamp,$(2) $(VAR_BG_BENCH)) < /dev/null || status=$$?; \
+  grep -hE '^FAIL ' $(1) | head -n 6 | sed 's/^/  /'; \
+  verdict=$$(grep -h '^VAR-BG-CLAMP ' $(1) | tail -n 1)
+
+# var_bg_level LEVEL: the run on the level's RTL, a failure counted in failed.
+var_bg_level = log=$(VAR_BG_DIR)/$(1).log; $(call var_bg_run,$$log,$(VAR_BG_FILES_$(1))); \
+  if [ $$status -eq 0 ] && [ "$$verdict" = "VAR-BG-CLAMP PASS $(VAR_BG_CHECKS) checks" ]; then echo "$(1): $$verdict"; \
+  else echo "$(1): $${verdict:-no verdict}, simulator exit $$status, see $$log"; failed=$$((failed + 1)); fi;
+
+var-bg-clamp: eco-sources lp-sources sram64-sources
+	@mkdir -p $(VAR_BG_DIR)
+	@failed=0; $(foreach level,$(VAR_BG_LEVELS),$(call var_bg_level,$(level))) \
+	  if [ $$failed -eq 0 ]; then echo "VAR-BG-CLAMP PASS $(VAR_BG_LEVELS), $(VAR_BG_CHECKS) checks each"; \
+	  else echo "VAR-BG-CLAMP FAIL $$failed of $(words $(VAR_BG_LEVELS)) levels"; exit 1; fi
+
+# A copy of each level's RTL without the clamp must fail exactly the checks
+# that the clamp decides: the eight writes that leave the field under 16,
+# the read-back after rst_n and the six parameter words.
+VAR_BG_BAD_DIR = $(VAR_BG_DIR)/no_clamp
+VAR_BG_BAD_CASE = tests/cases/var_bg_no_clamp.patch
+VAR_BG_BAD_VERDICT = VAR-BG-CLAMP FAIL 15 of $(VAR_BG_CHECKS) checks
+VAR_BG_BAD_LINES = 'FAIL zero clamped, write 00000000 strobes 1111: read 00000000 00, expected 00000010 00' \
+  'FAIL bytes 0 and 1 to 0005, merged 000005 clamped, write 00000005 strobes 0011: read 00000005 00, expected 00000010 00' \
+  'FAIL parameter word of tone 0 after rst_n: read 00000000 00, expected 00000010 00' \
+  'FAIL parameter word of tone 895 after rst_n: read 00000000 00, expected 00000010 00'
+
+var_bg_bad_level = dir=$(VAR_BG_BAD_DIR)/$(1); log=$$dir/run.log; \
+  { rm -rf $$dir && mkdir -p $$dir && cp -r $(VAR_BG_RTL_$(1)) $$dir/ && patch -s -p1 -d $$dir < $(VAR_BG_BAD_CASE); } || exit 1; \
+  $(call var_bg_run,$$log,$(patsubst $(VAR_BG_RTL_$(1))/%,$(VAR_BG_BAD_DIR)/$(1)/rtl/%,$(VAR_BG_FILES_$(1)))); \
+  lines=0; found=0; for line in $(VAR_BG_BAD_LINES); do \
+    lines=$$((lines + 1)); grep -qxF "$$line" $$log && found=$$((found + 1)); done; \
+  if [ $$status -ne 0 ] && [ "$$verdict" = "$(VAR_BG_BAD_VERDICT)" ] && [ $$found -eq $$lines ]; then \
+    echo "VAR-BG-CLAMP-BAD PASS $(1): $(VAR_BG_BAD_CASE) refused, $$verdict"; \
+  else echo "VAR-BG-CLAMP-BAD FAIL $(1): $(VAR_BG_BAD_CASE) not refused as expected, $${verdict:-no verdict}, $$found of $$lines expected lines, simulator exit $$status"; \
+    failed=$$((failed + 1)); fi;
+
+var-bg-clamp-bad: eco-sources lp-sources sram64-sources
+	@mkdir -p $(VAR_BG_BAD_DIR)
+	@failed=0; $(foreach level,$(VAR_BG_LEVELS),$(call var_bg_bad_level,$(level))) [ $$failed -eq 0 ]
