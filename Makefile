@@ -374,6 +374,7 @@ signoff: handoff
 	$(MAKE) --no-print-directory sram64-reset-axi sram64-reset-axi-bad sram64-reset-axi-early sram64-reset-both sram64-reset-both-bad || status=1; \
 	$(MAKE) --no-print-directory sram64-reset-random sram64-reset-random-bad || status=1; \
 	$(MAKE) --no-print-directory sram64-reset-merge sram64-reset-merge-bad sram64-reset-merge-arrival sram64-reset-early-bad sram64-reset-swap sram64-reset-swap-bad || status=1; \
+	$(MAKE) --no-print-directory var-bg-clamp var-bg-clamp-bad || status=1; \
 	$(MAKE) --no-print-directory proofs || status=1; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo every step passed || echo some step failed)"; exit $$status
 
