@@ -16,7 +16,7 @@ The plan was reviewed by readers who had no part in writing it and were given on
      - With 8-bit posteriors a clean group's posterior sum reaches exactly zero within some tens of symbols. The update then sets vx, both transitions and the prior to zero, b becomes zero and every later impulse goes undetected. An all-hit group loses its background count the same way.
      - serious
      - A quantity whose denominator is under its minimum keeps its old value. Probabilities are clamped to [1/256, 255/256], and vb and vx have floors of 16.
-     - model test of 200 clean symbols followed by impulses; bench run ``floors`` with a clean group and an all-hit group preset near the floors
+     - model test of 200 clean symbols followed by impulses; bench run ``floors`` with a clean group and an all-hit group preset near the floors; ``make var-bg-clamp`` on the RTL of every level, with VAR_BG_INIT written under 16 whole and by bytes and the parameter words read after the initialisation from the floored value
    * - DR-2
      - Accumulating p r gives the mean of r under impulse, vb plus the excess, which the plan then added to vb again. At p = 1 the scale came out 1/3 where 1/2 is right.
      - serious
