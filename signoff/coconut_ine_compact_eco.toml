@@ -23,9 +23,9 @@ layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 # that they become, so the clock tree sees each as a sink removed and one
 # added. Each stays on its leaf, in its place and in its chain position.
 except = [
-    "spare_register_bank_sg13g2_sdfrbp_1_0", "spare_register_bank_sg13g2_sdfrbp_1_1",
-    "spare_register_bank_sg13g2_sdfrbp_1_2", "spare_register_bank_sg13g2_sdfrbp_1_3",
-    "spare_register_bank_sg13g2_sdfrbp_1_5", "spare_register_bank_sg13g2_sdfrbp_1_7",
+    "spare_register_bank_sg13g2_sdfrbp_1_0", "spare_register_bank_sg13g2_sdfrbp_1_2",
+    "spare_register_bank_sg13g2_sdfrbp_1_3", "spare_register_bank_sg13g2_sdfrbp_1_4",
+    "spare_register_bank_sg13g2_sdfrbp_1_6", "spare_register_bank_sg13g2_sdfrbp_1_7",
     "spare_register_bank_sg13g2_sdfrbp_1_9", "spare_register_bank_sg13g2_sdfrbp_1_11",
     "spare_write_back_sg13g2_sdfrbp_1_1", "u_regs.ctrl_threshold*", "u_em.s3_hold*",
 ]
