@@ -414,7 +414,7 @@ In the ECO revision software writes the threshold by read-modify-write of CTRL, 
 Compact derivative
 ------------------
 
-The cost-down chip has a smaller slot for the block. The compact derivative, level ``coconut_ine_compact``, is the frozen base's netlist (RTL of commit 7a623b8, the same synthesis, eight macros, clocks, modes, port budgets and targets) laid out at a 1.6:1 outline from 65% starting utilization. The base stays as released. The derivative's outline, macro positions, placement density and global-route settings stand in a settings file of its own, ``flow/derivative_compact.tcl``, which the make variable ``DERIVATIVE=compact`` selects, and it is built in build/flow/compact from a copy of the base's synthesized netlist. Every script finds its objects by query as for the base, so nothing else changes.
+The cost-down chip has a smaller slot for the block. The compact derivative, level ``coconut_ine_compact``, is the frozen base's netlist (the frozen RTL as of commit bebabde, the same synthesis, eight macros, clocks, modes, port budgets and targets) laid out at a 1.6:1 outline from 65% starting utilization. The base stays as released. The derivative's outline, macro positions, placement density and global-route settings stand in a settings file of its own, ``flow/derivative_compact.tcl``, which the make variable ``DERIVATIVE=compact`` selects, and it is built in build/flow/compact from a copy of the base's synthesized netlist. Every script finds its objects by query as for the base, so nothing else changes.
 
 The derivative is a sign-off level of its own with limits of its own: the base's targets, with a ceiling of 2,420,000 um2 on the die area in place of the base's fixed outline. The requirements' 52% starting utilization sets the base's outline, and the cost-down chip asks for 65%. Only the base revision is derived. The ECO revision is not laid out at the compact outline, and would need its own ECO run, frozen check and cell count on the compact database.
 
@@ -1368,4 +1368,4 @@ These were found by the reference model's tests and by reasoning, and are left a
 RTL freeze
 ----------
 
-The RTL was frozen at commit 7a623b8, after the first routed layout and a whole sign-off run had shown no change that the back end needed. The outline was fixed with it: core 2,128.80 x 1,330.56 um (4,435 sites by 352 rows), die 2,189.28 x 1,368.36 um, from 52% starting utilization of the frozen scan netlist (834,755 um2 of standard cells with scan flops, 637,759 um2 of macros) at 1.6:1. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
+The RTL was frozen at commit 7a623b8, after the first routed layout and a whole sign-off run had shown no change that the back end needed. The outline was fixed with it: core 2,128.80 x 1,330.56 um (4,435 sites by 352 rows), die 2,189.28 x 1,368.36 um, from 52% starting utilization of the frozen scan netlist (834,755 um2 of standard cells with scan flops, 637,759 um2 of macros) at 1.6:1. Later RTL changes need a reason from a report, a review or a failing test, named in the commit. One change has gone in since: a VAR_BG_INIT write is clamped to at least 16 after its strobed bytes are merged (commit bebabde), and every level is built from that RTL.
