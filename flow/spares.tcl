@@ -158,27 +158,13 @@ proc add_group {name x y cells clock reset enable} {
         $name [microns $x] [microns $y] [llength $made] $tie_index [microns $distance]]
 }
 
-# DENSE ALLOTMENTS
-# Beside the registers that a pending change joins, on the clock gate that
-# those registers use.
-foreach {name allotment} $spare_allotments {
-    set anchors {}
-    foreach pattern [dict get $allotment anchors] { lappend anchors {*}[flops_matching $pattern] }
-    if {![llength $anchors]} { error "allotment $name: no anchor flops" }
-    lassign [centre $anchors] x y
-    set gate [$block findInst [dict get $allotment clock_gate]]
-    if {$gate eq "NULL"} { error "allotment $name: no clock gate [dict get $allotment clock_gate]" }
-    set clock [[$gate findITerm GCLK] getNet]
-    set neighbour [lindex [flops_matching [dict get $allotment neighbour]] 0]
-    if {$neighbour eq ""} { error "allotment $name: no flop matches [dict get $allotment neighbour]" }
-    add_group $name $x $y [dict get $allotment cells] $clock \
-        [[$neighbour findITerm RESET_B] getNet] [[$neighbour findITerm SCE] getNet]
-}
-
 # GENERAL SPREAD
 # A lattice of groups over the logic band between the macro rows. Each
 # group's flop joins the clock, reset and scan enable of the nearest flop,
-# skipping reset synchronizers, whose reset is the raw port.
+# skipping reset synchronizers, whose reset is the raw port. The lattice
+# takes its slots before the allotments, because its places are fixed and
+# its reach is 40 um, while an allotment's place follows its anchors and may
+# fall beside a lattice place.
 set macro_height 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { set macro_height [[$inst getMaster] getHeight]; break }
@@ -212,6 +198,23 @@ for {set row 0} {$row < $spare_rows} {incr row} {
         add_group [format "group%d_%d" $row $column] $x $y $spare_group \
             [[$neighbour findITerm CLK] getNet] [[$neighbour findITerm RESET_B] getNet] [[$neighbour findITerm SCE] getNet]
     }
+}
+
+# DENSE ALLOTMENTS
+# Beside the registers that a pending change joins, on the clock gate that
+# those registers use.
+foreach {name allotment} $spare_allotments {
+    set anchors {}
+    foreach pattern [dict get $allotment anchors] { lappend anchors {*}[flops_matching $pattern] }
+    if {![llength $anchors]} { error "allotment $name: no anchor flops" }
+    lassign [centre $anchors] x y
+    set gate [$block findInst [dict get $allotment clock_gate]]
+    if {$gate eq "NULL"} { error "allotment $name: no clock gate [dict get $allotment clock_gate]" }
+    set clock [[$gate findITerm GCLK] getNet]
+    set neighbour [lindex [flops_matching [dict get $allotment neighbour]] 0]
+    if {$neighbour eq ""} { error "allotment $name: no flop matches [dict get $allotment neighbour]" }
+    add_group $name $x $y [dict get $allotment cells] $clock \
+        [[$neighbour findITerm RESET_B] getNet] [[$neighbour findITerm SCE] getNet]
 }
 
 # SUPPLIES
