@@ -29,6 +29,8 @@ The two SDC files are self-contained. The timer writes them from the routed data
 - Port delays count from the clock pin of one register of the block (``-reference_pin``) whose arrival is near the mean of its clock's registers. The budgets therefore hold at every corner without a latency figure for each.
 - Both SDCs keep the driving cell (``sg13g2_buf_4``), the 20 fF output load and the 5% derates that the block was closed with. The Liberty views leave the driving cell out, because the chip's own drivers stand at the ports.
 
+Every level of release 1.6 was laid out again from the RTL with the VAR_BG_INIT clamp, and the pin stage placed the pins for the new netlist. Every pin keeps its edge and layer, but 361 of the base's 379 signal pins stand at other positions along their edges than in release 1.5.2, and the other levels' pins moved with their own layouts. A chip that placed release 1.5.2's views takes the new LEF and routes the block's nets again at the boundary.
+
 The ECO folder also holds ``eco.tcl``, the script that makes the ECO revision from the base's final database.
 
 ``make handoff`` reads each folder back in a fresh timer session for each mode and corner. Setup slack is read at the slow corner and hold slack at the fast corner, and each must agree with the flow's own figure on the final database to within 5 ps, or the target fails.
@@ -86,7 +88,7 @@ Differences between the revisions
      - exactly the base's
    * - cells
      - base netlist
-     - 96 cells added (nine scan flops), none moved, removed or resized
+     - 97 cells added (nine scan flops and a buffer), none moved, removed or resized
    * - scan chains
      - seven clk chains of 1,011 flops, one axi_clk chain of 153
      - clk chain 1 has 1,012 flops, the axi_clk chain 161
@@ -150,12 +152,12 @@ The impulse threshold of the ECO revision is available at the compact outline as
 - Metal1, Metal2, Metal3, Metal4 and Metal5
 - Via1, Via2, Via3 and Via4
 
-The chip can therefore make its base layers before the customer decides, and take either set of nine masks. The LEF, the pins and the supply feed are the compact derivative's. The Liberty views differ in the new threshold paths and in small delay changes on the 50 nets that the router moved. The scan chains keep their lengths, and the nine flops that the fix uses keep their chain positions under their register names. The ECO script is in the hand-off folder with the views.
+The chip can therefore make its base layers before the customer decides, and take either set of nine masks. The LEF, the pins and the supply feed are the compact derivative's. The Liberty views differ in the new threshold paths and in small delay changes on the nets that the router moved. The scan chains keep their lengths, and the nine flops that the fix uses keep their chain positions under their register names. The ECO script is in the hand-off folder with the views.
 
 132 MHz grade
 -------------
 
-A chip for the modem's 66 MS/s variant takes the 132 MHz grade, level ``coconut_ine_132mhz``, from ``build/handoff/132mhz``. It is the base revision's function, registers and software view, synthesized and laid out again for a clk period of 7.576 ns on the base's outline, macro places and supply grid (plan, section 132 MHz grade). Its LEF has the base's size and straps, and every pin on the base's edge and layer, but the pin placer put 363 of the 381 pins at other positions along their edges, so a chip that swaps the base's view for the grade's must route the block's nets again at the boundary. The netlist, Liberty, SPEF and SDC are its own.
+A chip for the modem's 66 MS/s variant takes the 132 MHz grade, level ``coconut_ine_132mhz``, from ``build/handoff/132mhz``. It is the base revision's function, registers and software view, synthesized and laid out again for a clk period of 7.576 ns on the base's outline, macro places and supply grid (plan, section 132 MHz grade). Its LEF has the base's size and straps, and every pin on the base's edge and layer, but the pin placer put 362 of the 379 signal pins at other positions along their edges, so a chip that swaps the base's view for the grade's must route the block's nets again at the boundary. The netlist, Liberty, SPEF and SDC are its own.
 
 .. list-table::
    :header-rows: 1

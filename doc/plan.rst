@@ -394,7 +394,7 @@ The change is made on the base's final routed database, not by a new place and r
 - an 8-bit magnitude compare of ``s2_p`` against the threshold
 - 24 2:1 muxes in front of ``s4_vb_new``
 
-With three buffers for ``s3_hold``, which drives 24 muxes, this makes 96 cells. The new cells are placed by query next to what they connect to: the threshold flops and the address decodes beside the CTRL flops (``u_regs.ctrl_*``), the compare and ``s3_hold`` beside ``u_em.s2_p`` and ``u_em.s3_*``, and each vb mux beside its ``s4_vb_new`` flop.
+With three buffers for ``s3_hold``, which drives 24 muxes, this makes 96 cells. A base net that already drives the fanout limit of 8 first hands its two loads nearest the new cell to a new buffer. Release 1.6's base needs one, on ``u_regs.win_read_request``, so its ECO adds 97 cells. The new cells are placed by query next to what they connect to: the threshold flops and the address decodes beside the CTRL flops (``u_regs.ctrl_*``), the compare and ``s3_hold`` beside ``u_em.s2_p`` and ``u_em.s3_*``, and each vb mux beside its ``s4_vb_new`` flop.
 
 Each new flop joins an existing leaf of its clock tree: the threshold flops a leaf net of ``u_regs.u_config_gate``'s clock, and ``s3_hold`` a leaf net of ``u_em.u_writeback_gate``'s clock, each the nearest leaf with a free slot under the Liberty fanout limit of 8. No clock buffer is added, moved or resized. In the base's final database the configuration gate clocks 32 flops (run, llr_negate, mu_shift, IRQ_ENABLE and VAR_BG_INIT) on six leaves with 16 free slots, and the write-back gate 414 flops on 69 leaves with 138 free slots, because the clock tree builder kept leaves beside both places at six of eight loads.
 

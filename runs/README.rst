@@ -336,3 +336,14 @@ One row for each run of the flow that decided something, newest last. Slack is a
      - 0
      - 956,332
      - r29_release_1_5_2.rst
+   * - r30
+     - bebabde to 5357417
+     - VAR_BG_INIT clamp (commit bebabde) at every level
+     - every level synthesized and laid out again; the ECO relieves a full base net and the compact's spare lattice takes its slots first; sign-off with the new clock goals, SIGNOFF PASS at every level once recorded
+     - +0.468 (132 MHz grade, sign-off)
+     - 0
+     - +0.047 (memory derivative)
+     - 1 to 8 tracks at global route (grade 8)
+     - 0
+     - 941,931 (base)
+     - r30_clamp_relayout.rst
