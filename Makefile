@@ -492,15 +492,16 @@ eco-checks: eco
 # MUTANT PROOFS
 # Surviving mutants proved harmless by induction with the open model checker,
 # beside tasks that must fail. sby takes its [files] relative to the working
-# folder, so it runs from tests/proofs, and the mutated writers, the
-# low-power revision's prefetch unit and the memory derivative's memory
+# folder, so it runs from tests/proofs, and the mutated writers and updaters,
+# the low-power revision's prefetch unit and the memory derivative's memory
 # control are put in the build folder.
 PROOFS_DIR = build/proofs
 PROOFS_TIMEOUT ?= 600
 PROOFS_TASKS = vb_clamp:product:PASS vb_clamp:invariant:PASS vb_clamp:tight:FAIL \
   writer_wait:mutant:PASS writer_wait:frozen:PASS writer_wait:control:FAIL \
   rho_reset:mutant:PASS rho_reset:reach:PASS rho_reset:control:FAIL \
-  param_buffer:mutant:PASS param_buffer:reach:PASS param_buffer:control:FAIL
+  param_buffer:mutant:PASS param_buffer:reach:PASS param_buffer:control:FAIL \
+  vx_result:mutant:PASS vx_result:reach:PASS vx_result:once:FAIL vx_result:control:FAIL
 
 .PHONY: proofs
 proofs: lp-sources sram64-sources
@@ -524,6 +525,14 @@ proofs: lp-sources sram64-sources
 	@grep -q '^module ine_mem_ctrl_mutant (' $(PROOFS_DIR)/ine_mem_ctrl_frozen.sv
 	@patch -s -F 0 -r - -o - $(PROOFS_DIR)/ine_mem_ctrl_frozen.sv < tests/proofs/mutant_26.patch \
 	  > $(PROOFS_DIR)/ine_mem_ctrl_26.sv
+	@cmp -s rtl/ine_em_updater.sv $(LP_SRC)/rtl/ine_em_updater.sv \
+	  || { echo "proofs: the low-power revision's ine_em_updater.sv differs from the base's"; exit 1; }
+	@sed 's/^module ine_em_updater #(/module ine_em_updater_mutant #(/' rtl/ine_em_updater.sv \
+	  > $(PROOFS_DIR)/ine_em_updater_frozen.sv
+	@grep -q '^module ine_em_updater_mutant #(' $(PROOFS_DIR)/ine_em_updater_frozen.sv
+	@for name in mutant_18:18 vx_once:once; do \
+	  patch -s -F 0 -r - -o - $(PROOFS_DIR)/ine_em_updater_frozen.sv < tests/proofs/$${name%:*}.patch \
+	    > $(PROOFS_DIR)/ine_em_updater_$${name#*:}.sv || exit 1; done
 	@# the reach and control tasks initialise 4 parameter words in place of 448
 	@for name in sram64_ine_mem_ctrl ine_mem_ctrl_26; do \
 	  sed 's/INIT_LAST = 447;/INIT_LAST = 3;/' $(PROOFS_DIR)/$$name.sv > $(PROOFS_DIR)/$${name}_short.sv; \
@@ -540,6 +549,9 @@ proofs: lp-sources sram64-sources
 	  if [ $$1 = param_buffer ] && [ $$2 = control ] && ! grep -q 'failed assertion .*same_pins' $$work.log; then verdict=WRONG; fi; \
 	  if [ $$1 = rho_reset ] && [ $$2 = reach ] && ! grep -q 'reached cover statement .*slot7_taken' $$work.log; then verdict=WRONG; fi; \
 	  if [ $$1 = param_buffer ] && [ $$2 = reach ] && ! grep -q 'reached cover statement .*buffer_written' $$work.log; then verdict=WRONG; fi; \
+	  if [ $$1 = vx_result ] && [ $$2 = once ] && ! grep -q 'failed assertion .*vx_same_in_5_7' $$work.log; then verdict=WRONG; fi; \
+	  if [ $$1 = vx_result ] && [ $$2 = control ] && ! grep -q 'failed assertion .*same_ports' $$work.log; then verdict=WRONG; fi; \
+	  if [ $$1 = vx_result ] && [ $$2 = reach ] && ! grep -q 'reached cover statement .*vx_taken' $$work.log; then verdict=WRONG; fi; \
 	  [ $$verdict = ok ] || status=1; \
 	  printf '%-12s %-10s %-8s expected %-5s %5d s  %s\n' $$1 $$2 $$result $$3 $$(( $$(date +%s) - start )) $$verdict; \
 	done; exit $$status
