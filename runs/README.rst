@@ -347,3 +347,14 @@ One row for each run of the flow that decided something, newest last. Slack is a
      - 0
      - 941,931 (base)
      - r30_clamp_relayout.rst
+   * - r31
+     - 5fab266 (make signoff, CI trial)
+     - VAR_BG_INIT clamp at every level
+     - release 1.6: make signoff from a clean checkout of 5fab266 left to end in order, SIGNOFF PASS at all seven levels with every project check, the clock report on every final database and the clamp test among them, DEFs of r30, 100 min; CI trial 51 of 51 in 1,121 s
+     - +0.468 (132 MHz grade, sign-off)
+     - 0
+     - +0.047 (memory derivative)
+     - as r30
+     - 0
+     - 941,931 (base)
+     - r31_release_1_6.rst
