@@ -176,15 +176,15 @@ Only the chain that depends on the a-posteriori LLRs counts against the 20-cycle
    * - stage
      - work on the decoder-dependent chain
    * - 1
-     - input register behind the pins, with the tone's prefetched terms joined from the prefetch queue
+     - input register behind the pins, the decoder's transfer only (nothing joins from the prefetch queue)
    * - 2
      - TANH for the ten a-posteriori LLRs
    * - 3 to 6
      - nested soft mean, one level a stage, I and Q side by side
    * - 7
-     - residual per axis
+     - residual per axis, with the queue entry's sample field (I, Q and tone gain) joined
    * - 8 to 9
-     - residual power, then scaled by the tone gain
+     - residual power, then scaled by the tone gain. Stage 9 joins the entry's other fields (vb and q from the parameter word, rho, be, a and bm) and frees the entry
    * - 10 to 11
      - a + r b
    * - 12
@@ -1248,7 +1248,7 @@ Residual writes (``u_sram_r``, every pass) and the final pass's write-back (``u_
      - the same for tone 2w + 1
      - word w, both halves, written at edge c + 3
 
-In the final pass the parameter macro takes the prefetch's reads on even tones and the write-back's words on odd tones, both at full rate and about 16 tones apart. Where a word of the write-back meets a prefetch read in the same cycle, it waits one cycle in the buffer, in which the prefetch asks for its odd tone and makes no request. The parameter macro is then busy on every cycle of the final pass, as each of the base's parameter pair was, and the window's longest wait stays one final pass.
+In the final pass the parameter macro takes the prefetch's reads on even tones and the write-back's words on odd tones, both at full rate and 24 tones apart: the prefetch asks for tone n + 24 in the cycle in which the write-back hands tone n to the macro control. Where a word of the write-back meets a prefetch read in the same cycle, it waits one cycle in the buffer, in which the prefetch asks for its odd tone and makes no request. The parameter macro is then busy on every cycle of the final pass, as each of the base's parameter pair was, and the window's longest wait stays one final pass.
 
 Initialisation after ``rst_n`` writes ``{8'd0, VAR_BG_INIT, 8'd0, VAR_BG_INIT}`` to words 0 to 447 of ``u_sram_p`` in 448 cycles, one word of two tones a cycle, as the base wrote both of its parameter macros in parallel.
 
